@@ -9,7 +9,7 @@ $(GCI_BUILD)/7_stitch.odb: $(STAMPS)/stitch.sha $(STAMPS)/clock_trunk.sha $(GCI_
 	$(OPENROAD) flow/gci_stitch.tcl > $(GCI_BUILD)/logs/7_stitch.log 2>&1 || (tail -20 $(GCI_BUILD)/logs/7_stitch.log; exit 1)
 	grep "GCI:" $(GCI_BUILD)/logs/7_stitch.log
 
-$(GCI_BUILD)/8_cts.odb: $(STAMPS)/cts.sha $(STAMPS)/clock_trunk.sha $(GCI_BUILD)/7_stitch.odb $(STAMPS)/sdc.sha
+$(GCI_BUILD)/8_cts.odb: $(STAMPS)/cts.sha $(STAMPS)/clock_trunk.sha $(STAMPS)/reset_tree.sha $(GCI_BUILD)/7_stitch.odb $(STAMPS)/sdc.sha
 	$(OPENROAD) flow/gci_cts.tcl > $(GCI_BUILD)/logs/8_cts.log 2>&1 || (tail -20 $(GCI_BUILD)/logs/8_cts.log; exit 1)
 	grep "GCI:" $(GCI_BUILD)/logs/8_cts.log
 

@@ -51,12 +51,12 @@ proc output_iterm {inst} {
 }
 
 # Add a buffer with its centre at a point, driven from one net, and return its output net
-proc add_clock_buffer {name master_name input_net x y} {
+proc add_clock_buffer {name master_name input_net x y {sig_type CLOCK}} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]
   set inst [odb::dbInst_create $block $master $name]
   set net [odb::dbNet_create $block $name]
-  $net setSigType CLOCK
+  $net setSigType $sig_type
   [input_iterm $inst] connect $input_net
   [output_iterm $inst] connect $net
   set width [$master getWidth]
@@ -445,7 +445,7 @@ proc retap_late_gates {root_net target} {
     lassign $item iterm wanted
     set inst [$iterm getInst]
     lassign [inst_centre $inst] x y
-    set chosen ""
+    set candidates {}
     foreach tap $taps {
       lassign $tap tap_net tap_arrival tap_x tap_y
       if {[llength [$tap_net getITerms]] > $::cts_cluster_size || $tap_net eq [$iterm getNet]} {
@@ -454,16 +454,26 @@ proc retap_late_gates {root_net target} {
       if {$tap_arrival < $wanted - $::clock_tap_tolerance || $tap_arrival > $wanted} {
         continue
       }
-      set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
-      if {$chosen eq "" || $distance < $best} {
-        set chosen $tap_net
-        set best $distance
-      }
+      lappend candidates [list [expr {abs($tap_x - $x) + abs($tap_y - $y)}] $tap_net]
     }
-    if {$chosen ne ""} {
+
+    # Try the nearest taps and keep a move only if the gate's registers come nearer the target
+    # The arrival at a tap leaves out the wire to a distant gate, so each move is measured.
+    set old_net [$iterm getNet]
+    set old_error [expr {abs([load_arrival $iterm] - $target)}]
+    foreach candidate [lrange [lsort -real -index 0 $candidates] 0 [expr {$::clock_retap_tries - 1}]] {
+      set tap_net [lindex $candidate 1]
       $iterm disconnect
-      $iterm connect $chosen
-      incr moved
+      $iterm connect $tap_net
+      estimate_parasitics -placement
+      set new_error [expr {abs([load_arrival $iterm] - $target)}]
+      if {$new_error < $old_error} {
+        incr moved
+        break
+      }
+      $iterm disconnect
+      $iterm connect $old_net
+      estimate_parasitics -placement
     }
   }
   puts [format "GCI: %d of %d late clock gates moved up the tree, target %.3f ns" $moved [llength $gates] [expr {$target * 1e9}]]

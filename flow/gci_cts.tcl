@@ -2,10 +2,27 @@
 
 source [file join [file dirname [info script]] gci_load.tcl]
 source [file join [file dirname [info script]] gci_clock_trunk.tcl]
+source [file join [file dirname [info script]] gci_reset_tree.tcl]
 load_stage 7_stitch.odb
 read_sdc $cts_sdc
 set block [ord::get_db_block]
 set stage_start [clock seconds]
+
+# Rebuild the core reset's fan-out as a tree
+# The source is the scan bypass mux behind the synchroniser's second stage.
+set reset_flop [$block findInst u_core.u_core_reset.sync_stage2_reg]
+set reset_source ""
+foreach iterm [[[$reset_flop findITerm Q] getNet] getITerms] {
+  if {[$iterm isInputSignal] && [string match $clock_mux_pattern [[[$iterm getInst] getMaster] getName]]} {
+    set reset_source [[output_iterm [$iterm getInst]] getNet]
+  }
+}
+if {$reset_source eq ""} {
+  error "GCI: no scan bypass mux behind [$reset_flop getName]"
+}
+build_reset_tree $reset_source core_reset_tree {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+estimate_parasitics -placement
+repair_design
 
 # Find the clock pad and the net on its core side
 set clock_pad [port_pad $clock_port]
@@ -141,6 +158,7 @@ estimate_parasitics -placement
 # The link registers are delayed on their own branch, because the output port's gates behind the link gate
 # come late already.
 set balance_target [free_register_arrival $root_net]
+set clock_retap_tries 3
 foreach pass {1 2} {
   retap_late_gates $root_net $balance_target
   estimate_parasitics -placement

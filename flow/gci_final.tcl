@@ -20,6 +20,9 @@ file copy -force $build_dir/11_final.odb $build_dir/6_final.odb
 puts "GCI: wrote $build_dir/6_final.odb"
 write_def $build_dir/11_final.def
 
+# Write the netlist for the scan and BIST simulations
+write_verilog $build_dir/6_final.v
+
 # Report timing on extracted parasitics
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 set report $build_dir/reports/11_final_timing.rpt
