@@ -2,6 +2,7 @@
 #
 # make test       checks that CI runs: model, vectors, reset simulation, bench, flow to placement, early sign-off
 # make place      the flow through placement into build/gci_chip
+# make signoff    the level from a clean checkout to GDS, the sign-off command and every own check, outside CI
 
 PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/gci_chip.toml
@@ -43,3 +44,24 @@ test: model vectors-check xcheck bench place place-gate floorplan-check early
 .PHONY: lanes-sim
 lanes-sim:
 	scripts/gci_lanes_sim.sh
+
+# Scan shift and memory BIST simulations of the final netlist
+.PHONY: scan-sim bist-sim
+scan-sim: $(GCI_BUILD)/6_final.odb
+	scripts/gci_scan_shift_sim.sh $(GCI_BUILD)/6_final.v
+
+bist-sim: $(GCI_BUILD)/6_final.odb
+	scripts/gci_bist_netlist_sim.sh $(GCI_BUILD)/6_final.v
+
+# Whole sign-off run
+# Every step runs even after a failure, and the target fails if any step did.
+.PHONY: signoff
+signoff:
+	status=0; \
+	for target in model vectors-check xcheck bench place-gate floorplan-check gds clock-report capture-timing \
+	  fill-check scan-sim bist-sim; do \
+	  echo "signoff: make $$target"; \
+	  $(MAKE) --no-print-directory $$target || { echo "signoff: $$target failed"; status=1; }; \
+	done; \
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out build/signoff_full || status=1; \
+	exit $$status

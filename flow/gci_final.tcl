@@ -13,6 +13,19 @@ foreach net {VDD VSS} {
   check_power_grid -net $net
 }
 
+# Rename each net that shares its name with an instance
+# The tree and padding buffers drive nets named after themselves, which a Verilog netlist cannot hold.
+set renamed 0
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  set net [$block findNet [$inst getName]]
+  if {$net ne "NULL"} {
+    $net rename "[$inst getName]_net"
+    incr renamed
+  }
+}
+puts "GCI: $renamed nets renamed apart from their instances"
+
 # Write the final database and the DEF for streaming
 # Both are written ahead of extraction, which drops the router's patches.
 save_stage 11_final.odb

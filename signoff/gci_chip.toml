@@ -3,6 +3,9 @@
 include = "signoff/gci_chip.limits.toml"
 design = "design.json"
 
+# The whole chip takes hours in the decks and the gate-level benches, so every tool gets four times its time-out.
+patience = 4
+
 # Build folder of the level, changed with -D build=FOLDER
 [vars]
 build = "build/gci_chip"

@@ -1,0 +1,158 @@
+#!/usr/bin/env bash
+# Memory BIST simulation of the chip netlist
+set -uo pipefail
+
+usage="usage: scripts/gci_bist_netlist_sim.sh [--break-macro N] [netlist]"
+netlist=""
+break_macro=""
+
+while [ $# -gt 0 ]; do
+  case "$1" in
+    --break-macro)
+      break_macro=${2:-}
+      shift 2 || { echo "$usage"; exit 2; }
+      ;;
+    -h|--help)
+      echo "$usage"
+      exit 0
+      ;;
+    -*)
+      echo "$usage"
+      exit 2
+      ;;
+    *)
+      netlist=$(realpath -m "$1")
+      shift
+      ;;
+  esac
+done
+
+cd "$(dirname "$0")/.."
+build=${GCI_BUILD:-build/gci_chip}
+netlist=${netlist:-$build/6_final.v}
+out=${GCI_BIST_OUT:-build/bist_netlist_sim}
+time_limit=${GCI_BIST_TIMEOUT:-900}
+
+mkdir -p "$out"
+summary=$out/summary.txt
+: > "$summary"
+started=$(date +%s)
+
+say() {
+  echo "bist netlist: $1"
+  echo "bist netlist: $1" >> "$summary"
+}
+
+give_up() {
+  say "$1"
+  say "FAIL"
+  exit 1
+}
+
+# Check the inputs and tools
+if [ -n "$break_macro" ] && ! [[ "$break_macro" =~ ^[0-9]$ ]]; then
+  echo "$usage"
+  give_up "--break-macro takes a macro number from 0 to 9, not '$break_macro'"
+fi
+[ -f "$netlist" ] || give_up "no netlist at $netlist"
+for tool in iverilog vvp timeout; do
+  command -v $tool > /dev/null || give_up "$tool is not on PATH"
+done
+kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
+models=(
+  "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
+  "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
+  "$kit/sg13g2_io/verilog/sg13g2_io.v"
+  "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+  "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x32_c2_bm_bist.v"
+  "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v"
+)
+for model in "${models[@]}"; do
+  [ -f "$model" ] || give_up "kit model $model is missing"
+done
+say "netlist $netlist ($(wc -c < "$netlist") bytes, sha256 $(sha256sum "$netlist" | cut -c1-16))"
+say "simulator $(iverilog -V 2>&1 | head -1)"
+
+# Check the instances the bench reaches into
+grep -q "^module gci_chip" "$netlist" || give_up "the netlist has no module gci_chip"
+macros=(
+  'u_core.u_sample_buffer.g_bank[0].u_bank_ram.u_sram'
+  'u_core.u_sample_buffer.g_bank[1].u_bank_ram.u_sram'
+  'u_core.u_sample_buffer.g_bank[2].u_bank_ram.u_sram'
+  'u_core.u_sample_buffer.g_bank[3].u_bank_ram.u_sram'
+  'u_core.u_sample_buffer.g_bank[4].u_bank_ram.u_sram'
+  'u_core.u_sample_buffer.g_bank[5].u_bank_ram.u_sram'
+  'u_core.u_sample_buffer.g_bank[6].u_bank_ram.u_sram'
+  'u_core.u_sample_buffer.g_bank[7].u_bank_ram.u_sram'
+  'u_core.u_result_buffer.g_result[0].u_result_ram.u_sram'
+  'u_core.u_result_buffer.g_result[1].u_result_ram.u_sram'
+)
+for macro in "${macros[@]}"; do
+  grep -qF " \\$macro " "$netlist" || give_up "no macro instance $macro in the netlist"
+done
+
+# Rename every storage cell to its delayed-output wrapper
+echo "bist netlist: preparing the netlist copy in $out"
+sed -E 's/^(\s*)sg13g2_(dfrbp|dfrbpq|sdfrbp|sdfrbpq|sdfbbp|dlhq|dlhr|dlhrq|dllr|dllrq)_([12]) /\1gci_bist_\2_\3 /' \
+  "$netlist" > "$out/netlist.v"
+wrapped=$(grep -cE '^\s*gci_bist_' "$out/netlist.v")
+left=$(grep -cE '^\s*sg13g2_(s?df|dl[hl])' "$out/netlist.v")
+[ "$left" -eq 0 ] || give_up "$left storage cells of an unknown type are left without a delayed output"
+[ "$wrapped" -gt 0 ] || give_up "no storage cells found in the netlist"
+say "$wrapped storage cells given a 100 ps output delay"
+
+# Compile
+echo "bist netlist: compiling with Icarus Verilog"
+iverilog -g2012 -DFUNCTIONAL -s gci_bist_tb -o "$out/bench.vvp" \
+  tests/bist/gci_bist_tb.sv tests/bist/gci_bist_monitor.sv tests/bist/gci_bist_cells.v "$out/netlist.v" \
+  "${models[@]}" > "$out/compile.log" 2>&1
+compiled=$?
+# Keep the notes Icarus Verilog 13 gives on every run of the kit models out of the way. Version 12 says instead that
+# the delayed timing-check signals are left undriven, which leaves every register unknown, so that note must stop the run.
+grep -v -E ": sorry: ifnone with an edge-sensitive path is not supported\.$|: warning: Timing checks are not supported\.( Delayed reference and data signals become copies of the original reference and data signals\.)?$" \
+  "$out/compile.log" > "$out/compile_notes.log"
+if [ $compiled -ne 0 ]; then
+  head -20 "$out/compile_notes.log"
+  give_up "compile failed, see $out/compile.log"
+fi
+if [ -s "$out/compile_notes.log" ]; then
+  head -20 "$out/compile_notes.log"
+  give_up "compile gave $(wc -l < "$out/compile_notes.log") unexpected messages, see $out/compile.log"
+fi
+
+# Run the March C- through the TAP
+plusargs=()
+if [ -n "$break_macro" ]; then
+  plusargs+=("+break_macro=$break_macro")
+  say "negative run: A_DOUT[0] of macro $break_macro stuck at 0"
+fi
+echo "bist netlist: simulating, time limit $time_limit s"
+run_started=$(date +%s)
+timeout "$time_limit" vvp -n "$out/bench.vvp" "${plusargs[@]}" 2>&1 | tee "$out/run.log"
+ran=${PIPESTATUS[0]}
+run_seconds=$(( $(date +%s) - run_started ))
+
+# Verdict
+grep "^bist netlist:" "$out/run.log" >> "$summary"
+say "simulation took $run_seconds s of wall time, $(( $(date +%s) - started )) s in all"
+[ $ran -ne 124 ] || give_up "time-out after $time_limit s"
+[ $ran -eq 0 ] || give_up "the simulator exited with status $ran"
+grep -q "^BENCH \(PASS\|FAIL\)" "$out/run.log" || give_up "the bench gave no verdict"
+passed=$(grep -c "^bist netlist: macro .*: pass$" "$out/run.log")
+errors=$(grep -c "ERROR" "$out/run.log")
+flags=$(sed -n 's/^bist netlist: BIST_STATUS .* fail flags \([0-9a-fx]*\),.*/\1/p' "$out/run.log")
+if [ -n "$break_macro" ]; then
+  if grep -q "^bist netlist: macro $break_macro .*: flagged as forced$" "$out/run.log"; then
+    say "macro $break_macro flagged by the chip as forced, fail flags $flags"
+  else
+    say "macro $break_macro was not flagged as forced, fail flags ${flags:-unknown}"
+  fi
+fi
+if grep -q "^BENCH PASS" "$out/run.log" && [ "$errors" -eq 0 ] && [ "$passed" -eq 10 ] && [ -z "$break_macro" ]; then
+  say "$passed of 10 macros pass, fail flags $flags"
+  say "PASS"
+  exit 0
+fi
+say "$passed of 10 macros pass, $errors errors, fail flags ${flags:-unknown}"
+say "FAIL"
+exit 1

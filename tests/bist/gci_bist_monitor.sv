@@ -1,0 +1,148 @@
+// Macro BIST port monitor
+
+`timescale 1ns/1ps
+
+module gci_bist_monitor #(
+  parameter int    Width = 32,
+  parameter int    Depth = 1024,
+  parameter int    Index = 0,
+  parameter string Name  = "bank 0"
+) (
+  input wire             clk,
+  input wire             bist_en,
+  input wire             men,
+  input wire             wen,
+  input wire             ren,
+  input wire [$clog2(Depth)-1:0] addr,
+  input wire [Width-1:0] din,
+  input wire [Width-1:0] bm,
+  input wire [Width-1:0] dout
+);
+
+  localparam int MaxOperations = 10 * Depth;
+  localparam int ErrorLimit = 5;
+
+  logic         expect_write [MaxOperations];
+  int           expect_address [MaxOperations];
+  logic         expect_value [MaxOperations];
+  int           expected = 0;
+  int           seen = 0;
+  int           writes = 0;
+  int           reads = 0;
+  int           stream_errors = 0;
+  int           read_mismatches = 0;
+  int           low_address = -1;
+  int           high_address = -1;
+  logic         read_pending = 1'b0;
+  logic         read_value;
+  int           read_address;
+
+  // Build the March C- operations this macro must see
+  // Addresses above the macro's last word are skipped, as the controller disables the macro there.
+  function automatic void push(input logic write, input int address, input logic value);
+    if (address < Depth) begin
+      expect_write[expected] = write;
+      expect_address[expected] = address;
+      expect_value[expected] = value;
+      expected++;
+    end
+  endfunction
+
+  function automatic void plan(input int last);
+    expected = 0;
+    for (int address = 0; address <= last; address++)
+      push(1'b1, address, 1'b0);
+    for (int address = 0; address <= last; address++) begin
+      push(1'b0, address, 1'b0);
+      push(1'b1, address, 1'b1);
+    end
+    for (int address = 0; address <= last; address++) begin
+      push(1'b0, address, 1'b1);
+      push(1'b1, address, 1'b0);
+    end
+    for (int address = last; address >= 0; address--) begin
+      push(1'b0, address, 1'b0);
+      push(1'b1, address, 1'b1);
+    end
+    for (int address = last; address >= 0; address--) begin
+      push(1'b0, address, 1'b1);
+      push(1'b1, address, 1'b0);
+    end
+    for (int address = 0; address <= last; address++)
+      push(1'b0, address, 1'b0);
+  endfunction
+
+  function automatic void stream_error(input string text);
+    stream_errors++;
+    if (stream_errors <= ErrorLimit)
+      $display("%11.3f us  ERROR: macro %0d (%s): %s", $realtime / 1000.0, Index, Name, text);
+  endfunction
+
+  // Check each access against the plan
+  always @(posedge clk) begin
+    if (read_pending) begin
+      read_pending = 1'b0;
+    end
+    if (bist_en === 1'b1 && men === 1'b1) begin
+      if ((^{wen, ren, addr}) === 1'bx || !(wen ^ ren)) begin
+        stream_error($sformatf("access with wen %b ren %b address %h", wen, ren, addr));
+      end else if (seen >= expected) begin
+        stream_error($sformatf("access %0d beyond the %0d planned", seen + 1, expected));
+      end else begin
+        if (wen !== expect_write[seen] || int'(addr) != expect_address[seen])
+          stream_error($sformatf("access %0d is %s at %0d, planned %s at %0d", seen, wen ? "write" : "read",
+                                 addr, expect_write[seen] ? "write" : "read", expect_address[seen]));
+        if (wen && (din !== {Width{expect_value[seen]}} || bm !== {Width{1'b1}}))
+          stream_error($sformatf("write %0d at %0d carries data %h mask %h", seen, addr, din, bm));
+        if (wen)
+          writes++;
+        else
+          reads++;
+        if (!wen) begin
+          read_pending = 1'b1;
+          read_value = expect_value[seen];
+          read_address = addr;
+        end
+        if (low_address < 0 || int'(addr) < low_address)
+          low_address = addr;
+        if (int'(addr) > high_address)
+          high_address = addr;
+      end
+      seen++;
+    end
+  end
+
+  // Read data at the macro pins, half a cycle after the read
+  always @(negedge clk) begin
+    if (read_pending && dout !== {Width{read_value}}) begin
+      read_mismatches++;
+      if (read_mismatches <= ErrorLimit)
+        $display("%11.3f us  macro %0d (%s): read at %0d returns %h", $realtime / 1000.0, Index, Name,
+                 read_address, dout);
+    end
+  end
+
+  // Verdict line for this macro
+  // A broken macro passes here only when its stuck bit reached the pins and the chip flagged it.
+  task automatic report(input logic fail_flag, input logic broken, inout int problems);
+    logic  ok;
+    string verdict;
+    if (broken)
+      ok = fail_flag === 1'b1 && read_mismatches > 0;
+    else
+      ok = fail_flag === 1'b0 && read_mismatches == 0;
+    ok = ok && seen == expected && stream_errors == 0;
+    if (!ok)
+      verdict = "FAIL";
+    else if (broken)
+      verdict = "flagged as forced";
+    else
+      verdict = "pass";
+    $display("bist netlist: macro %0d (%s): fail flag %b, %0d of %0d March accesses (%0d writes, %0d reads, addresses %0d to %0d), %0d sequence errors, %0d bad reads at the pins: %s",
+             Index, Name, fail_flag, seen, expected, writes, reads, low_address, high_address, stream_errors,
+             read_mismatches, verdict);
+    if (!ok)
+      problems++;
+  endtask
+
+endmodule

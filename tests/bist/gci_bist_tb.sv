@@ -1,0 +1,501 @@
+// Memory BIST bench for the chip netlist
+
+`timescale 1ns/1ps
+
+module gci_bist_tb;
+
+  // Chip constants
+  localparam real CorePeriod = 9.775;
+  localparam real TckPeriod = 100.0;
+  localparam real RingPeriod = 100.0;
+  localparam logic [31:0] IdCode = 32'h16C1_B001;
+  localparam logic [3:0] IrIdcode = 4'b0001;
+  localparam logic [3:0] IrBistCtrl = 4'b1000;
+  localparam logic [3:0] IrBistStatus = 4'b1001;
+  localparam logic [9:0] AllMacros = 10'h3FF;
+  localparam logic [9:0] LastAddress = 10'd1023;
+
+  // TAP controller states
+  localparam int TapReset = 0;
+  localparam int TapIdle = 1;
+  localparam int TapSelectDr = 2;
+  localparam int TapCaptureDr = 3;
+  localparam int TapShiftDr = 4;
+  localparam int TapExit1Dr = 5;
+  localparam int TapPauseDr = 6;
+  localparam int TapExit2Dr = 7;
+  localparam int TapUpdateDr = 8;
+  localparam int TapSelectIr = 9;
+  localparam int TapCaptureIr = 10;
+  localparam int TapShiftIr = 11;
+  localparam int TapExit1Ir = 12;
+  localparam int TapPauseIr = 13;
+  localparam int TapExit2Ir = 14;
+  localparam int TapUpdateIr = 15;
+
+  // Ports
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic ring_clk = 1'b0;
+  logic tap_tck = 1'b0;
+  logic tap_tms = 1'b1;
+  logic tap_tdi = 1'b0;
+  logic tap_trst_n = 1'b0;
+  wire  tap_tdo;
+
+  gci_chip dut (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .\link_data[0]   (1'b0),
+    .\link_data[1]   (1'b0),
+    .\link_data[2]   (1'b0),
+    .\link_data[3]   (1'b0),
+    .\link_data[4]   (1'b0),
+    .\link_data[5]   (1'b0),
+    .\link_data[6]   (1'b0),
+    .\link_data[7]   (1'b0),
+    .link_valid      (1'b0),
+    .link_frame      (1'b0),
+    .link_strobe     (1'b0),
+    .out_ready       (1'b1),
+    .ring_clk        (ring_clk),
+    .ring_sdi        (1'b0),
+    .ring_load       (1'b0),
+    .tap_tck         (tap_tck),
+    .tap_tms         (tap_tms),
+    .tap_tdi         (tap_tdi),
+    .tap_trst_n      (tap_trst_n),
+    .tap_tdo         (tap_tdo),
+    .scan_en         (1'b0),
+    .scan_mode       (1'b0),
+    .\scan_in[0]     (1'b0),
+    .\scan_in[1]     (1'b0),
+    .\scan_in[2]     (1'b0),
+    .\scan_in[3]     (1'b0)
+  );
+
+  // Port monitors on the ten macros
+  gci_bist_monitor #(.Width(32), .Depth(1024), .Index(0), .Name("bank 0")) u_monitor_0 (
+    .clk     (dut.\u_core.u_sample_buffer.g_bank[0].u_bank_ram.u_sram .A_BIST_CLK),
+    .bist_en (dut.\u_core.u_sample_buffer.g_bank[0].u_bank_ram.u_sram .A_BIST_EN),
+    .men     (dut.\u_core.u_sample_buffer.g_bank[0].u_bank_ram.u_sram .A_BIST_MEN),
+    .wen     (dut.\u_core.u_sample_buffer.g_bank[0].u_bank_ram.u_sram .A_BIST_WEN),
+    .ren     (dut.\u_core.u_sample_buffer.g_bank[0].u_bank_ram.u_sram .A_BIST_REN),
+    .addr    (dut.\u_core.u_sample_buffer.g_bank[0].u_bank_ram.u_sram .A_BIST_ADDR),
+    .din     (dut.\u_core.u_sample_buffer.g_bank[0].u_bank_ram.u_sram .A_BIST_DIN),
+    .bm      (dut.\u_core.u_sample_buffer.g_bank[0].u_bank_ram.u_sram .A_BIST_BM),
+    .dout    (dut.\u_core.u_sample_buffer.g_bank[0].u_bank_ram.u_sram .A_DOUT)
+  );
+
+  gci_bist_monitor #(.Width(32), .Depth(1024), .Index(1), .Name("bank 1")) u_monitor_1 (
+    .clk     (dut.\u_core.u_sample_buffer.g_bank[1].u_bank_ram.u_sram .A_BIST_CLK),
+    .bist_en (dut.\u_core.u_sample_buffer.g_bank[1].u_bank_ram.u_sram .A_BIST_EN),
+    .men     (dut.\u_core.u_sample_buffer.g_bank[1].u_bank_ram.u_sram .A_BIST_MEN),
+    .wen     (dut.\u_core.u_sample_buffer.g_bank[1].u_bank_ram.u_sram .A_BIST_WEN),
+    .ren     (dut.\u_core.u_sample_buffer.g_bank[1].u_bank_ram.u_sram .A_BIST_REN),
+    .addr    (dut.\u_core.u_sample_buffer.g_bank[1].u_bank_ram.u_sram .A_BIST_ADDR),
+    .din     (dut.\u_core.u_sample_buffer.g_bank[1].u_bank_ram.u_sram .A_BIST_DIN),
+    .bm      (dut.\u_core.u_sample_buffer.g_bank[1].u_bank_ram.u_sram .A_BIST_BM),
+    .dout    (dut.\u_core.u_sample_buffer.g_bank[1].u_bank_ram.u_sram .A_DOUT)
+  );
+
+  gci_bist_monitor #(.Width(32), .Depth(1024), .Index(2), .Name("bank 2")) u_monitor_2 (
+    .clk     (dut.\u_core.u_sample_buffer.g_bank[2].u_bank_ram.u_sram .A_BIST_CLK),
+    .bist_en (dut.\u_core.u_sample_buffer.g_bank[2].u_bank_ram.u_sram .A_BIST_EN),
+    .men     (dut.\u_core.u_sample_buffer.g_bank[2].u_bank_ram.u_sram .A_BIST_MEN),
+    .wen     (dut.\u_core.u_sample_buffer.g_bank[2].u_bank_ram.u_sram .A_BIST_WEN),
+    .ren     (dut.\u_core.u_sample_buffer.g_bank[2].u_bank_ram.u_sram .A_BIST_REN),
+    .addr    (dut.\u_core.u_sample_buffer.g_bank[2].u_bank_ram.u_sram .A_BIST_ADDR),
+    .din     (dut.\u_core.u_sample_buffer.g_bank[2].u_bank_ram.u_sram .A_BIST_DIN),
+    .bm      (dut.\u_core.u_sample_buffer.g_bank[2].u_bank_ram.u_sram .A_BIST_BM),
+    .dout    (dut.\u_core.u_sample_buffer.g_bank[2].u_bank_ram.u_sram .A_DOUT)
+  );
+
+  gci_bist_monitor #(.Width(32), .Depth(1024), .Index(3), .Name("bank 3")) u_monitor_3 (
+    .clk     (dut.\u_core.u_sample_buffer.g_bank[3].u_bank_ram.u_sram .A_BIST_CLK),
+    .bist_en (dut.\u_core.u_sample_buffer.g_bank[3].u_bank_ram.u_sram .A_BIST_EN),
+    .men     (dut.\u_core.u_sample_buffer.g_bank[3].u_bank_ram.u_sram .A_BIST_MEN),
+    .wen     (dut.\u_core.u_sample_buffer.g_bank[3].u_bank_ram.u_sram .A_BIST_WEN),
+    .ren     (dut.\u_core.u_sample_buffer.g_bank[3].u_bank_ram.u_sram .A_BIST_REN),
+    .addr    (dut.\u_core.u_sample_buffer.g_bank[3].u_bank_ram.u_sram .A_BIST_ADDR),
+    .din     (dut.\u_core.u_sample_buffer.g_bank[3].u_bank_ram.u_sram .A_BIST_DIN),
+    .bm      (dut.\u_core.u_sample_buffer.g_bank[3].u_bank_ram.u_sram .A_BIST_BM),
+    .dout    (dut.\u_core.u_sample_buffer.g_bank[3].u_bank_ram.u_sram .A_DOUT)
+  );
+
+  gci_bist_monitor #(.Width(32), .Depth(1024), .Index(4), .Name("bank 4")) u_monitor_4 (
+    .clk     (dut.\u_core.u_sample_buffer.g_bank[4].u_bank_ram.u_sram .A_BIST_CLK),
+    .bist_en (dut.\u_core.u_sample_buffer.g_bank[4].u_bank_ram.u_sram .A_BIST_EN),
+    .men     (dut.\u_core.u_sample_buffer.g_bank[4].u_bank_ram.u_sram .A_BIST_MEN),
+    .wen     (dut.\u_core.u_sample_buffer.g_bank[4].u_bank_ram.u_sram .A_BIST_WEN),
+    .ren     (dut.\u_core.u_sample_buffer.g_bank[4].u_bank_ram.u_sram .A_BIST_REN),
+    .addr    (dut.\u_core.u_sample_buffer.g_bank[4].u_bank_ram.u_sram .A_BIST_ADDR),
+    .din     (dut.\u_core.u_sample_buffer.g_bank[4].u_bank_ram.u_sram .A_BIST_DIN),
+    .bm      (dut.\u_core.u_sample_buffer.g_bank[4].u_bank_ram.u_sram .A_BIST_BM),
+    .dout    (dut.\u_core.u_sample_buffer.g_bank[4].u_bank_ram.u_sram .A_DOUT)
+  );
+
+  gci_bist_monitor #(.Width(32), .Depth(1024), .Index(5), .Name("bank 5")) u_monitor_5 (
+    .clk     (dut.\u_core.u_sample_buffer.g_bank[5].u_bank_ram.u_sram .A_BIST_CLK),
+    .bist_en (dut.\u_core.u_sample_buffer.g_bank[5].u_bank_ram.u_sram .A_BIST_EN),
+    .men     (dut.\u_core.u_sample_buffer.g_bank[5].u_bank_ram.u_sram .A_BIST_MEN),
+    .wen     (dut.\u_core.u_sample_buffer.g_bank[5].u_bank_ram.u_sram .A_BIST_WEN),
+    .ren     (dut.\u_core.u_sample_buffer.g_bank[5].u_bank_ram.u_sram .A_BIST_REN),
+    .addr    (dut.\u_core.u_sample_buffer.g_bank[5].u_bank_ram.u_sram .A_BIST_ADDR),
+    .din     (dut.\u_core.u_sample_buffer.g_bank[5].u_bank_ram.u_sram .A_BIST_DIN),
+    .bm      (dut.\u_core.u_sample_buffer.g_bank[5].u_bank_ram.u_sram .A_BIST_BM),
+    .dout    (dut.\u_core.u_sample_buffer.g_bank[5].u_bank_ram.u_sram .A_DOUT)
+  );
+
+  gci_bist_monitor #(.Width(32), .Depth(1024), .Index(6), .Name("bank 6")) u_monitor_6 (
+    .clk     (dut.\u_core.u_sample_buffer.g_bank[6].u_bank_ram.u_sram .A_BIST_CLK),
+    .bist_en (dut.\u_core.u_sample_buffer.g_bank[6].u_bank_ram.u_sram .A_BIST_EN),
+    .men     (dut.\u_core.u_sample_buffer.g_bank[6].u_bank_ram.u_sram .A_BIST_MEN),
+    .wen     (dut.\u_core.u_sample_buffer.g_bank[6].u_bank_ram.u_sram .A_BIST_WEN),
+    .ren     (dut.\u_core.u_sample_buffer.g_bank[6].u_bank_ram.u_sram .A_BIST_REN),
+    .addr    (dut.\u_core.u_sample_buffer.g_bank[6].u_bank_ram.u_sram .A_BIST_ADDR),
+    .din     (dut.\u_core.u_sample_buffer.g_bank[6].u_bank_ram.u_sram .A_BIST_DIN),
+    .bm      (dut.\u_core.u_sample_buffer.g_bank[6].u_bank_ram.u_sram .A_BIST_BM),
+    .dout    (dut.\u_core.u_sample_buffer.g_bank[6].u_bank_ram.u_sram .A_DOUT)
+  );
+
+  gci_bist_monitor #(.Width(32), .Depth(1024), .Index(7), .Name("bank 7")) u_monitor_7 (
+    .clk     (dut.\u_core.u_sample_buffer.g_bank[7].u_bank_ram.u_sram .A_BIST_CLK),
+    .bist_en (dut.\u_core.u_sample_buffer.g_bank[7].u_bank_ram.u_sram .A_BIST_EN),
+    .men     (dut.\u_core.u_sample_buffer.g_bank[7].u_bank_ram.u_sram .A_BIST_MEN),
+    .wen     (dut.\u_core.u_sample_buffer.g_bank[7].u_bank_ram.u_sram .A_BIST_WEN),
+    .ren     (dut.\u_core.u_sample_buffer.g_bank[7].u_bank_ram.u_sram .A_BIST_REN),
+    .addr    (dut.\u_core.u_sample_buffer.g_bank[7].u_bank_ram.u_sram .A_BIST_ADDR),
+    .din     (dut.\u_core.u_sample_buffer.g_bank[7].u_bank_ram.u_sram .A_BIST_DIN),
+    .bm      (dut.\u_core.u_sample_buffer.g_bank[7].u_bank_ram.u_sram .A_BIST_BM),
+    .dout    (dut.\u_core.u_sample_buffer.g_bank[7].u_bank_ram.u_sram .A_DOUT)
+  );
+
+  gci_bist_monitor #(.Width(64), .Depth(512), .Index(8), .Name("result A")) u_monitor_8 (
+    .clk     (dut.\u_core.u_result_buffer.g_result[0].u_result_ram.u_sram .A_BIST_CLK),
+    .bist_en (dut.\u_core.u_result_buffer.g_result[0].u_result_ram.u_sram .A_BIST_EN),
+    .men     (dut.\u_core.u_result_buffer.g_result[0].u_result_ram.u_sram .A_BIST_MEN),
+    .wen     (dut.\u_core.u_result_buffer.g_result[0].u_result_ram.u_sram .A_BIST_WEN),
+    .ren     (dut.\u_core.u_result_buffer.g_result[0].u_result_ram.u_sram .A_BIST_REN),
+    .addr    (dut.\u_core.u_result_buffer.g_result[0].u_result_ram.u_sram .A_BIST_ADDR),
+    .din     (dut.\u_core.u_result_buffer.g_result[0].u_result_ram.u_sram .A_BIST_DIN),
+    .bm      (dut.\u_core.u_result_buffer.g_result[0].u_result_ram.u_sram .A_BIST_BM),
+    .dout    (dut.\u_core.u_result_buffer.g_result[0].u_result_ram.u_sram .A_DOUT)
+  );
+
+  gci_bist_monitor #(.Width(64), .Depth(512), .Index(9), .Name("result B")) u_monitor_9 (
+    .clk     (dut.\u_core.u_result_buffer.g_result[1].u_result_ram.u_sram .A_BIST_CLK),
+    .bist_en (dut.\u_core.u_result_buffer.g_result[1].u_result_ram.u_sram .A_BIST_EN),
+    .men     (dut.\u_core.u_result_buffer.g_result[1].u_result_ram.u_sram .A_BIST_MEN),
+    .wen     (dut.\u_core.u_result_buffer.g_result[1].u_result_ram.u_sram .A_BIST_WEN),
+    .ren     (dut.\u_core.u_result_buffer.g_result[1].u_result_ram.u_sram .A_BIST_REN),
+    .addr    (dut.\u_core.u_result_buffer.g_result[1].u_result_ram.u_sram .A_BIST_ADDR),
+    .din     (dut.\u_core.u_result_buffer.g_result[1].u_result_ram.u_sram .A_BIST_DIN),
+    .bm      (dut.\u_core.u_result_buffer.g_result[1].u_result_ram.u_sram .A_BIST_BM),
+    .dout    (dut.\u_core.u_result_buffer.g_result[1].u_result_ram.u_sram .A_DOUT)
+  );
+
+  // Run settings
+  int break_macro = -1;
+  real poll_us = 10.0;
+  real limit_us = 400.0;
+  int errors = 0;
+  logic finished = 1'b0;
+
+  // Reporting
+  function automatic void note(input string text);
+    $display("%11.3f us  %s", $realtime / 1000.0, text);
+  endfunction
+
+  function automatic void fail(input string text);
+    errors++;
+    if (errors <= 25)
+      $display("%11.3f us  ERROR: %s", $realtime / 1000.0, text);
+  endfunction
+
+  task automatic finish_run();
+    if (!finished) begin
+      finished = 1'b1;
+      if (errors == 0)
+        $display("BENCH PASS");
+      else
+        $display("BENCH FAIL (%0d errors)", errors);
+      $finish;
+    end
+  endtask
+
+  // Core clock on an exact 9.775 ns grid
+  initial begin : core_clock
+    longint half;
+    half = 0;
+    #(5.0);
+    forever begin
+      clk = ~clk;
+      half++;
+      #(5.0 + half * CorePeriod / 2.0 - $realtime);
+    end
+  end
+
+  // Ring and TAP clocks, off the core clock's grid
+  initial begin : ring_clock
+    #(23.3);
+    forever begin
+      ring_clk = 1'b1;
+      #(RingPeriod / 2.0);
+      ring_clk = 1'b0;
+      #(RingPeriod / 2.0);
+    end
+  end
+
+  initial begin : tap_clock
+    #(61.7);
+    forever begin
+      tap_tck = 1'b1;
+      #(TckPeriod / 2.0);
+      tap_tck = 1'b0;
+      #(TckPeriod / 2.0);
+    end
+  end
+
+  // Watchdog on simulated time
+  initial begin : watchdog
+    void'($value$plusargs("limit_us=%f", limit_us));
+    #(limit_us * 1000.0);
+    fail($sformatf("no verdict after %0.1f us of simulated time", limit_us));
+    finish_run();
+  end
+
+  // Stuck data-out bit for the negative run
+  initial begin : break_macro_force
+    if ($value$plusargs("break_macro=%d", break_macro)) begin
+      note($sformatf("forcing A_DOUT[0] of macro %0d to 0", break_macro));
+      case (break_macro)
+        0: force dut.\u_core.u_sample_buffer.g_bank[0].u_bank_ram.u_sram .A_DOUT[0] = 1'b0;
+        1: force dut.\u_core.u_sample_buffer.g_bank[1].u_bank_ram.u_sram .A_DOUT[0] = 1'b0;
+        2: force dut.\u_core.u_sample_buffer.g_bank[2].u_bank_ram.u_sram .A_DOUT[0] = 1'b0;
+        3: force dut.\u_core.u_sample_buffer.g_bank[3].u_bank_ram.u_sram .A_DOUT[0] = 1'b0;
+        4: force dut.\u_core.u_sample_buffer.g_bank[4].u_bank_ram.u_sram .A_DOUT[0] = 1'b0;
+        5: force dut.\u_core.u_sample_buffer.g_bank[5].u_bank_ram.u_sram .A_DOUT[0] = 1'b0;
+        6: force dut.\u_core.u_sample_buffer.g_bank[6].u_bank_ram.u_sram .A_DOUT[0] = 1'b0;
+        7: force dut.\u_core.u_sample_buffer.g_bank[7].u_bank_ram.u_sram .A_DOUT[0] = 1'b0;
+        8: force dut.\u_core.u_result_buffer.g_result[0].u_result_ram.u_sram .A_DOUT[0] = 1'b0;
+        9: force dut.\u_core.u_result_buffer.g_result[1].u_result_ram.u_sram .A_DOUT[0] = 1'b0;
+        default: begin
+          fail($sformatf("no macro %0d to break", break_macro));
+          finish_run();
+        end
+      endcase
+    end
+  end
+
+  // TAP driver
+  // tap_tms and tap_tdi change a tenth of a period after the falling edge, and tap_tdo is sampled at the rising edge.
+  int tap_state = TapReset;
+
+  function automatic int tap_next(input int state, input logic tms);
+    case (state)
+      TapReset:     return tms ? TapReset : TapIdle;
+      TapIdle:      return tms ? TapSelectDr : TapIdle;
+      TapSelectDr:  return tms ? TapSelectIr : TapCaptureDr;
+      TapCaptureDr: return tms ? TapExit1Dr : TapShiftDr;
+      TapShiftDr:   return tms ? TapExit1Dr : TapShiftDr;
+      TapExit1Dr:   return tms ? TapUpdateDr : TapPauseDr;
+      TapPauseDr:   return tms ? TapExit2Dr : TapPauseDr;
+      TapExit2Dr:   return tms ? TapUpdateDr : TapShiftDr;
+      TapUpdateDr:  return tms ? TapSelectDr : TapIdle;
+      TapSelectIr:  return tms ? TapReset : TapCaptureIr;
+      TapCaptureIr: return tms ? TapExit1Ir : TapShiftIr;
+      TapShiftIr:   return tms ? TapExit1Ir : TapShiftIr;
+      TapExit1Ir:   return tms ? TapUpdateIr : TapPauseIr;
+      TapPauseIr:   return tms ? TapExit2Ir : TapPauseIr;
+      TapExit2Ir:   return tms ? TapUpdateIr : TapShiftIr;
+      default:      return tms ? TapSelectDr : TapIdle;
+    endcase
+  endfunction
+
+  task automatic tap_step(input logic tms, input logic tdi, output logic tdo);
+    @(negedge tap_tck);
+    #(TckPeriod / 10.0);
+    tap_tms = tms;
+    tap_tdi = tdi;
+    @(posedge tap_tck);
+    tdo = tap_tdo;
+    if (tap_state == TapShiftDr || tap_state == TapShiftIr) begin
+      if (tdo !== 1'b0 && tdo !== 1'b1)
+        fail($sformatf("tap_tdo is %b in a shift state", tdo));
+    end else if (tdo !== 1'bz) begin
+      fail($sformatf("tap_tdo is driven (%b) in TAP state %0d", tdo, tap_state));
+    end
+    tap_state = tap_trst_n ? tap_next(tap_state, tms) : TapReset;
+  endtask
+
+  task automatic tap_idle(input int cycles);
+    logic tdo;
+    repeat (cycles) tap_step(1'b0, 1'b0, tdo);
+  endtask
+
+  task automatic tap_ir(input logic [3:0] code);
+    logic tdo;
+    logic [3:0] captured;
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    for (int index = 0; index < 4; index++) begin
+      tap_step(index == 3, code[index], tdo);
+      captured[index] = tdo;
+    end
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    if (captured !== 4'b0001)
+      fail($sformatf("Capture-IR shifted out %b, not 0001", captured));
+  endtask
+
+  task automatic tap_dr(input int length, input logic [31:0] data_in, output logic [31:0] data_out);
+    logic tdo;
+    data_out = '0;
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    for (int index = 0; index < length; index++) begin
+      tap_step(index == length - 1, data_in[index], tdo);
+      data_out[index] = tdo;
+    end
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+  endtask
+
+  logic [31:0] idcode_read;
+
+  task automatic check_idcode(input string when);
+    logic [31:0] value;
+    tap_dr(32, 32'h0, value);
+    idcode_read = value;
+    if (value !== IdCode)
+      fail($sformatf("IDCODE %s reads %08h, not %08h", when, value, IdCode));
+    else
+      note($sformatf("IDCODE %s reads %08h", when, value));
+  endtask
+
+  task automatic bist_ctrl_write(input logic run, input logic [20:0] previous);
+    logic [31:0] value;
+    tap_dr(21, {11'h0, run, LastAddress, AllMacros}, value);
+    if (value[20:0] !== previous)
+      fail($sformatf("BIST_CTRL captured %06h, expected %06h", value[20:0], previous));
+    note($sformatf("BIST_CTRL written with run %b, last %0d, select %03h", run, LastAddress, AllMacros));
+  endtask
+
+  task automatic bist_status_read(output logic [15:0] status);
+    logic [31:0] value;
+    tap_dr(16, 32'h0, value);
+    status = value[15:0];
+    if (status[15:13] !== 3'b000)
+      fail($sformatf("BIST_STATUS %04h has nonzero bits [15:13]", status));
+  endtask
+
+  // Per-macro results
+  int macro_problems = 0;
+
+  task automatic report_macros(input logic [9:0] flags);
+    u_monitor_0.report(flags[0], break_macro == 0, macro_problems);
+    u_monitor_1.report(flags[1], break_macro == 1, macro_problems);
+    u_monitor_2.report(flags[2], break_macro == 2, macro_problems);
+    u_monitor_3.report(flags[3], break_macro == 3, macro_problems);
+    u_monitor_4.report(flags[4], break_macro == 4, macro_problems);
+    u_monitor_5.report(flags[5], break_macro == 5, macro_problems);
+    u_monitor_6.report(flags[6], break_macro == 6, macro_problems);
+    u_monitor_7.report(flags[7], break_macro == 7, macro_problems);
+    u_monitor_8.report(flags[8], break_macro == 8, macro_problems);
+    u_monitor_9.report(flags[9], break_macro == 9, macro_problems);
+  endtask
+
+  // Test sequence
+  initial begin : test_sequence
+    logic [15:0] status;
+    logic tdo;
+    int polls;
+    real started_us;
+
+    void'($value$plusargs("poll_us=%f", poll_us));
+    u_monitor_0.plan(LastAddress);
+    u_monitor_1.plan(LastAddress);
+    u_monitor_2.plan(LastAddress);
+    u_monitor_3.plan(LastAddress);
+    u_monitor_4.plan(LastAddress);
+    u_monitor_5.plan(LastAddress);
+    u_monitor_6.plan(LastAddress);
+    u_monitor_7.plan(LastAddress);
+    u_monitor_8.plan(LastAddress);
+    u_monitor_9.plan(LastAddress);
+
+    // Release rst_n 3 ns after a clk edge, after eight cycles low
+    repeat (8) @(posedge clk);
+    #(3.0);
+    rst_n = 1'b1;
+    note("rst_n released");
+
+    // Release tap_trst_n, then reset the TAP through tap_tms as well
+    repeat (3) @(posedge tap_tck);
+    @(negedge tap_tck);
+    #(TckPeriod / 10.0);
+    tap_trst_n = 1'b1;
+    repeat (5) tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    note("TAP reset, in Run-Test/Idle");
+
+    // Read the IDCODE selected by the reset
+    check_idcode("after reset");
+
+    // Request the run with select and last set first
+    tap_ir(IrBistCtrl);
+    bist_ctrl_write(1'b0, 21'h0);
+    bist_ctrl_write(1'b1, {1'b0, LastAddress, AllMacros});
+    started_us = $realtime / 1000.0;
+
+    // Poll BIST_STATUS until done
+    tap_ir(IrBistStatus);
+    bist_status_read(status);
+    note($sformatf("first poll: BIST_STATUS %04h", status));
+    if (status[11] !== 1'b1 || status[10] !== 1'b0 || status[12] !== 1'b1)
+      fail($sformatf("BIST_STATUS %04h just after the request, expected busy, not done, run seen", status));
+    polls = 1;
+    while (status[10] !== 1'b1 && (^status) !== 1'bx) begin
+      tap_idle(int'(poll_us * 1000.0 / TckPeriod));
+      bist_status_read(status);
+      polls++;
+      note($sformatf("poll %0d: BIST_STATUS %04h, busy %b done %b, March accesses %0d/%0d on bank 0, %0d/%0d on result A",
+                     polls, status, status[11], status[10], u_monitor_0.seen, u_monitor_0.expected,
+                     u_monitor_8.seen, u_monitor_8.expected));
+    end
+    if ((^status) === 1'bx)
+      fail($sformatf("BIST_STATUS %04h has unknown bits", status));
+
+    // Check the final status and each macro
+    $display("bist netlist: BIST_STATUS %04h after %0d polls, done %b busy %b run %b fail flags %03h, run took %0.1f us",
+             status, polls, status[10], status[11], status[12], status[9:0], $realtime / 1000.0 - started_us);
+    if (status[11] !== 1'b0 || status[12] !== 1'b1)
+      fail($sformatf("BIST_STATUS %04h at done, busy still set or run not seen", status));
+    if (status[9:0] !== 10'h0)
+      fail($sformatf("fail flags %03h set", status[9:0]));
+    report_macros(status[9:0]);
+    if (macro_problems != 0)
+      fail($sformatf("%0d macro checks failed", macro_problems));
+
+    // Clear the request and check that done holds
+    tap_ir(IrBistCtrl);
+    bist_ctrl_write(1'b0, {1'b1, LastAddress, AllMacros});
+    tap_ir(IrBistStatus);
+    bist_status_read(status);
+    note($sformatf("after run cleared: BIST_STATUS %04h", status));
+    if (status[10] !== 1'b1 || status[12] !== 1'b0 || status[11] !== 1'b0)
+      fail($sformatf("BIST_STATUS %04h after run cleared, expected done, not busy, run not seen", status));
+
+    // Load IDCODE by instruction
+    tap_ir(IrIdcode);
+    check_idcode("by instruction");
+
+    $display("bist netlist: IDCODE %08h (expected %08h), %0d bench errors", idcode_read, IdCode, errors);
+    finish_run();
+  end
+
+endmodule
