@@ -131,8 +131,27 @@ Other checks
    * - ``make capture-timing``
      - setup and hold of a scan capture cycle, with the ring and core
        flip-flops both on ``clk``
+   * - ``make fill-check``
+     - every row gap filled, and every instance within 250 um of a spare
+       group, on the final database
+   * - ``make scan-sim``
+     - a pseudo-random flush of all four chains of the final netlist at the
+       shift period, each chain's length against the stitching report and no
+       unknown at ``scan_out``
+   * - ``make bist-sim``
+     - the memory BIST of the final netlist driven through the TAP: IDCODE,
+       a full March C- on all ten macros, the fail flags, and every macro
+       access against the March C- sequence at its pins
 
 Each of these own checks was seen to fail on a bad input: a register
 without reset (``tests/xcheck``), a misspelt port in the SDC
-(``tests/gate``), a moved and mirrored bank (``--break-bank``), and limits
-below the measured clock and hold figures.
+(``tests/gate``), a moved and mirrored bank (``--break-bank``), an empty row
+gap (``--break-fill``), a flip-flop skipped in a chain (``--break-chain``), a
+stuck read bit in one macro (``--break-macro``), and limits below the
+measured clock and hold figures.
+
+The two netlist simulations are functional. The kit's Icarus models pass a
+new value through a zero-delay clock tree before the flip-flop samples the
+old one, so both give every flip-flop and latch output a delay of 100 ps in a
+run-time copy of the netlist. Neither reads SDF, so shift and BIST timing
+rest on the sign-off command's timing in the ``shift`` and ``mbist`` modes.

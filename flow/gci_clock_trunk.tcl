@@ -2,7 +2,10 @@
 
 # Find the pad cell behind a chip port, past its bond pad
 proc port_pad {port} {
-  set bterm [[ord::get_db_block] findBTerm [string map {\[ \\\[ \] \\\]} $port]]
+  set bterm [[ord::get_db_block] findBTerm $port]
+  if {$bterm eq "NULL"} {
+    set bterm [[ord::get_db_block] findBTerm [string map {\[ \\\[ \] \\\]} $port]]
+  }
   if {$bterm eq "NULL"} {
     error "GCI: no port $port"
   }

@@ -60,7 +60,7 @@ opt_clean -purge
 # Tie constants and split buses
 setundef -zero
 hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
-splitnets -ports
+splitnets
 insbuf -buf sg13g2_buf_1 A X
 opt_clean -purge
 check -assert
