@@ -55,7 +55,7 @@ if [ -n "$break_macro" ] && ! [[ "$break_macro" =~ ^[0-9]$ ]]; then
   give_up "--break-macro takes a macro number from 0 to 9, not '$break_macro'"
 fi
 [ -f "$netlist" ] || give_up "no netlist at $netlist"
-for tool in iverilog vvp timeout; do
+for tool in iverilog vvp timeout stdbuf; do
   command -v $tool > /dev/null || give_up "$tool is not on PATH"
 done
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
@@ -73,8 +73,13 @@ done
 say "netlist $netlist ($(wc -c < "$netlist") bytes, sha256 $(sha256sum "$netlist" | cut -c1-16))"
 say "simulator $(iverilog -V 2>&1 | head -1)"
 
-# Check the instances the bench reaches into
+# Check the vector ports and the instances the bench reaches into
 grep -q "^module gci_chip" "$netlist" || give_up "the netlist has no module gci_chip"
+ports=('input [7:0] link_data' 'output [7:0] out_data' 'input [3:0] scan_in' 'output [3:0] scan_out')
+for port in "${ports[@]}"; do
+  pattern=$(sed 's/[][]/\\&/g; s/ /\\s+/g' <<< "$port")
+  grep -qE "^\s*$pattern\s*;" "$netlist" || give_up "the netlist declares no port $port"
+done
 macros=(
   'u_core.u_sample_buffer.g_bank[0].u_bank_ram.u_sram'
   'u_core.u_sample_buffer.g_bank[1].u_bank_ram.u_sram'
@@ -128,7 +133,7 @@ if [ -n "$break_macro" ]; then
 fi
 echo "bist netlist: simulating, time limit $time_limit s"
 run_started=$(date +%s)
-timeout "$time_limit" vvp -n "$out/bench.vvp" "${plusargs[@]}" 2>&1 | tee "$out/run.log"
+timeout "$time_limit" stdbuf -oL vvp -n "$out/bench.vvp" "${plusargs[@]}" 2>&1 | tee "$out/run.log"
 ran=${PIPESTATUS[0]}
 run_seconds=$(( $(date +%s) - run_started ))
 

@@ -30,7 +30,7 @@ done
 netlist=${netlist:-$GCI_BUILD/6_final.v}
 
 # Check the tools and inputs
-for tool in iverilog vvp python3 timeout; do
+for tool in iverilog vvp python3 timeout stdbuf; do
   command -v $tool > /dev/null || fail "$tool not on PATH"
 done
 [ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT not set"
@@ -66,8 +66,9 @@ iverilog -g2012 -DFUNCTIONAL -s gci_scan_shift_tb -o "$out/sim.vvp" \
 echo "scan-shift: compiled in $(( $(date +%s) - start )) s"
 
 # Simulate with a time limit
+# vvp buffers its output when it goes to a file, so it is run line-buffered to show the progress lines as they come.
 : > "$out/sim.log"
-timeout "$limit" vvp -n "$out/sim.vvp" $(cat "$out/gci_scan_plusargs") > "$out/sim.log" 2>&1 &
+timeout "$limit" stdbuf -oL vvp -n "$out/sim.vvp" $(cat "$out/gci_scan_plusargs") > "$out/sim.log" 2>&1 &
 simulation=$!
 trap 'kill $simulation 2> /dev/null' EXIT
 tail -n +1 -f "$out/sim.log" --pid=$simulation | grep --line-buffered "^scan-shift:"

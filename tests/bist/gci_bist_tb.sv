@@ -46,14 +46,7 @@ module gci_bist_tb;
   gci_chip dut (
     .clk             (clk),
     .rst_n           (rst_n),
-    .\link_data[0]   (1'b0),
-    .\link_data[1]   (1'b0),
-    .\link_data[2]   (1'b0),
-    .\link_data[3]   (1'b0),
-    .\link_data[4]   (1'b0),
-    .\link_data[5]   (1'b0),
-    .\link_data[6]   (1'b0),
-    .\link_data[7]   (1'b0),
+    .link_data       (8'h00),
     .link_valid      (1'b0),
     .link_frame      (1'b0),
     .link_strobe     (1'b0),
@@ -68,10 +61,7 @@ module gci_bist_tb;
     .tap_tdo         (tap_tdo),
     .scan_en         (1'b0),
     .scan_mode       (1'b0),
-    .\scan_in[0]     (1'b0),
-    .\scan_in[1]     (1'b0),
-    .\scan_in[2]     (1'b0),
-    .\scan_in[3]     (1'b0)
+    .scan_in         (4'h0)
   );
 
   // Port monitors on the ten macros

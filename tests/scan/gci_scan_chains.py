@@ -47,10 +47,14 @@ def escaped(name):
     return name if re.fullmatch(r"[A-Za-z_][\w$]*", name) else "\\" + name + " "
 
 
+def written(net):
+    return net.strip() + " " if net.startswith("\\") else net.strip()
+
+
 def connect(statement, pin, net):
-    """Connect a pin of an instance statement to another net"""
+    """Connect a pin of an instance statement to another net, given as written in Verilog"""
     pattern = r"\." + pin + r"\s*\(\s*(\\\S+\s|[^\s()]*)\s*\)"
-    statement, count = re.subn(pattern, lambda _: f".{pin}({escaped(net)})", statement)
+    statement, count = re.subn(pattern, lambda _: f".{pin}({net})", statement)
     if count != 1:
         fail(f"cannot find pin {pin} in {statement.strip()[:80]}")
     return statement
@@ -63,6 +67,8 @@ class Netlist:
         self.pins = {}
         self.spans = {}
         self.nets = set()
+        self.ports = {}
+        self.spellings = {}
         self.loads = {}
         self.alias = {}
         start = self.text.find(");", self.text.find("module gci_chip"))
@@ -79,7 +85,11 @@ class Netlist:
                 continue
             match = DECLARATION.match(statement)
             if match:
-                self.nets.update(plain(name) for name in re.findall(r"\\\S+|[A-Za-z_][\w$]*", match.group(3)))
+                names = [plain(name) for name in re.findall(r"\\\S+|[A-Za-z_][\w$]*", match.group(3))]
+                self.nets.update(names)
+                if match.group(1) != "wire":
+                    width = re.sub(r"\s", "", match.group(2) or "")
+                    self.ports.update((name, (match.group(1), width)) for name in names)
                 continue
             match = ASSIGN.match(statement)
             if match:
@@ -89,7 +99,11 @@ class Netlist:
             if not match:
                 fail(f"unparsed statement in {path}: {statement.strip()[:120]}")
             name = plain(match.group(2))
-            pins = {pin: plain(net) for pin, net in PIN.findall(match.group(4))}
+            pins = {}
+            for pin, net in PIN.findall(match.group(4)):
+                pins[pin] = plain(net)
+                if self.spellings.setdefault(pins[pin], written(net)) != written(net):
+                    fail(f"net {pins[pin]} is written both as {self.spellings[pins[pin]]} and as {net.strip()}")
             if not pins and match.group(4).strip():
                 fail(f"unparsed connections of {name}")
             self.cells[name] = match.group(1).strip()
@@ -103,6 +117,10 @@ class Netlist:
                     self.nets.add(net)
                     self.loads.setdefault(self.net(net), []).append((name, pin))
 
+    def spell(self, name):
+        """Return a net as the netlist writes it, as a bit of a vector port or as an escaped name"""
+        return self.spellings.get(name) or escaped(name)
+
     def net(self, name):
         while name in self.alias:
             name = self.alias[name]
@@ -111,6 +129,20 @@ class Netlist:
     def statement(self, name):
         start, end = self.spans[name]
         return self.text[start:end]
+
+
+def check_ports(netlist):
+    """Check that the scan pads of every chain sit on its bit of the scan_in and scan_out vector ports"""
+    for port, direction, pad in (("scan_in", "input", "u_pad_scan_in"), ("scan_out", "output", "u_pad_scan_out")):
+        if netlist.ports.get(port) != (direction, f"[{CHAINS - 1}:0]"):
+            fail(f"netlist has no port {direction} [{CHAINS - 1}:0] {port}")
+        for chain in range(CHAINS):
+            net = netlist.pins.get(f"{pad}_{chain}", {}).get("pad")
+            if net is None or netlist.spell(net) != f"{port}[{chain}]":
+                found = netlist.spell(net).strip() if net else "nothing"
+                fail(f"pad {pad}_{chain} is on {found}, not on bit {chain} of port {port}")
+    print(f"scan-chains: pads of chains 0 to {CHAINS - 1} on scan_in[{CHAINS - 1}:0] and scan_out[{CHAINS - 1}:0]",
+          flush=True)
 
 
 def pass_cell(cell):
@@ -224,7 +256,7 @@ def write_simulation_netlist(netlist, out_path, bypass=None):
             if net:
                 launch = f"gci_scan_launch_{len(declarations)}"
                 declarations.append(f" wire {launch};\n")
-                assignments.append(f" assign #{OUTPUT_DELAY} {escaped(net)} = {launch};\n")
+                assignments.append(f" assign #{OUTPUT_DELAY} {netlist.spell(net)} = {launch};\n")
                 statement = connect(statement, pin, launch)
         edits[name] = statement
         counts[cell] = counts.get(cell, 0) + 1
@@ -233,7 +265,8 @@ def write_simulation_netlist(netlist, out_path, bypass=None):
 
     # Bypass one chain cell
     if bypass:
-        edits[bypass[0]] = connect(edits.get(bypass[0], netlist.statement(bypass[0])), "SCD", bypass[1])
+        edits[bypass[0]] = connect(edits.get(bypass[0], netlist.statement(bypass[0])), "SCD",
+                                   netlist.spell(bypass[1]))
 
     # Rename instances that share a name with a net
     # Verilog has one name space for both in a module, and Icarus rejects such a netlist.
@@ -247,6 +280,8 @@ def write_simulation_netlist(netlist, out_path, bypass=None):
     if clashes:
         print(f"scan-chains: {len(clashes)} instances share their name with a net, which Verilog forbids, "
               f"and are renamed in the simulation copy ({', '.join(clashes[:3])}, ...)", flush=True)
+    else:
+        print("scan-chains: no instance shares its name with a net, none renamed", flush=True)
 
     pieces = []
     position = 0
@@ -276,6 +311,7 @@ def main():
     print(f"scan-chains: reading {arguments.netlist}", flush=True)
     netlist = Netlist(arguments.netlist)
     print(f"scan-chains: {len(netlist.cells)} instances", flush=True)
+    check_ports(netlist)
 
     # Check that every cell has a kit model or a stub
     model_files = [arguments.pdk / KIT / "sg13g2_stdcell/verilog/sg13g2_stdcell.v",

@@ -41,19 +41,11 @@ module gci_scan_shift_tb;
   // Hold the TAP and the ring clock still, since scan mode moves the ring registers onto clk
   gci_chip dut (
     .clk(clk), .rst_n(rst_n),
-    .\link_data[0] (1'b0), .\link_data[1] (1'b0), .\link_data[2] (1'b0), .\link_data[3] (1'b0),
-    .\link_data[4] (1'b0), .\link_data[5] (1'b0), .\link_data[6] (1'b0), .\link_data[7] (1'b0),
-    .link_valid(1'b0), .link_frame(1'b0), .link_strobe(1'b0),
-    .\out_data[0] (out_data[0]), .\out_data[1] (out_data[1]), .\out_data[2] (out_data[2]),
-    .\out_data[3] (out_data[3]), .\out_data[4] (out_data[4]), .\out_data[5] (out_data[5]),
-    .\out_data[6] (out_data[6]), .\out_data[7] (out_data[7]),
-    .out_valid(out_valid), .out_last(out_last), .out_irq(out_irq), .out_ready(1'b0),
+    .link_data(8'h00), .link_valid(1'b0), .link_frame(1'b0), .link_strobe(1'b0),
+    .out_data(out_data), .out_valid(out_valid), .out_last(out_last), .out_irq(out_irq), .out_ready(1'b0),
     .ring_clk(1'b0), .ring_sdi(1'b0), .ring_load(1'b0), .ring_sdo(ring_sdo),
     .tap_tck(1'b0), .tap_tms(1'b1), .tap_tdi(1'b0), .tap_trst_n(1'b0), .tap_tdo(tap_tdo),
-    .scan_en(1'b1), .scan_mode(1'b1),
-    .\scan_in[0] (scan_in[0]), .\scan_in[1] (scan_in[1]), .\scan_in[2] (scan_in[2]), .\scan_in[3] (scan_in[3]),
-    .\scan_out[0] (scan_out[0]), .\scan_out[1] (scan_out[1]), .\scan_out[2] (scan_out[2]),
-    .\scan_out[3] (scan_out[3])
+    .scan_en(1'b1), .scan_mode(1'b1), .scan_in(scan_in), .scan_out(scan_out)
   );
 
   initial begin
