@@ -72,33 +72,57 @@ proc add_clock_buffer {name master_name input_net x y {sig_type CLOCK}} {
   return $net
 }
 
-# Place trunk buffers along a path, the first on its first point and the last on its end
-# Returns the source net followed by the output net of every buffer.
-proc build_trunk {source_net waypoints} {
-  set length 0.0
+# Split a path of waypoints into legs of {from to length}
+proc path_legs {waypoints} {
   set legs {}
   foreach from [lrange $waypoints 0 end-1] to [lrange $waypoints 1 end] {
     set leg [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
     lappend legs [list $from $to $leg]
-    set length [expr {$length + $leg}]
   }
+  return $legs
+}
+
+proc path_length {legs} {
+  set length 0.0
+  foreach leg $legs {
+    set length [expr {$length + [lindex $leg 2]}]
+  }
+  return $length
+}
+
+# Find the point at a distance along a path
+proc path_point {legs distance} {
+  foreach leg $legs {
+    lassign $leg from to leg_length
+    if {$distance <= $leg_length + 1e-6} {
+      set fraction [expr {$leg_length > 0 ? $distance / $leg_length : 0.0}]
+      return [list [expr {[lindex $from 0] + $fraction * ([lindex $to 0] - [lindex $from 0])}] \
+        [expr {[lindex $from 1] + $fraction * ([lindex $to 1] - [lindex $from 1])}]]
+    }
+    set distance [expr {$distance - $leg_length}]
+  }
+  return [lindex $legs end 1]
+}
+
+# Place trunk buffers along a path, the first on its first point and the last on its end
+# Returns the source net followed by the output net of every buffer.
+proc build_trunk {source_net waypoints} {
+  set legs [path_legs $waypoints]
+  set length [path_length $legs]
   set segments [expr {max(1, int(ceil($length / $::clock_trunk_spacing)))}]
   set nets [list $source_net]
   for {set index 0} {$index <= $segments} {incr index} {
-    set distance [expr {$length * $index / $segments}]
-    foreach leg $legs {
-      lassign $leg from to leg_length
-      if {$distance <= $leg_length + 1e-6} {
-        set fraction [expr {$leg_length > 0 ? $distance / $leg_length : 0.0}]
-        set x [expr {[lindex $from 0] + $fraction * ([lindex $to 0] - [lindex $from 0])}]
-        set y [expr {[lindex $from 1] + $fraction * ([lindex $to 1] - [lindex $from 1])}]
-        break
-      }
-      set distance [expr {$distance - $leg_length}]
-    }
+    lassign [path_point $legs [expr {$length * $index / $segments}]] x y
     lappend nets [add_clock_buffer $::clock_trunk_prefix$index $::clock_trunk_buffer [lindex $nets end] $x $y]
   }
   return $nets
+}
+
+# Mean delay of one trunk stage, from the first trunk buffer's output to the last one's
+proc trunk_stage_delay {trunk_nets} {
+  set first [driver_iterm [lindex $trunk_nets 1]]
+  set last [driver_iterm [lindex $trunk_nets end]]
+  return [expr {([clock_arrival $last] - [clock_arrival $first]) / ([llength $trunk_nets] - 2)}]
 }
 
 # Latest rising clock arrival at an instance pin, in seconds
@@ -213,23 +237,36 @@ proc hang_macros {pin_groups} {
     }
     set target [expr {$target / [llength $registers]}]
     set first [[[ord::get_db_block] findInst ${base}_clock_0] findITerm A]
-    set stage [expr {[clock_arrival [lindex $pins 0]] - [clock_arrival $first]}]
-    set more [expr {int(round(($target - [clock_arrival [lindex $pins 0]]) / $stage))}]
+    set arrival [clock_arrival [lindex $pins 0]]
+    set stage [expr {$arrival - [clock_arrival $first]}]
+    set more [expr {int(round(($target - $arrival) / $stage))}]
     set more [expr {max(0, min($more, $::macro_clock_stages - 1))}]
-    for {set index 1} {$index <= $more} {incr index} {
-      set output [add_clock_buffer ${base}_clock_$index $::macro_clock_buffer $output $x $y]
+    set output [extend_chain $output $pins $more ${base}_clock 1 $x $y $::macro_clock_buffer]
+    dict set results $name [list $net $output [expr {$more + 1}] $target [llength $registers] $x $y $base $more $arrival]
+  }
+  estimate_parasitics -placement
+
+  # Add the stages still missing at the measured delay of the added ones
+  # The first stage drives the macro pins, which load it more than a buffer loads each added stage.
+  set rounds {}
+  dict for {name result} $results {
+    lappend rounds [list [lindex $result 8] [lindex $result 9] [clock_arrival [lindex [dict get $pin_groups $name] 0]]]
+  }
+  set stage [added_stage_delay $rounds]
+  if {$stage ne ""} {
+    foreach name [dict keys $results] round $rounds {
+      lassign [dict get $results $name] net output stages target count x y base
+      set more [expr {int(round(($target - [lindex $round 2]) / $stage))}]
+      set more [expr {max(0, min($more, $::macro_clock_stages - $stages))}]
+      extend_chain $output [dict get $pin_groups $name] $more ${base}_clock $stages $x $y $::macro_clock_buffer
+      dict set results $name [list $net $output [expr {$stages + $more}] $target $count]
     }
-    foreach pin $pins {
-      $pin disconnect
-      $pin connect $output
-    }
-    dict set results $name [list $net [expr {$more + 1}] $target [llength $registers]]
+    estimate_parasitics -placement
   }
 
   # Report each macro against its read registers
-  estimate_parasitics -placement
   dict for {name result} $results {
-    lassign $result net stages target count
+    lassign $result net output stages target count
     set arrival [clock_arrival [lindex [dict get $pin_groups $name] 0]]
     puts [format "GCI: %s on %s through %d buffers, arrival %.3f ns against %.3f ns at %d read registers" \
       $name [$net getName] $stages [expr {$arrival * 1e9}] [expr {$target * 1e9}] $count]
@@ -420,10 +457,96 @@ proc rebuild_gate_branch {gate} {
     [$gate getName] $x $y [llength $old] [expr {$index + 1}] [llength $sinks]]
 }
 
+# Count the points of a list that fall on a macro or its halo
+proc points_on_macros {points} {
+  if {![info exists ::macro_boxes]} {
+    set ::macro_boxes {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend ::macro_boxes [list [expr {[ord::dbu_to_microns [$box xMin]] - $::macro_halo}] \
+          [expr {[ord::dbu_to_microns [$box yMin]] - $::macro_halo}] [expr {[ord::dbu_to_microns [$box xMax]] + $::macro_halo}] \
+          [expr {[ord::dbu_to_microns [$box yMax]] + $::macro_halo}]]
+      }
+    }
+  }
+  set count 0
+  foreach box $::macro_boxes {
+    lassign $box left bottom right top
+    foreach point $points {
+      lassign $point x y
+      if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
+        incr count
+      }
+    }
+  }
+  return $count
+}
+
+# Number of feed stages between two points
+proc feed_stages {distance} {
+  if {$distance <= $::clock_trunk_spacing} {
+    return 0
+  }
+  return [expr {int(ceil($distance / $::clock_trunk_spacing))}]
+}
+
+# Drive a clock gate's pin from a distant tap through a chain of trunk buffers
+# The first buffer stands beside the tap's driver, so the tap net sees one input however far the gate is, and the
+# rest share the path evenly. Of the two L-shaped paths the one with fewer buffers on macros is taken. Returns the
+# chain's buffers.
+proc feed_gate {iterm tap_net} {
+  set driver [driver_iterm $tap_net]
+  lassign [inst_centre [$driver getInst]] from_x from_y
+  lassign [inst_centre [$iterm getInst]] to_x to_y
+  set distance [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+  set stages [feed_stages $distance]
+  set best ""
+  foreach corner [list [list $to_x $from_y] [list $from_x $to_y]] {
+    set legs [path_legs [list [list $from_x $from_y] $corner [list $to_x $to_y]]]
+    set points {}
+    for {set index 0} {$index < $stages} {incr index} {
+      lappend points [path_point $legs [expr {$distance * $index / $stages}]]
+    }
+    set blocked [points_on_macros $points]
+    if {$best eq "" || $blocked < [lindex $best 0]} {
+      set best [list $blocked $points]
+    }
+  }
+  set net $tap_net
+  set buffers {}
+  foreach point [lindex $best 1] {
+    set name clock_feed_[incr ::clock_feed_count]
+    set net [add_clock_buffer $name $::clock_trunk_buffer $net {*}$point]
+    lappend buffers [[ord::get_db_block] findInst $name]
+  }
+  $iterm disconnect
+  $iterm connect $net
+  return $buffers
+}
+
+# Remove feed buffers that drive nothing, from a net back up to its tap
+# The removed nets are remembered, because a re-tap pass lists its taps before it moves any gate.
+proc remove_feed {net} {
+  while {$net ne "NULL" && [llength [$net getITerms]] == 1} {
+    set driver [driver_iterm $net]
+    if {$driver eq "" || ![string match clock_feed_* [[$driver getInst] getName]]} {
+      break
+    }
+    set inst [$driver getInst]
+    set input [[input_iterm $inst] getNet]
+    set ::removed_feed_nets($net) 1
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
 # Move late clock gates to a tree net that is earlier by their lateness
-# A gate's clock pin may join any tree net with a free load whose driver's arrival lies within the tolerance below
-# the arrival that the gate needs. Of those the nearest is taken.
-proc retap_late_gates {root_net target} {
+# A gate's clock pin may join any tree net with a free load whose arrival, plus one trunk stage for every feed buffer
+# that a distant tap needs, lies within the tolerance below the arrival that the gate needs. Of those the nearest is
+# taken.
+proc retap_late_gates {root_net target feed_stage} {
   set taps {}
   foreach net [tree_nets $root_net] {
     set driver [driver_iterm $net]
@@ -444,6 +567,7 @@ proc retap_late_gates {root_net target} {
     }
   }
   set moved 0
+  set fed 0
   foreach item $gates {
     lassign $item iterm wanted
     set inst [$iterm getInst]
@@ -451,42 +575,99 @@ proc retap_late_gates {root_net target} {
     set candidates {}
     foreach tap $taps {
       lassign $tap tap_net tap_arrival tap_x tap_y
+      if {[info exists ::removed_feed_nets($tap_net)]} {
+        continue
+      }
       if {[llength [$tap_net getITerms]] > $::cts_cluster_size || $tap_net eq [$iterm getNet]} {
         continue
       }
-      if {$tap_arrival < $wanted - $::clock_tap_tolerance || $tap_arrival > $wanted} {
+      set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+      set arrival [expr {$tap_arrival + [feed_stages $distance] * $feed_stage}]
+      if {$arrival < $wanted - $::clock_tap_tolerance || $arrival > $wanted} {
         continue
       }
-      lappend candidates [list [expr {abs($tap_x - $x) + abs($tap_y - $y)}] $tap_net]
+      lappend candidates [list $distance $tap_net]
     }
 
     # Try the nearest taps and keep a move only if the gate's registers come nearer the target
-    # The arrival at a tap leaves out the wire to a distant gate, so each move is measured.
+    # The arrival at a tap leaves out the wire to the gate, so each move is measured.
     set old_net [$iterm getNet]
     set old_error [expr {abs([load_arrival $iterm] - $target)}]
     foreach candidate [lrange [lsort -real -index 0 $candidates] 0 [expr {$::clock_retap_tries - 1}]] {
-      set tap_net [lindex $candidate 1]
-      $iterm disconnect
-      $iterm connect $tap_net
+      lassign $candidate distance tap_net
+      if {[feed_stages $distance]} {
+        set buffers [feed_gate $iterm $tap_net]
+      } else {
+        set buffers {}
+        $iterm disconnect
+        $iterm connect $tap_net
+      }
       estimate_parasitics -placement
       set new_error [expr {abs([load_arrival $iterm] - $target)}]
       if {$new_error < $old_error} {
+        remove_feed $old_net
         incr moved
+        if {[llength $buffers]} {
+          incr fed
+        }
         break
       }
       $iterm disconnect
       $iterm connect $old_net
+      if {[llength $buffers]} {
+        remove_feed [[output_iterm [lindex $buffers end]] getNet]
+      }
       estimate_parasitics -placement
     }
   }
-  puts [format "GCI: %d of %d late clock gates moved up the tree, target %.3f ns" $moved [llength $gates] [expr {$target * 1e9}]]
+  puts [format "GCI: %d of %d late clock gates moved up the tree, %d of them through feed buffers, target %.3f ns" \
+    $moved [llength $gates] $fed [expr {$target * 1e9}]]
+}
+
+# Add buffers behind the end of a chain, move its loads to the last, and return the last's output net
+proc extend_chain {output loads count base first x y master} {
+  for {set index $first} {$index < $first + $count} {incr index} {
+    set output [add_clock_buffer ${base}_$index $master $output $x $y]
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  return $output
+}
+
+proc mean_load_arrival {iterms} {
+  set sum 0.0
+  foreach iterm $iterms {
+    set sum [expr {$sum + [load_arrival $iterm]}]
+  }
+  return [expr {$sum / [llength $iterms]}]
+}
+
+# Mean delay of the stages added in a round, from {added before after} of each chain, or an empty string
+proc added_stage_delay {rounds} {
+  set delay 0.0
+  set stages 0
+  foreach round $rounds {
+    lassign $round added before after
+    if {$added > 0} {
+      set delay [expr {$delay + $after - $before}]
+      incr stages $added
+    }
+  }
+  if {$stages == 0} {
+    return ""
+  }
+  return [expr {$delay / $stages}]
 }
 
 # Delay early loads of the tree with buffer chains, net by net
-# The first stage of each chain measures the delay of one stage, which sets how many more bring the loads to the target.
+# The first stage of each chain measures the delay of one stage, which sets how many more bring the loads to the
+# target. The first stage drives the spread loads and is slower than the stages added behind it, so a second round
+# adds the stages still missing at the delay that the added stages were measured to have.
 proc pad_early_loads {nets target prefix {skip {}}} {
-  set chains {}
-  set index 0
+  # Find every net's early loads before the first buffer goes in, so the timer is updated once
+  set groups {}
   foreach net $nets {
     set early {}
     set sum 0.0
@@ -500,41 +681,86 @@ proc pad_early_loads {nets target prefix {skip {}}} {
         set sum [expr {$sum + $arrival}]
       }
     }
-    if {![llength $early]} {
-      continue
+    if {[llength $early]} {
+      lappend groups [list $net $early $sum]
     }
+  }
+
+  set chains {}
+  set index 0
+  foreach group $groups {
+    lassign $group net early sum
     lassign [point_centre $early] x y
-    set output [add_clock_buffer ${prefix}_${index}_0 $::clock_pad_buffer $net $x $y]
+    set loads {}
     foreach point $early {
-      [lindex $point 2] disconnect
-      [lindex $point 2] connect $output
+      lappend loads [lindex $point 2]
     }
-    lappend chains [list $index $output [expr {$sum / [llength $early]}] [lindex $early 0 2] $x $y]
+    set output [extend_chain $net $loads 1 ${prefix}_${index} 0 $x $y $::clock_pad_buffer]
+    lappend chains [list ${prefix}_${index} $output $loads $x $y 1 [expr {$sum / [llength $early]}]]
     incr index
   }
   estimate_parasitics -placement
+
+  # Add stages at the delay of the first
   set stages 0
+  set first_round {}
+  set next {}
   foreach chain $chains {
-    lassign $chain index output before probe x y
-    set after [load_arrival $probe]
+    lassign $chain base output loads x y count before
+    set after [mean_load_arrival $loads]
     set stage [expr {max($after - $before, 10e-12)}]
-    set more [expr {max(0, min(int(round(($target - $after) / $stage)), $::clock_pad_stages - 1))}]
-    set loads {}
-    foreach iterm [$output getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend loads $iterm
+    set more [expr {max(0, min(int(round(($target - $after) / $stage)), $::clock_pad_stages - $count))}]
+    set output [extend_chain $output $loads $more $base $count $x $y $::clock_pad_buffer]
+    lappend first_round [list $more $after]
+    lappend next [list $base $output $loads $x $y [expr {$count + $more}]]
+    incr stages [expr {$count + $more}]
+  }
+  estimate_parasitics -placement
+
+  # Add the stages still missing
+  set rounds {}
+  foreach chain $next round $first_round {
+    lappend rounds [list {*}$round [mean_load_arrival [lindex $chain 2]]]
+  }
+  set stage [added_stage_delay $rounds]
+  set late_stages 0
+  if {$stage ne ""} {
+    foreach chain $next round $rounds {
+      lassign $chain base output loads x y count
+      set more [expr {max(0, min(int(round(($target - [lindex $round 2]) / $stage)), $::clock_pad_stages - $count))}]
+      extend_chain $output $loads $more $base $count $x $y $::clock_pad_buffer
+      incr late_stages $more
+    }
+    estimate_parasitics -placement
+  }
+  puts [format "GCI: %d early tree nets padded with %d buffers, %d of them in the second round, target %.3f ns" \
+    [llength $chains] [expr {$stages + $late_stages}] $late_stages [expr {$target * 1e9}]]
+}
+
+# List the buffers, clock gates and clock muxes below a clock net
+proc clock_tree_insts {net} {
+  set found {}
+  set seen($net) 1
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {![$iterm isInputSignal] || [info exists seen($inst)]} {
+        continue
+      }
+      if {[string match sg13g2_buf_* $master] || $master eq $::clock_gate_cell || [string match $::clock_mux_pattern $master]} {
+        set seen($inst) 1
+        lappend found $inst
+        set output [[output_iterm $inst] getNet]
+        if {$output ne "NULL"} {
+          lappend pending $output
+        }
       }
     }
-    for {set stage_index 1} {$stage_index <= $more} {incr stage_index} {
-      set output [add_clock_buffer ${prefix}_${index}_$stage_index $::clock_pad_buffer $output $x $y]
-    }
-    foreach iterm $loads {
-      $iterm disconnect
-      $iterm connect $output
-    }
-    incr stages [expr {$more + 1}]
   }
-  puts [format "GCI: %d early tree nets padded with %d buffers, target %.3f ns" [llength $chains] $stages [expr {$target * 1e9}]]
+  return $found
 }
 
 # Print setup slack at the slow corner and hold slack at the fast corner

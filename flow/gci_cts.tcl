@@ -155,14 +155,16 @@ $link_clock_pin connect $root_net
 estimate_parasitics -placement
 
 # Balance gated branches against the free registers
-# The link registers are delayed on their own branch, because the output port's gates behind the link gate
-# come late already.
-set balance_target [free_register_arrival $root_net]
+# The target is measured again before each step, because every move loads the tree above it. The link registers
+# are delayed on their own branch, because the output port's gates behind the link gate come late already.
+set feed_stage [trunk_stage_delay $trunk_nets]
+puts [format "GCI: trunk stage %.3f ns for feed buffers" [expr {$feed_stage * 1e9}]]
 set clock_retap_tries 3
 foreach pass {1 2} {
-  retap_late_gates $root_net $balance_target
+  retap_late_gates $root_net [free_register_arrival $root_net] $feed_stage
   estimate_parasitics -placement
 }
+set balance_target [free_register_arrival $root_net]
 pad_early_loads [tree_nets [[$link_gate findITerm GCLK] getNet]] $balance_target link_clock_pad
 estimate_parasitics -placement
 pad_early_loads [tree_nets $root_net] $balance_target clock_pad [list $link_gate]
@@ -174,6 +176,19 @@ foreach iterm $macro_pins {
   dict lappend pin_groups [[$iterm getInst] getName] $iterm
 }
 hang_macros $pin_groups
+
+# Legalize the tree and hold it in place through repair
+# Hold is repaired against the clock arrivals of the legal tree, so the legalizer must not move the tree's cells
+# to make room for the hold buffers.
+detailed_placement
+set tree_insts {}
+foreach inst [clock_tree_insts $clock_net] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus FIRM
+    lappend tree_insts $inst
+  }
+}
+puts "GCI: [llength $tree_insts] clock tree cells legalized and fixed for repair"
 
 # Time with propagated clocks, then repair setup and hold
 set ::clock_tree_built 1
@@ -188,10 +203,13 @@ set repair_start [clock seconds]
 repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent $cts_hold_buffer_percent
 puts "GCI: hold repair [expr {[clock seconds] - $repair_start}] s"
 
-# Legalize
+# Legalize, then release the tree
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+foreach inst $tree_insts {
+  $inst setPlacementStatus PLACED
+}
 
 # Report timing at both corners
 estimate_parasitics -placement
