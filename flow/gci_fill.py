@@ -2,15 +2,18 @@
 import time
 import pya
 
-# Metal fill by layer: GDS layer, large square, small square, distance between squares
-# The sizes follow the kit's own fill scripts.
+# Metal fill by layer: GDS layer, large square and its distance, small square and its distance
+# Small squares go where no large one fits, kept 1 um from the large ones, so open ground keeps the large squares'
+# density. On Metal2 to Metal5 they are 0.6 um squares 0.3 um apart, since 1 um squares at a 2.5 um pitch left the
+# logic band under the 25% local density.
 METAL_FILL = [
-    ("Metal1", 8, 3.5, 1.0, 1.5),
-    ("Metal2", 10, 3.5, 1.0, 1.5),
-    ("Metal3", 30, 4.0, 1.0, 2.0),
-    ("Metal4", 50, 4.0, 1.0, 2.0),
-    ("Metal5", 67, 4.0, 1.0, 2.0),
+    ("Metal1", 8, 3.5, 1.5, 1.0, 1.5),
+    ("Metal2", 10, 3.5, 1.5, 0.6, 0.3),
+    ("Metal3", 30, 4.0, 2.0, 0.6, 0.3),
+    ("Metal4", 50, 4.0, 2.0, 0.6, 0.3),
+    ("Metal5", 67, 4.0, 2.0, 0.6, 0.3),
 ]
+SMALL_TO_LARGE = 1.0
 METAL_KEEP_OUT = 0.42
 TOP_METAL_FILL = [("TopMetal1", 126), ("TopMetal2", 134)]
 TOP_METAL_BOX = (5.0, 10.0)
@@ -23,6 +26,8 @@ SLIT = 24
 EDGE_SEAL = (39, 0)
 TRANS = (26, 0)
 NO_METAL_FILLER = (160, 0)
+DFPAD = (41, 0)
+PAD_KEEP_OUT = 8.0
 SRAM_PREFIX = "RM_IHPSG13_"
 
 layout = pya.Layout()
@@ -99,26 +104,40 @@ area = inside.bbox()
 print(f"GCI: seal ring merged, fill inside {area.to_dtype(dbu)}")
 trans = flat(TRANS)
 
+# Keep fill off the bond pads and their 7 um of exit metal
+pads = flat(DFPAD).sized(um(PAD_KEEP_OUT))
+
 # Fill Metal1 to Metal5
 # Large squares go first, small ones into what is left, each kept clear of drawn metal and of the large squares.
-for name, number, large, small, distance in METAL_FILL:
+def tile(free, number, size, distance, name):
+    """Squares of a size on a grid fixed to the origin, a distance apart, wherever their surroundings of half the
+    distance lie in the free region. Returns them as a region."""
+    half = um(distance) // 2
+    square = layout.create_cell(f"GCI_FILL_{name}")
+    square.shapes(layout.layer(number, FILL)).insert(pya.Box(0, 0, um(size), um(size)))
+    holder = layout.create_cell(f"GCI_FILL_{name}_HOLDER")
+    holder.fill_region(free, square.cell_index(), pya.Box(-half, -half, um(size) + half, um(size) + half), pya.Point(0, 0))
+    holder.flatten(True)
+    shapes = holder.shapes(layout.layer(number, FILL))
+    placed = pya.Region(shapes)
+    top.shapes(layout.layer(number, FILL)).insert(shapes)
+    holder.delete()
+    return placed
+
+
+for name, number, large, large_distance, small, small_distance in METAL_FILL:
     start = time.time()
-    obstacles = flat((number, 0), (number, 2), (number, NOFILL), (number, SLIT), NO_METAL_FILLER) + trans.sized(um(1.0))
-    pitch = um(large + distance)
-    big = keep_clear(grid(area, um(large), um(large), pitch, pitch), um(METAL_KEEP_OUT), obstacles, inside)
-    pitch = um(small + distance)
-    taken = pya.Region()
-    for box in big:
-        taken.insert(box)
-    rest = keep_clear(grid(area, um(small), um(small), pitch, pitch), um(distance), taken)
-    rest = keep_clear(rest, um(METAL_KEEP_OUT), obstacles, inside)
-    insert(big + rest, number)
-    print(f"GCI: {name} fill {len(big)} large and {len(rest)} small squares in {time.time() - start:.0f} s")
+    obstacles = flat((number, 0), (number, 2), (number, NOFILL), (number, SLIT), NO_METAL_FILLER) + trans.sized(um(1.0)) + pads
+    keep_out = obstacles.sized(um(METAL_KEEP_OUT))
+    big = tile(inside - keep_out.sized(-(um(large_distance) // 2)), number, large, large_distance, name + "_LARGE")
+    free = inside - keep_out.sized(-(um(small_distance) // 2)) - big.sized(um(max(small_distance, SMALL_TO_LARGE)) - um(small_distance) // 2)
+    rest = tile(free, number, small, small_distance, name + "_SMALL")
+    print(f"GCI: {name} fill {big.count()} large and {rest.count()} small squares in {time.time() - start:.0f} s")
 
 # Fill TopMetal1 and TopMetal2
 for name, number in TOP_METAL_FILL:
     start = time.time()
-    obstacles = flat((number, 0), (number, 2), (number, NOFILL), (number, SLIT), NO_METAL_FILLER) + trans.sized(um(4.9))
+    obstacles = flat((number, 0), (number, 2), (number, NOFILL), (number, SLIT), NO_METAL_FILLER) + trans.sized(um(4.9)) + pads
     width, height = (um(value) for value in TOP_METAL_BOX)
     spacing = um(TOP_METAL_DISTANCE)
     boxes = keep_clear(grid(area, width, height, width + spacing, height + spacing), um(TOP_METAL_KEEP_OUT), obstacles, inside)
