@@ -28,7 +28,8 @@ TRANS = (26, 0)
 NO_METAL_FILLER = (160, 0)
 DFPAD = (41, 0)
 PAD_KEEP_OUT = 8.0
-SRAM_PREFIX = "RM_IHPSG13_"
+# Cells that sign-off reads as black boxes, whose whole outline is kept free of fill on the layers they use
+BLACK_BOX_PREFIXES = ("RM_IHPSG13_", "sg13g2_IOPad", "sg13g2_Corner", "sg13g2_Filler", "bondpad_")
 
 layout = pya.Layout()
 layout.read(in_gds)
@@ -42,15 +43,17 @@ def um(value):
 
 
 def flat(*layers):
-    """The layers' shapes in the top cell's frame, with the outline of each SRAM that uses them in place of its shapes."""
+    """The layers' shapes in the top cell's frame, with the outline of each black box that uses them in place of its
+    shapes."""
     region = pya.Region()
     for number, datatype in layers:
         index = layout.layer(number, datatype)
         shapes = top.begin_shapes_rec(index)
-        shapes.unselect_cells(SRAM_PREFIX + "*")
+        for prefix in BLACK_BOX_PREFIXES:
+            shapes.unselect_cells(prefix + "*")
         region.insert(shapes)
         for instance in top.each_inst():
-            if instance.cell.name.startswith(SRAM_PREFIX) and not instance.cell.bbox(index).empty():
+            if instance.cell.name.startswith(BLACK_BOX_PREFIXES) and not instance.cell.bbox(index).empty():
                 region.insert(instance.bbox())
     return region
 

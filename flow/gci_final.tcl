@@ -1,7 +1,8 @@
 # Final checks
 
 source [file join [file dirname [info script]] gci_load.tcl]
-load_stage 10_droute.odb
+source [file join [file dirname [info script]] gci_names.tcl]
+load_stage 10_eco.odb
 load_constraints
 set_propagated_clock [all_clocks]
 
@@ -13,18 +14,7 @@ foreach net {VDD VSS} {
   check_power_grid -net $net
 }
 
-# Rename each net that shares its name with an instance
-# The tree and padding buffers drive nets named after themselves, which a Verilog netlist cannot hold.
-set renamed 0
-set block [ord::get_db_block]
-foreach inst [$block getInsts] {
-  set net [$block findNet [$inst getName]]
-  if {$net ne "NULL"} {
-    $net rename "[$inst getName]_net"
-    incr renamed
-  }
-}
-puts "GCI: $renamed nets renamed apart from their instances"
+rename_clashing_nets
 
 # Write the final database and the DEF for streaming
 # Both are written ahead of extraction, which drops the router's patches.

@@ -5,10 +5,14 @@ load_stage 8_cts.odb
 load_constraints
 set_propagated_clock [all_clocks]
 
-# Keep only the bond pad pin of each pad terminal
+# Keep only the bond pad pin of each signal pad terminal
 # The detailed router takes one pin a terminal (DRT-0302). The pad cell's own pin abuts the bond pad on TopMetal2,
-# so the terminal stays on the bond pad.
+# so the terminal stays on the bond pad. Supply terminals keep a pin on every supply pad, since the router leaves
+# them alone and the drop analysis feeds each supply at its pins.
 foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
   set largest ""
   set largest_area 0
   foreach pin [$bterm getBPins] {

@@ -4,9 +4,10 @@ KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KLAYOUT_KIT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz
 DRC_THREADS ?= $(NUM_CORES)
 
-.PHONY: route final gds drc-klayout fill-check
+.PHONY: route eco final gds drc-klayout fill-check
 
 route: $(GCI_BUILD)/10_droute.odb
+eco: $(GCI_BUILD)/10_eco.odb
 final: $(GCI_BUILD)/6_final.odb
 gds: $(GCI_BUILD)/6_final.gds $(GCI_BUILD)/6_final.png
 drc-klayout: $(GCI_BUILD)/drc_klayout/summary.txt
@@ -15,7 +16,14 @@ $(GCI_BUILD)/10_droute.odb: $(STAMPS)/route.sha $(GCI_BUILD)/8_cts.odb $(STAMPS)
 	$(OPENROAD) flow/gci_route.tcl > $(GCI_BUILD)/logs/10_route.log 2>&1 || (tail -20 $(GCI_BUILD)/logs/10_route.log; exit 1)
 	grep "GCI:" $(GCI_BUILD)/logs/10_route.log
 
-$(GCI_BUILD)/6_final.odb: $(STAMPS)/final.sha $(GCI_BUILD)/10_droute.odb $(STAMPS)/sdc.sha
+# Repair timing on extracted parasitics and route the changed nets again
+$(GCI_BUILD)/10_eco.odb: $(STAMPS)/eco.sha $(STAMPS)/extract.sha $(STAMPS)/names.sha $(GCI_BUILD)/10_droute.odb $(STAMPS)/sdc.sha
+	GCI_EXTRACT_STAGE=10_droute $(OPENROAD) flow/gci_extract.tcl > $(GCI_BUILD)/logs/10_extract.log 2>&1 \
+	  || (tail -20 $(GCI_BUILD)/logs/10_extract.log; exit 1)
+	$(OPENROAD) flow/gci_eco.tcl > $(GCI_BUILD)/logs/10_eco.log 2>&1 || (tail -20 $(GCI_BUILD)/logs/10_eco.log; exit 1)
+	grep "GCI:" $(GCI_BUILD)/logs/10_eco.log
+
+$(GCI_BUILD)/6_final.odb: $(STAMPS)/final.sha $(STAMPS)/names.sha $(GCI_BUILD)/10_eco.odb $(STAMPS)/sdc.sha
 	$(OPENROAD) flow/gci_final.tcl > $(GCI_BUILD)/logs/11_final.log 2>&1 || (tail -20 $(GCI_BUILD)/logs/11_final.log; exit 1)
 	grep "GCI:" $(GCI_BUILD)/logs/11_final.log
 

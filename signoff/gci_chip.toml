@@ -158,6 +158,11 @@ from = ["u_core.bist_select*", "u_core.bist_last*", "u_core.bist_fail*"]
 reason = "Select and last address are held while the synchronised run flag enables their capture, and the fail flags while the synchronised done flag does."
 
 # Scan
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "Lockup latches (sg13g2_dllrq_1 with RESET_B tied high) that stitching places where a chain passes between the ring and core clock domains."
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
