@@ -21,6 +21,22 @@ if {$reset_source eq ""} {
   error "GCI: no scan bypass mux behind [$reset_flop getName]"
 }
 build_reset_tree $reset_source core_reset_tree {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+# Build the TAP clock's nets as trees of the same kind
+# The tree builder is given the core clock's nets alone, which left tap_tck driving 34 loads from its pad and a TAP
+# clock gate driving 21, against the fanout limit of 8.
+set tap_clock_net [[[port_pad tap_tck] findITerm $pad_core_output] getNet]
+set tap_clock_nets [list $tap_clock_net]
+foreach iterm [$tap_clock_net getITerms] {
+  if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] eq $clock_gate_cell} {
+    lappend tap_clock_nets [[[$iterm getInst] findITerm GCLK] getNet]
+  }
+}
+set index 0
+foreach net $tap_clock_nets {
+  build_reset_tree $net tap_clock_tree_$index {sg13g2_buf_4 sg13g2_buf_8} CLOCK
+  incr index
+}
 estimate_parasitics -placement
 repair_design
 

@@ -113,13 +113,14 @@ pads = flat(DFPAD).sized(um(PAD_KEEP_OUT))
 # Fill Metal1 to Metal5
 # Large squares go first, small ones into what is left, each kept clear of drawn metal and of the large squares.
 def tile(free, number, size, distance, name):
-    """Squares of a size on a grid fixed to the origin, a distance apart, wherever their surroundings of half the
-    distance lie in the free region. Returns them as a region."""
-    half = um(distance) // 2
+    """Squares of a size on a grid fixed to the origin, a distance apart, wherever they lie wholly in the free
+    region. Returns them as a region."""
+    pitch = um(size + distance)
     square = layout.create_cell(f"GCI_FILL_{name}")
     square.shapes(layout.layer(number, FILL)).insert(pya.Box(0, 0, um(size), um(size)))
     holder = layout.create_cell(f"GCI_FILL_{name}_HOLDER")
-    holder.fill_region(free, square.cell_index(), pya.Box(-half, -half, um(size) + half, um(size) + half), pya.Point(0, 0))
+    holder.fill_region(free, square.cell_index(), pya.Box(0, 0, um(size), um(size)), pya.Vector(pitch, 0),
+                       pya.Vector(0, pitch), pya.Point(0, 0))
     holder.flatten(True)
     shapes = holder.shapes(layout.layer(number, FILL))
     placed = pya.Region(shapes)
@@ -131,9 +132,10 @@ def tile(free, number, size, distance, name):
 for name, number, large, large_distance, small, small_distance in METAL_FILL:
     start = time.time()
     obstacles = flat((number, 0), (number, 2), (number, NOFILL), (number, SLIT), NO_METAL_FILLER) + trans.sized(um(1.0)) + pads
+    # A square must lie wholly outside the keep-outs, so thin wires, which a shrunk keep-out would lose, stay clear.
     keep_out = obstacles.sized(um(METAL_KEEP_OUT))
-    big = tile(inside - keep_out.sized(-(um(large_distance) // 2)), number, large, large_distance, name + "_LARGE")
-    free = inside - keep_out.sized(-(um(small_distance) // 2)) - big.sized(um(max(small_distance, SMALL_TO_LARGE)) - um(small_distance) // 2)
+    big = tile(inside - keep_out, number, large, large_distance, name + "_LARGE")
+    free = inside - keep_out - big.sized(um(max(small_distance, SMALL_TO_LARGE)))
     rest = tile(free, number, small, small_distance, name + "_SMALL")
     print(f"GCI: {name} fill {big.count()} large and {rest.count()} small squares in {time.time() - start:.0f} s")
 

@@ -11,6 +11,15 @@ remove_buffers
 # Place globally
 set_routing_layers -signal $signal_layers
 global_placement -density $place_density -timing_driven -skip_io
+
+# Give every tied pin a tie cell of its own beside it
+# Synthesis leaves the chip one tie-high and one tie-low cell, whose nets reached 804 pins at a slew of 6 ns, and
+# placement buffers no tie net.
+set tie_separation 2.0
+foreach tie [list $tie_low $tie_high] {
+  set library [get_name [get_property [lindex [get_lib_cells [lindex $tie 0]] 0] library]]
+  repair_tie_fanout -separation $tie_separation $library/[lindex $tie 0]/[lindex $tie 1]
+}
 estimate_parasitics -placement
 
 # Repair slew, capacitance and fanout

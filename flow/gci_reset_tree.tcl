@@ -4,7 +4,7 @@
 # Placement buffers the net as it buffers any high-fanout net, which left a chain of about 5 ns to the far clears.
 # The tree here clusters the loads by location, eight to a buffer, and climbs level by level to one buffer at the
 # centre of the loads, so every clear sees about the same depth.
-proc build_reset_tree {source_net prefix masters} {
+proc build_reset_tree {source_net prefix masters {sig_type SIGNAL}} {
   set block [ord::get_db_block]
 
   # Collect the loads behind the placement buffers
@@ -37,7 +37,7 @@ proc build_reset_tree {source_net prefix masters} {
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $net
   }
-  puts "GCI: reset net [$source_net getName]: [llength $buffers] placement buffers removed, [llength $sinks] loads"
+  puts "GCI: net [$source_net getName]: [llength $buffers] placement buffers removed, [llength $sinks] loads"
 
   # Build the tree from the loads upwards
   set points {}
@@ -51,7 +51,7 @@ proc build_reset_tree {source_net prefix masters} {
     set index 0
     foreach cluster [split_points $points $::cts_cluster_size] {
       lassign [point_centre $cluster] x y
-      set net [add_clock_buffer ${prefix}_${level}_$index $master $source_net $x $y SIGNAL]
+      set net [add_clock_buffer ${prefix}_${level}_$index $master $source_net $x $y $sig_type]
       foreach point $cluster {
         [lindex $point 2] disconnect
         [lindex $point 2] connect $net
@@ -59,7 +59,7 @@ proc build_reset_tree {source_net prefix masters} {
       lappend next [list $x $y [input_iterm [$block findInst ${prefix}_${level}_$index]]]
       incr index
     }
-    puts "GCI: reset tree level $level: $index $master"
+    puts "GCI: $prefix level $level: $index $master"
     set points $next
     incr level
   }

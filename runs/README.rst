@@ -81,3 +81,35 @@ the clock tree, clocks are ideal. Hold is at the fast corner.
      -
      -
      -
+   * - 008 reset tree, measured re-taps
+     - clock tree
+     - -0.164
+     - -0.731
+     - +0.023
+     -
+     -
+     -
+   * - 009 routing of the tree database
+     - detailed route
+     - -1.113 (global route)
+     - -8.99
+     - -0.361
+     - 0
+     - 0 router
+     - 2,395,083 with macros
+   * - 011 re-taps through feed chains
+     - clock tree
+     - -0.094
+     - -12.43
+     - +0.037
+     -
+     -
+     -
+   * - 012 timing repair, sign-off run 2
+     - GDS, whole sign-off
+     - -0.412
+     - -3.86
+     - -0.042
+     - 0
+     - 0 router; deck not finished
+     - 2,397,122 with macros

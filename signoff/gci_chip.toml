@@ -157,6 +157,12 @@ scheme = "qualified"
 from = ["u_core.bist_select*", "u_core.bist_last*", "u_core.bist_fail*"]
 reason = "Select and last address are held while the synchronised run flag enables their capture, and the fail flags while the synchronised done flag does."
 
+# Decks
+# The extra rule tables are left out, as a release run leaves them out above 10,000 cells. With them the deck ran
+# for over two hours on this chip.
+[decks]
+extra_rules = false
+
 # Scan
 [[allow]]
 what = "latch"

@@ -9,38 +9,55 @@ bin with a noise-floor sum through a byte-wide output port. It is a 72-pad chip
 on IHP SG13G2 at 102.3 MHz with ten SRAM macros, configured over a daisy-chained
 ring and tested through scan and a memory BIST behind an IEEE 1149.1 TAP.
 
-![Placed chip](runs/gci_place.png)
+![Routed chip](runs/gci_final.png)
 
-The design is **not signed off**. The full-size chip is synthesized, placed,
-scan-stitched and timed at placement. A first clock tree exists but misses its
-targets, and a first routing and GDS pass was made without a tree. Closing the
-tree, routing it, and the full sign-off run are the next work.
+The design is **not signed off**. The full-size chip has been routed, repaired
+on its routed parasitics, streamed with the kit's seal ring and density fill,
+and put through the sign-off run in all three modes at the slow, typical and
+fast corners (run 012). DRC and LVS have not yet been judged on the GDS with
+corrected fill. Every miss stands with its figure in `signoff/pending`. The main ones are setup (-0.41 ns on 20 sign-tree
+endpoints), one hold endpoint (-0.04 ns), the tie-net and TAP-clock slews,
+and antennas on 18 nets.
+
+The RTL is frozen at commit `8cad06a`. Synthesis gives 684,949 um2 of
+standard cells and the macros take 1,421,666 um2, so 54% utilization sets a
+square core of 1,977 um and a square die of 2,697 um (run 010).
 
 ## Targets and results
 
-Figures are from commit `c590de6` as built by `.ci/run` from a clean clone
-(bench, coverage, mutants, placement), except where a run in `runs/` is named.
+Figures of the first rows are from commit `c590de6` as built by `.ci/run`
+from a clean clone (bench, coverage, mutants, placement). The layout figures
+are from the routed chip of runs 009 and 012, built by the flow of commit
+`e9c87e0` with two differences that run 009 and run 012 record: the database
+was synthesised with split ports and carries run 008's clock tree, since the
+tree stage of run 011 came later. `make signoff` at a later commit rebuilds
+all of it.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | cycles a bin, 8 lanes | at most 330 | 325.3 (24-bin workload) | bench `+test=workload` |
 | search of 192 bins | at most 204,600 cycles | 62,464 (325.3 x 192) | bench `+test=workload` |
 | bench on the RTL | every run passes | 12 of 12 | `make bench` |
+| bench on both netlists | every run passes | 12 of 12 on each | sign-off run 2 (run 012) |
 | RTL coverage | 90% of lines and branches | 98.6% and 97.2% | `make bench` |
 | mutants caught | 26 of 30 and 14 of 20 | 27 of 30 and 20 of 20 | `make bench` |
 | placed cells | about 33,000 (ceiling 66,000) | 42,991 | run 004 |
 | starting utilization | 54% | 53.9% | run 004 |
-| setup WNS at placement, slow corner | within about -0.5 ns | +0.134 ns (TNS 0) | run 004 |
-| clock insertion from the pad | 3.5 ns | 3.509 ns after repair, missed (3.401 ns before repair) | run 007 |
-| clock skew | 0.6 ns | 1.069 ns, missed (0.897 ns before repair) | run 007 |
-| scan capture hold, ring and core on `clk` | 0 ns | +0.016 ns at fast | run 007 |
+| clock insertion from the pad | 3.5 ns | 3.184 ns routed (run 008's tree); 2.968 ns with the current tree stage | runs 008, 011 |
+| clock skew | 0.6 ns | 0.684 ns routed, missed; 0.365 ns with the current tree stage, not yet routed | runs 008, 011 |
+| setup, slow corner, sign-off | 0 ns | -0.412 ns, 20 endpoints | run 012 |
+| hold, fast corner, sign-off | 0 ns | -0.042 ns, 1 endpoint | run 012 |
+| output clock-to-out into 10 pF | 12 ns | about 9.9 ns (`out_last`) | run 012 |
+| scan capture hold, ring and core on `clk` | 0 ns | +0.023 ns at fast | run 008 |
+| scan shift through all four chains, final netlist | passes | passes | run 012 |
+| memory BIST and TAP, final netlist, March C- on ten macros | passes | passes | run 012 |
 | four-state reset simulation | no unknown control output | passes | `make xcheck` |
-| routing | no overflow, no violation | 0 overflow, 0 violations, without a clock tree | run 006 |
-| antennas | clean | 50 nets after detailed route | run 006 |
-| static IR drop | 1.6% at the workload | not yet measured | |
-| output clock-to-out | 12 ns into 10 pF | not yet measured | |
-| DRC | clean | Metal2 to Metal4 fill density, Pad.fR (27 of 31 tables) | run 006 |
-| LVS | clean | not yet run | |
+| routing | no overflow, no violation | 0 overflow, 0 router violations | runs 009, 012 |
+| antennas | clean | 18 nets | run 012 |
+| row-gap fill and spare reach | every gap, 250 um | every gap, 239.0 um | run 012 |
+| static IR drop | 1.6% at the workload | 0.41% VDD, 0.42% VSS | run 012 |
+| DRC | clean | not yet judged on the corrected GDS | run 012 |
+| LVS | clean | 27 shorts from faulty fill, since corrected; the corrected GDS not yet compared | run 012 |
 
 ## Using the repository
 
@@ -56,7 +73,9 @@ outside the checkout.
 | `make place` | synthesis, floorplan, macros, scan replacement, power grid and placement into `build/gci_chip/` |
 | `make cts` | scan stitching and the clock tree |
 | `make clock-report`, `make capture-timing` | insertion and skew from the clock pad, and scan capture timing, on the clock-tree database |
-| `make route final gds` | routing, the final database, and the GDS with seal ring and fill |
+| `make route eco final gds` | routing, timing repair on the routed parasitics, the final database, and the GDS with seal ring and fill |
+| `make scan-sim`, `make bist-sim`, `make fill-check` | scan shift and memory BIST simulations of the final netlist, and the row-gap fill and spare reach |
+| `make signoff` | the whole level from a clean checkout to GDS, every own check and `signoff run` (hours; outside CI) |
 | `make lanes-sim` | the core's unit bench at 6, 7 and 8 lanes |
 | `make vectors` | regenerates `tests/cases/` from the reference model |
 | `make bench` | `signoff run` of lock, design, bench, coverage and mutants |
@@ -80,27 +99,33 @@ CI runs `.ci/run`, which installs pytest and calls `make test`.
 
 ## Open items
 
-The sign-off command's open checks are listed with their reasons in
+The sign-off command's open checks are listed with their figures in
 `signoff/pending`. Also open:
 
+- The routed chip carries run 008's clock tree, which misses the skew target
+  by 0.084 ns. The current tree stage meets it (run 011) but has not been
+  routed.
+- Synthesis gives the chip one tie-high and one tie-low cell, whose nets
+  reach 804 pins with a slew of up to 6.2 ns. The tie cells need to be split
+  per load before placement.
+- `tap_tck` has no clock tree (fanout 34), and a clock gate drives 21 loads
+  unbuffered.
+- The timing repair stage has no antenna round, so the rerouted nets left 18
+  antenna nets.
+- The SRAM and pad abstracts carry no antenna gate area, so nets into them
+  are not judged for antennas. The kit's stricter antenna deck has not been
+  run on the GDS.
+- The routing check counts the 44 port terminals on the bond pads as routing
+  above Metal5 (a `tool:` row); signal wires are routed on Metal1 to Metal5.
 - The chip has no boundary-scan register, so SAMPLE/PRELOAD and EXTEST are not
   provided and board interconnect test is not supported.
-- The clock tree misses its skew target and, after repair, its insertion
-  target (run 007), and the capture timing figure rests on that tree. Setup
-  after the tree misses by 1.07 ns on the reset fan-out, which needs a reset
-  tree of its own.
-- RTL simulation at 6 and 7 lanes runs only in the RTL designers' unit
-  benches, not in a committed script.
+- RTL simulation at 6 and 7 lanes runs only in the core's unit bench
+  (`make lanes-sim`), outside CI.
 - The placed cell count lies above 33,000 at every lane count; eight lanes are
   kept for the throughput limit (run 001). The sign tree is 2.2 times its
   estimated size.
 - Three mutants survive: two in the BIST's write and compare logic, which the
   kit's ideal RAM model cannot show at the ports, and one in the sequencer
   that changes nothing observable.
-- Routing, the final database and the GDS with seal ring and fill run with
-  `make route final gds`, so far only on a database without a clock tree (run
-  006): 50 antenna nets remain after detailed routing, and the Metal2 to
-  Metal4 fill is below the kit's local density.
-- There is no `make signoff` target yet, and the full sign-off run, the scan
-  shift simulation and the BIST and TAP simulation of a final netlist have not
-  been run.
+- The scan shift and BIST netlist simulations are functional, with a 100 ps
+  output delay on every storage cell and no SDF.
