@@ -113,3 +113,11 @@ the clock tree, clocks are ideal. Hold is at the fast corner.
      - 0
      - 0 router; deck not finished
      - 2,397,122 with macros
+   * - 013 current flow to the tree stage
+     - clock tree
+     - -0.094
+     - -12.43
+     - +0.037
+     -
+     -
+     -
