@@ -4,7 +4,9 @@ Runs
 Each row is one run that decided something. The records beside this table
 give the tool's own lines, the diagnosis and the fix. Timing is at the slow
 corner (1.08 V, 125 C) with 5% derates and 0.3 ns of setup uncertainty; before
-the clock tree, clocks are ideal. Hold is at the fast corner.
+the clock tree, clocks are ideal. Hold is at the fast corner. ``signoff.csv``
+is written by ``signoff run signoff/gci_chip.toml --record`` (run 012), and
+later whole runs are compared with it.
 
 .. list-table::
    :header-rows: 1
@@ -111,7 +113,7 @@ the clock tree, clocks are ideal. Hold is at the fast corner.
      - -3.86
      - -0.042
      - 0
-     - 0 router; deck not finished
+     - 0 router; 1 DRC (M2Fil.h)
      - 2,397,122 with macros
    * - 013 current flow to the tree stage
      - clock tree

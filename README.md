@@ -13,11 +13,11 @@ ring and tested through scan and a memory BIST behind an IEEE 1149.1 TAP.
 
 The design is **not signed off**. The full-size chip has been routed, repaired
 on its routed parasitics, streamed with the kit's seal ring and density fill,
-and put through the sign-off run in all three modes at the slow, typical and
-fast corners (run 012). DRC and LVS have not yet been judged on the GDS with
-corrected fill. Every miss stands with its figure in `signoff/pending`. The main ones are setup (-0.41 ns on 20 sign-tree
+and put through the whole sign-off run in all three modes at the slow,
+typical and fast corners (run 012). Every miss stands with its figure in
+`signoff/pending`. The main ones are setup (-0.41 ns on 20 sign-tree
 endpoints), one hold endpoint (-0.04 ns), the tie-net and TAP-clock slews,
-and antennas on 18 nets.
+antennas on 18 nets, and one Metal2 density window. LVS is clean.
 
 The RTL is frozen at commit `8cad06a`. Synthesis gives 684,949 um2 of
 standard cells and the macros take 1,421,666 um2, so 54% utilization sets a
@@ -28,10 +28,11 @@ square core of 1,977 um and a square die of 2,697 um (run 010).
 Figures of the first rows are from commit `c590de6` as built by `.ci/run`
 from a clean clone (bench, coverage, mutants, placement). The layout figures
 are from the routed chip of runs 009 and 012, built by the flow of commit
-`e9c87e0` with two differences that run 009 and run 012 record: the database
-was synthesised with split ports and carries run 008's clock tree, since the
-tree stage of run 011 came later. `make signoff` at a later commit rebuilds
-all of it.
+`e9c87e0` and the fill of commit `69bbed1`, with two differences that runs 009
+and 012 record: the database was synthesised with split ports and carries run
+008's clock tree, since the tree stage of run 011 came later. The placement
+ties and TAP clock trees of runs 012 and 013 are not in it either. `make
+signoff` at the current commit rebuilds all of it.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -56,8 +57,9 @@ all of it.
 | antennas | clean | 18 nets | run 012 |
 | row-gap fill and spare reach | every gap, 250 um | every gap, 239.0 um | run 012 |
 | static IR drop | 1.6% at the workload | 0.41% VDD, 0.42% VSS | run 012 |
-| DRC | clean | not yet judged on the corrected GDS | run 012 |
-| LVS | clean | 27 shorts from faulty fill, since corrected; the corrected GDS not yet compared | run 012 |
+| power at the workload | | 62.96 mW | run 012 |
+| DRC | clean | 1 marker, M2Fil.h in the central 800 um window | run 012 |
+| LVS | clean | clean | run 012 |
 
 ## Using the repository
 
@@ -112,6 +114,8 @@ The sign-off command's open checks are listed with their figures in
   unbuffered.
 - The timing repair stage has no antenna round, so the rerouted nets left 18
   antenna nets.
+- One 800 um window at the core centre has Metal2 under the 25% density,
+  since the fill now keeps clear of every wire.
 - The SRAM and pad abstracts carry no antenna gate area, so nets into them
   are not judged for antennas. The kit's stricter antenna deck has not been
   run on the GDS.
