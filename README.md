@@ -107,11 +107,11 @@ The sign-off command's open checks are listed with their figures in
 - The routed chip carries run 008's clock tree, which misses the skew target
   by 0.084 ns. The current tree stage meets it (run 011) but has not been
   routed.
-- Synthesis gives the chip one tie-high and one tie-low cell, whose nets
-  reach 804 pins with a slew of up to 6.2 ns. The tie cells need to be split
-  per load before placement.
-- `tap_tck` has no clock tree (fanout 34), and a clock gate drives 21 loads
-  unbuffered.
+- On the routed chip the one tie-high net that synthesis leaves reaches 804
+  pins with a slew of up to 6.2 ns, and `tap_tck` drives 34 loads with no
+  tree. Placement now gives every tied pin its own tie cell, and the tree
+  stage builds the TAP clock's nets as trees (run 013), but neither has been
+  routed yet.
 - The timing repair stage has no antenna round, so the rerouted nets left 18
   antenna nets.
 - One 800 um window at the core centre has Metal2 under the 25% density,
