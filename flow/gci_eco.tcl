@@ -1,4 +1,7 @@
-# Timing repair on the routed database
+# Repair of the routed database
+# Split tie nets are tied pin by pin, clock buffers over the fanout limit are split, spare flip-flops left on upper
+# tree nets move to leaf nets, and slew, capacitance, fanout, setup and hold are repaired on the extracted parasitics.
+# The changed nets are routed again, with rounds of antenna repair.
 
 source [file join [file dirname [info script]] gci_load.tcl]
 source [file join [file dirname [info script]] gci_names.tcl]
@@ -22,7 +25,7 @@ report_slack routed
 
 # Find every net whose extracted network misses a pin
 # The extractor orders a net's wires as the router wrote them, and can split one connected wire into two trees, which
-# sign-off then reads as partial parasitics. Such nets are routed again below.
+# sign-off then reads as partial parasitics. Such nets are tied pin by pin or routed again below.
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
@@ -44,18 +47,195 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
+set touched [dict create]
 
-# Repair setup, then hold, with the fill taken out
-# The repair sees extracted parasitics on the nets it leaves alone, and estimates on the ones it changes. The layer
-# adjustments of the first global route are left out, because the routed wires already hold their tracks, and with
-# both the incremental route overflowed (GRT-0116).
+proc iterm_centre {iterm} {
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc input_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# Tie each pin of a split tie net from a tie cell of its own
+# A tie net has no timing, so a cell beside each pin replaces the long net that the extractor splits. Any other split
+# net is routed again as it is.
+set ties 0
+foreach name $split_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set tie_iterm ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+      set tie_iterm $iterm
+    }
+  }
+  if {$tie_iterm eq ""} {
+    puts "GCI: $name is not a tie net and is routed again as it is"
+    dict set touched $name $net
+    continue
+  }
+  set tie_master [[$tie_iterm getInst] getMaster]
+  set tie_pin [[$tie_iterm getMTerm] getName]
+  foreach iterm [input_loads $net] {
+    set tie [odb::dbInst_create $block $tie_master ${name}_pin_tie_$ties]
+    set pin_net [odb::dbNet_create $block ${name}_pin_$ties]
+    [$tie findITerm $tie_pin] connect $pin_net
+    set inst [$iterm getInst]
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $pin_net
+    $inst setDoNotTouch $kept
+    $tie setDoNotTouch $kept
+    $tie setLocation {*}[iterm_centre $iterm]
+    $tie setPlacementStatus PLACED
+    dict set touched [$pin_net getName] $pin_net
+    incr ties
+  }
+  # The old tie cell and its net drive nothing now
+  set old_tie [$tie_iterm getInst]
+  $old_tie setDoNotTouch 0
+  odb::dbInst_destroy $old_tie
+  odb::dbNet_destroy $net
+}
+puts "GCI: $ties pins of split tie nets tied on their own"
+
+# Split every clock buffer over the fanout limit
+# The tree builder leaves the root buffer of some gated clock nets with 16 loads. The half of its loads furthest
+# right moves to a copy of the buffer at their centre.
+set clock_fanout_limit 8
+set splits 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  set loads [input_loads $net]
+  if {$driver eq "" || [llength $loads] <= $clock_fanout_limit} {
+    continue
+  }
+  set inst [$driver getInst]
+  set master [$inst getMaster]
+  if {![string match sg13g2_buf_* [$master getName]]} {
+    puts "GCI: clock net [$net getName] has [llength $loads] loads on [$master getName], left alone"
+    continue
+  }
+  set input ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      set input $iterm
+    }
+  }
+  set keyed {}
+  foreach iterm $loads {
+    lappend keyed [list [lindex [iterm_centre $iterm] 0] $iterm]
+  }
+  set moved [lmap pair [lrange [lsort -integer -index 0 $keyed] [expr {[llength $keyed] / 2}] end] {lindex $pair 1}]
+  set copy [odb::dbInst_create $block $master [$inst getName]_split]
+  set copy_net [odb::dbNet_create $block [$net getName]_split]
+  $copy_net setSigType CLOCK
+  foreach iterm [$copy getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect [$input getNet]
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $copy_net
+    }
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $moved {
+    lassign [iterm_centre $iterm] x y
+    incr sum_x $x
+    incr sum_y $y
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  $copy setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
+  $copy setPlacementStatus PLACED
+  foreach touched_net [list $net $copy_net [$input getNet]] {
+    dict set touched [$touched_net getName] $touched_net
+  }
+  puts "GCI: [$inst getName] split, [llength $moved] of [llength $loads] loads moved"
+  incr splits
+}
+puts "GCI: $splits clock buffers split"
+
+# Give each spare flip-flop on an upper tree net a clock buffer of its own
+# The tree builder hangs some spare flip-flops on the nets between tree levels, up to 490 um from their driver, and
+# run 014 read 218 ps of clock slew at the typical corner on four of them, against 150. A small buffer beside the
+# flip-flop takes the slow edge at the end of the wire and drives the clock pin alone.
+set spare_clock_master [[ord::get_db] findMaster sg13g2_buf_2]
+set buffered_spares 0
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]]} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+    continue
+  }
+  set net [$clock_pin getNet]
+  set upper 0
+  foreach iterm [input_loads $net] {
+    if {[string match clkbuf_* [[$iterm getInst] getName]]} {
+      set upper 1
+    }
+  }
+  if {!$upper} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block $spare_clock_master [$inst getName]_clkbuf]
+  set buffer_net [odb::dbNet_create $block [$inst getName]_clk]
+  $buffer_net setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $buffer_net
+  $clock_pin disconnect
+  $clock_pin connect $buffer_net
+  $buffer setLocation {*}[iterm_centre $clock_pin]
+  $buffer setPlacementStatus PLACED
+  dict set touched [$net getName] $net
+  dict set touched [$buffer_net getName] $buffer_net
+  incr buffered_spares
+}
+puts "GCI: $buffered_spares spare flip-flops on upper tree nets given a clock buffer"
+global_connect
+
+# Repair slew, capacitance, fanout, setup and hold, with the fill taken out
+# Every net gets a placement estimate, and the extracted parasitics are read over them, so the repair times the nets
+# that it leaves alone on their routed wires and estimates the ones that it changes or adds. Run 014's repair, with no
+# estimates, saw the nets of its new buffers as pin loads alone, and one of them drove 503 fF against 300 at sign-off.
+# Placement estimates run about 12% under the routed wires at the slow corner, so the margin keeps more in hand.
+# The layer adjustments of the first global route are left out, because the routed wires already hold their tracks,
+# and with both the incremental route overflowed (GRT-0116).
+# The estimates come after the fill is removed, since any edit after them leaves the estimator inconsistent (EST-0104).
+set eco_design_margin 15
 set_routing_layers -signal $signal_layers
 remove_fillers
 global_route -start_incremental
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/10_droute.$corner.spef
+}
+report_slack "edited"
 set start [clock seconds]
 # Setup is repaired by sizing and pin swaps alone, since rebuffering a net here stops on routes that the incremental
 # global route could not restore from the guides of the routed database (RSZ-0074).
-repair_design -slew_margin 5 -cap_margin 5
+repair_design -slew_margin $eco_design_margin -cap_margin $eco_design_margin
 puts "GCI: slew, capacitance and fanout repair [expr {[clock seconds] - $start}] s"
 report_slack "design repaired"
 set start [clock seconds]
@@ -68,7 +248,6 @@ detailed_placement
 report_slack repaired
 
 # Strip the wires of every net whose cells changed or moved
-set touched [dict create]
 set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -81,12 +260,6 @@ foreach inst [$block getInsts] {
     if {$net ne "NULL" && ![$net isSpecial]} {
       dict set touched [$net getName] $net
     }
-  }
-}
-foreach name $split_nets {
-  set net [$block findNet $name]
-  if {$net ne "NULL"} {
-    dict set touched $name $net
   }
 }
 foreach net [dict values $touched] {
@@ -115,7 +288,8 @@ detailed_route \
 puts "GCI: detailed route [expr {[clock seconds] - $start}] s, [count_router_markers $drc_report] violations"
 
 # Repair antennas on the new wires
-repair_wire_antennas "the repair's route" $build_dir/reports/10_eco_antennas.rpt $drc_report 1
+# Run 014's one round left 2 of 21 nets; the route stage's second round has always ended at none.
+repair_wire_antennas "the repair's route" $build_dir/reports/10_eco_antennas.rpt $drc_report 2
 
 puts "GCI: timing repair stage [expr {[clock seconds] - $stage_start}] s"
 save_stage 10_eco.odb

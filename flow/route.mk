@@ -16,7 +16,7 @@ $(GCI_BUILD)/10_droute.odb: $(STAMPS)/route.sha $(STAMPS)/antennas.sha $(GCI_BUI
 	$(OPENROAD) flow/gci_route.tcl > $(GCI_BUILD)/logs/10_route.log 2>&1 || (tail -20 $(GCI_BUILD)/logs/10_route.log; exit 1)
 	grep "GCI:" $(GCI_BUILD)/logs/10_route.log
 
-# Repair timing on extracted parasitics and route the changed nets again
+# Repair the routed database on its extracted parasitics and route the changed nets again
 $(GCI_BUILD)/10_eco.odb: $(STAMPS)/eco.sha $(STAMPS)/antennas.sha $(STAMPS)/extract.sha $(STAMPS)/names.sha $(GCI_BUILD)/10_droute.odb $(STAMPS)/sdc.sha
 	GCI_EXTRACT_STAGE=10_droute $(OPENROAD) flow/gci_extract.tcl > $(GCI_BUILD)/logs/10_extract.log 2>&1 \
 	  || (tail -20 $(GCI_BUILD)/logs/10_extract.log; exit 1)
