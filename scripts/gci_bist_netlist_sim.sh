@@ -4,9 +4,14 @@ set -uo pipefail
 command_line="$0 $*"
 
 usage="usage: scripts/gci_bist_netlist_sim.sh [--break-macro N] [--sdf FILE --corner slow|fast] [--core-period NS]
-       [--expect-idcode HEX] [--expect-bypass-delay N] [--tms-reset-cycles N] [--trst-cycles N] [netlist]"
+       [--expect-idcode HEX] [--expect-bypass-delay N] [--tms-reset-cycles N] [--trst-cycles N]
+       [--fault-macro N --fault-address A [--fault-bit B] [--expect-address A]] [netlist]"
 netlist=""
 break_macro=""
+fault_macro=""
+fault_address=""
+fault_bit=0
+expect_address=""
 sdf=""
 corner=""
 bad=()
@@ -16,6 +21,23 @@ while [ $# -gt 0 ]; do
   case "$1" in
     --break-macro)
       break_macro=${2:-}
+      shift 2 || { echo "$usage"; exit 2; }
+      ;;
+    --fault-macro)
+      fault_macro=${2:-}
+      shift 2 || { echo "$usage"; exit 2; }
+      ;;
+    --fault-address)
+      fault_address=${2:-}
+      shift 2 || { echo "$usage"; exit 2; }
+      ;;
+    --fault-bit)
+      fault_bit=${2:-}
+      shift 2 || { echo "$usage"; exit 2; }
+      ;;
+    --expect-address)
+      expect_address=${2:-}
+      bad+=("$1 ${2:-}")
       shift 2 || { echo "$usage"; exit 2; }
       ;;
     --sdf)
@@ -79,6 +101,23 @@ give_up() {
 if [ -n "$break_macro" ] && ! [[ "$break_macro" =~ ^[0-9]$ ]]; then
   echo "$usage"
   give_up "--break-macro takes a macro number from 0 to 9, not '$break_macro'"
+fi
+if [ -n "$fault_macro" ]; then
+  [[ "$fault_macro" =~ ^[0-9]$ ]] || give_up "--fault-macro takes a macro number from 0 to 9, not '$fault_macro'"
+  depth=1024
+  width=32
+  [ "$fault_macro" -lt 8 ] || { depth=512; width=64; }
+  [[ "$fault_address" =~ ^[0-9]+$ ]] && [ "$fault_address" -lt $depth ] ||
+    give_up "--fault-address must be an address of macro $fault_macro, 0 to $((depth - 1)), not '$fault_address'"
+  [[ "$fault_bit" =~ ^[0-9]+$ ]] && [ "$fault_bit" -lt $width ] ||
+    give_up "--fault-bit must be a bit of macro $fault_macro, 0 to $((width - 1)), not '$fault_bit'"
+  expect_address=${expect_address:-$fault_address}
+  [[ "$expect_address" =~ ^[0-9]+$ ]] || give_up "--expect-address takes an address, not '$expect_address'"
+  [ -z "$break_macro" ] || give_up "--fault-macro and --break-macro cannot be combined"
+  # The fault is switched at the macro pins on the macro's own clock edge, which is only safe without clock delays
+  [ -z "$sdf" ] || give_up "--fault-macro runs without SDF"
+elif [ -n "$fault_address$expect_address" ] || [ "$fault_bit" != 0 ]; then
+  give_up "--fault-address, --fault-bit and --expect-address need --fault-macro"
 fi
 [ -f "$netlist" ] || give_up "no netlist at $netlist"
 if [ -n "$sdf" ]; then
@@ -179,6 +218,11 @@ if [ -n "$break_macro" ]; then
   plusargs+=("+break_macro=$break_macro")
   say "negative run: A_DOUT[0] of macro $break_macro stuck at 0"
 fi
+if [ -n "$fault_macro" ]; then
+  plusargs+=("+fault_macro=$fault_macro" "+fault_address=$fault_address" "+fault_bit=$fault_bit"
+             "+expect_address=$expect_address")
+  say "fault run: A_DOUT[$fault_bit] of macro $fault_macro reads the wrong level at BIST address $fault_address"
+fi
 echo "bist netlist: simulating, time limit $time_limit s"
 run_started=$(date +%s)
 # The annotator's messages go to vvp.log alone. vvp ignores SIGTERM while it annotates, so the time limit kills it.
@@ -218,6 +262,21 @@ if [ -n "$break_macro" ]; then
   else
     say "macro $break_macro was not flagged as forced, fail flags ${flags:-unknown}"
   fi
+fi
+
+# A fault run passes when the flagged macro and the address found through the TAP are the planted ones
+if [ -n "$fault_macro" ]; then
+  found=$(sed -n 's/^bist netlist: result: \(macro [0-9]*, address [0-9]*\),.*/\1/p' "$out/run.log")
+  say "planted macro $fault_macro, address $fault_address, expected address $expect_address, found ${found:-nothing}"
+  if grep -q "^BENCH PASS" "$out/run.log" && [ "$errors" -eq 0 ] && [ "$passed" -eq 9 ] &&
+     grep -q "^bist netlist: macro $fault_macro .*: flagged as forced$" "$out/run.log" &&
+     [ "$found" = "macro $fault_macro, address $expect_address" ]; then
+    say "PASS"
+    exit 0
+  fi
+  say "$passed of 9 fault-free macros pass, $errors errors, fail flags ${flags:-unknown}"
+  say "FAIL"
+  exit 1
 fi
 if grep -q "^BENCH PASS" "$out/run.log" && [ "$errors" -eq 0 ] && [ "$passed" -eq 10 ] && [ -z "$break_macro" ]; then
   say "$passed of 10 macros pass, fail flags $flags"

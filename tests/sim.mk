@@ -9,7 +9,7 @@ OPENROAD_SDF = openroad -no_init -exit -threads $(SDF_THREADS)
 BIST_PERIOD_slow ?= 9.775
 BIST_PERIOD_fast ?= 9.775
 
-.PHONY: sdf bist-sim-sdf scan-sim-sdf sim-excerpts
+.PHONY: sdf bist-sim-sdf scan-sim-sdf sim-excerpts bist-fault-sim-netlist bist-fault-sim-netlist-bad
 
 sdf: $(GCI_BUILD)/6_final.slow.sdf $(GCI_BUILD)/6_final.fast.sdf
 
@@ -38,6 +38,34 @@ scan-sim-sdf: $(GCI_BUILD)/6_final.v $(GCI_BUILD)/6_final.slow.sdf $(GCI_BUILD)/
 	    --out $(GCI_BUILD)/scan_shift_sdf_$$corner $(GCI_BUILD)/6_final.v || status=1; \
 	done; \
 	exit $$status
+
+# Read faults planted in a sample bank and a result memory, each found by macro and address through the TAP
+# Each fault is given as macro, address and bit. Both run even when the first fails.
+BIST_FAULTS ?= 5:677:19 9:300:45
+
+bist-fault-sim-netlist: $(GCI_BUILD)/6_final.v
+	status=0; \
+	for fault in $(BIST_FAULTS); do \
+	  set -- $$(echo $$fault | tr : ' '); \
+	  GCI_BIST_OUT=$(GCI_BUILD)/bist_fault_netlist_$$1 scripts/gci_bist_netlist_sim.sh --fault-macro $$1 \
+	    --fault-address $$2 --fault-bit $$3 $(GCI_BUILD)/6_final.v || status=1; \
+	done; \
+	exit $$status
+
+# A wrong expected address must fail the run, after the search has found the planted address
+bist-fault-sim-netlist-bad: $(GCI_BUILD)/6_final.v
+	@GCI_BIST_OUT=$(GCI_BUILD)/bist_fault_netlist_bad scripts/gci_bist_netlist_sim.sh --fault-macro 8 \
+	  --fault-address 37 --fault-bit 2 --expect-address 38 $(GCI_BUILD)/6_final.v; \
+	log=$(GCI_BUILD)/bist_fault_netlist_bad/run.log; \
+	if grep -q "^bist netlist: PASS" $(GCI_BUILD)/bist_fault_netlist_bad/summary.txt; then \
+	  echo "bist-fault-sim-netlist-bad: the run passed with a wrong expected address"; exit 1; \
+	elif grep -q "^bist netlist: result: macro 8, address 37," $$log && \
+	     grep -q "ERROR: macro 8 first fails at address 37, expected macro 8, address 38$$" $$log && \
+	     [ "$$(grep -c ERROR $$log)" = 1 ]; then \
+	  echo "bist-fault-sim-netlist-bad: the run failed as it must, on the expected address alone"; \
+	else \
+	  echo "bist-fault-sim-netlist-bad: the run broke before the address was compared"; exit 1; \
+	fi
 
 # Log excerpts of every netlist simulation, from the logs the runs above left
 sim-excerpts:

@@ -51,6 +51,21 @@ module gci_bist_monitor #(
   logic         access_previous = 1'b0;
   logic         clear_seen [Depth];
 
+  // Planted read fault and the bad reads of the current run
+  int           fault_address = -1;
+  logic         fault_hit = 1'b0;
+  logic         fault_level = 1'b0;
+  int           run_mismatches = 0;
+
+  // Take the fault from the run's plusargs
+  initial begin
+    int macro;
+    macro = -1;
+    void'($value$plusargs("fault_macro=%d", macro));
+    if (macro == Index)
+      void'($value$plusargs("fault_address=%d", fault_address));
+  end
+
   // Build the March C- operations this macro must see
   // Addresses above the macro's last word are skipped, as the controller disables the macro there.
   function automatic void push(input logic write, input int address, input logic value);
@@ -102,6 +117,7 @@ module gci_bist_monitor #(
     if (bist_en === 1'b1 && bist_en_previous !== 1'b1) begin
       runs++;
       seen = 0;
+      run_mismatches = 0;
       writes = 0;
       reads = 0;
       low_address = -1;
@@ -132,6 +148,12 @@ module gci_bist_monitor #(
       cleared++;
     end
 
+    // Mark a read of the fault address until the next access
+    // The mark and its level change in the nonblocking region, so every register that samples A_DOUT at this edge
+    // still sees the true pins.
+    if (bist_en === 1'b1 && men === 1'b1)
+      fault_hit <= fault_address >= 0 && ren === 1'b1 && wen === 1'b0 && int'(addr) == fault_address;
+
     if (bist_en === 1'b1 && men === 1'b1) begin
       if ((^{wen, ren, addr}) === 1'bx || !(wen ^ ren)) begin
         stream_error($sformatf("access with wen %b ren %b address %h", wen, ren, addr));
@@ -151,6 +173,8 @@ module gci_bist_monitor #(
           read_pending = 1'b1;
           read_value = expect_value[seen];
           read_address = addr;
+          if (fault_address >= 0)
+            fault_level <= !expect_value[seen];
         end
         if (low_address < 0 || int'(addr) < low_address)
           low_address = addr;
@@ -165,6 +189,7 @@ module gci_bist_monitor #(
   always @(negedge clk) begin
     if (read_pending && dout !== {Width{read_value}}) begin
       read_mismatches++;
+      run_mismatches++;
       if (read_mismatches <= ErrorLimit)
         $display("%11.3f us  macro %0d (%s): read at %0d returns %h", $realtime / 1000.0, Index, Name,
                  read_address, dout);
@@ -190,6 +215,25 @@ module gci_bist_monitor #(
     $display("bist netlist: macro %0d (%s): fail flag %b, %0d of %0d March accesses (%0d writes, %0d reads, addresses %0d to %0d), %0d sequence errors, %0d bad reads at the pins: %s",
              Index, Name, fail_flag, seen, expected, writes, reads, low_address, high_address, stream_errors,
              read_mismatches, verdict);
+    if (!ok)
+      problems++;
+  endtask
+
+  // Verdict line for one run of the address search on this macro alone
+  // The fail flag must agree with the bad reads seen at the pins in the same run.
+  task automatic report_search(input int last, input logic fail_flag, inout int problems);
+    logic  ok;
+    string verdict;
+    ok = fail_flag !== 1'bx && fail_flag === (run_mismatches > 0) && seen == expected && stream_errors == 0
+         && idle_errors == 0;
+    if (!ok)
+      verdict = "FAIL";
+    else if (fail_flag)
+      verdict = "fails";
+    else
+      verdict = "passes";
+    $display("bist netlist: search to address %0d: macro %0d (%s): fail flag %b, %0d of %0d March accesses, %0d bad reads at the pins: %s",
+             last, Index, Name, fail_flag, seen, expected, run_mismatches, verdict);
     if (!ok)
       problems++;
   endtask

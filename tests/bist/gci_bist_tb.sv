@@ -230,6 +230,10 @@ module gci_bist_tb;
 
   // Run settings
   int break_macro = -1;
+  int fault_macro = -1;
+  int fault_address = -1;
+  int fault_bit = 0;
+  int expect_address = -1;
   real poll_us = 10.0;
   real limit_us = 600.0;
   real core_period = CorePeriod;
@@ -313,6 +317,8 @@ module gci_bist_tb;
 
   // Watchdog on simulated time
   initial begin : watchdog
+    if ($test$plusargs("fault_macro="))
+      limit_us = 3000.0;
     void'($value$plusargs("limit_us=%f", limit_us));
     #(limit_us * 1000.0);
     fail($sformatf("no verdict after %0.1f us of simulated time", limit_us));
@@ -340,6 +346,121 @@ module gci_bist_tb;
         end
       endcase
     end
+  end
+
+  // Planted read fault
+  // The monitor of the fault macro marks a BIST read of the fault address, and the chosen bit of A_DOUT then reads
+  // the wrong level until the macro's next BIST access, so the read registers capture it at the following edge.
+  // Icarus Verilog forces a bit select only to a constant, so each level has its own force.
+  initial begin : fault_settings
+    void'($value$plusargs("fault_macro=%d", fault_macro));
+    void'($value$plusargs("fault_address=%d", fault_address));
+    void'($value$plusargs("fault_bit=%d", fault_bit));
+    expect_address = fault_address;
+    void'($value$plusargs("expect_address=%d", expect_address));
+    if (fault_macro >= 0)
+      note($sformatf("fault planted: A_DOUT[%0d] of macro %0d reads the wrong level at BIST address %0d",
+                     fault_bit, fault_macro, fault_address));
+  end
+
+  for (genvar b = 0; b < 32; b++) begin : g_fault_0
+    always @(u_monitor_0.fault_hit or u_monitor_0.fault_level)
+      if (!u_monitor_0.fault_hit || fault_bit != b)
+        release dut.\u_core.u_sample_buffer.g_bank[0].u_bank_ram.u_sram .A_DOUT[b];
+      else if (u_monitor_0.fault_level)
+        force dut.\u_core.u_sample_buffer.g_bank[0].u_bank_ram.u_sram .A_DOUT[b] = 1'b1;
+      else
+        force dut.\u_core.u_sample_buffer.g_bank[0].u_bank_ram.u_sram .A_DOUT[b] = 1'b0;
+  end
+
+  for (genvar b = 0; b < 32; b++) begin : g_fault_1
+    always @(u_monitor_1.fault_hit or u_monitor_1.fault_level)
+      if (!u_monitor_1.fault_hit || fault_bit != b)
+        release dut.\u_core.u_sample_buffer.g_bank[1].u_bank_ram.u_sram .A_DOUT[b];
+      else if (u_monitor_1.fault_level)
+        force dut.\u_core.u_sample_buffer.g_bank[1].u_bank_ram.u_sram .A_DOUT[b] = 1'b1;
+      else
+        force dut.\u_core.u_sample_buffer.g_bank[1].u_bank_ram.u_sram .A_DOUT[b] = 1'b0;
+  end
+
+  for (genvar b = 0; b < 32; b++) begin : g_fault_2
+    always @(u_monitor_2.fault_hit or u_monitor_2.fault_level)
+      if (!u_monitor_2.fault_hit || fault_bit != b)
+        release dut.\u_core.u_sample_buffer.g_bank[2].u_bank_ram.u_sram .A_DOUT[b];
+      else if (u_monitor_2.fault_level)
+        force dut.\u_core.u_sample_buffer.g_bank[2].u_bank_ram.u_sram .A_DOUT[b] = 1'b1;
+      else
+        force dut.\u_core.u_sample_buffer.g_bank[2].u_bank_ram.u_sram .A_DOUT[b] = 1'b0;
+  end
+
+  for (genvar b = 0; b < 32; b++) begin : g_fault_3
+    always @(u_monitor_3.fault_hit or u_monitor_3.fault_level)
+      if (!u_monitor_3.fault_hit || fault_bit != b)
+        release dut.\u_core.u_sample_buffer.g_bank[3].u_bank_ram.u_sram .A_DOUT[b];
+      else if (u_monitor_3.fault_level)
+        force dut.\u_core.u_sample_buffer.g_bank[3].u_bank_ram.u_sram .A_DOUT[b] = 1'b1;
+      else
+        force dut.\u_core.u_sample_buffer.g_bank[3].u_bank_ram.u_sram .A_DOUT[b] = 1'b0;
+  end
+
+  for (genvar b = 0; b < 32; b++) begin : g_fault_4
+    always @(u_monitor_4.fault_hit or u_monitor_4.fault_level)
+      if (!u_monitor_4.fault_hit || fault_bit != b)
+        release dut.\u_core.u_sample_buffer.g_bank[4].u_bank_ram.u_sram .A_DOUT[b];
+      else if (u_monitor_4.fault_level)
+        force dut.\u_core.u_sample_buffer.g_bank[4].u_bank_ram.u_sram .A_DOUT[b] = 1'b1;
+      else
+        force dut.\u_core.u_sample_buffer.g_bank[4].u_bank_ram.u_sram .A_DOUT[b] = 1'b0;
+  end
+
+  for (genvar b = 0; b < 32; b++) begin : g_fault_5
+    always @(u_monitor_5.fault_hit or u_monitor_5.fault_level)
+      if (!u_monitor_5.fault_hit || fault_bit != b)
+        release dut.\u_core.u_sample_buffer.g_bank[5].u_bank_ram.u_sram .A_DOUT[b];
+      else if (u_monitor_5.fault_level)
+        force dut.\u_core.u_sample_buffer.g_bank[5].u_bank_ram.u_sram .A_DOUT[b] = 1'b1;
+      else
+        force dut.\u_core.u_sample_buffer.g_bank[5].u_bank_ram.u_sram .A_DOUT[b] = 1'b0;
+  end
+
+  for (genvar b = 0; b < 32; b++) begin : g_fault_6
+    always @(u_monitor_6.fault_hit or u_monitor_6.fault_level)
+      if (!u_monitor_6.fault_hit || fault_bit != b)
+        release dut.\u_core.u_sample_buffer.g_bank[6].u_bank_ram.u_sram .A_DOUT[b];
+      else if (u_monitor_6.fault_level)
+        force dut.\u_core.u_sample_buffer.g_bank[6].u_bank_ram.u_sram .A_DOUT[b] = 1'b1;
+      else
+        force dut.\u_core.u_sample_buffer.g_bank[6].u_bank_ram.u_sram .A_DOUT[b] = 1'b0;
+  end
+
+  for (genvar b = 0; b < 32; b++) begin : g_fault_7
+    always @(u_monitor_7.fault_hit or u_monitor_7.fault_level)
+      if (!u_monitor_7.fault_hit || fault_bit != b)
+        release dut.\u_core.u_sample_buffer.g_bank[7].u_bank_ram.u_sram .A_DOUT[b];
+      else if (u_monitor_7.fault_level)
+        force dut.\u_core.u_sample_buffer.g_bank[7].u_bank_ram.u_sram .A_DOUT[b] = 1'b1;
+      else
+        force dut.\u_core.u_sample_buffer.g_bank[7].u_bank_ram.u_sram .A_DOUT[b] = 1'b0;
+  end
+
+  for (genvar b = 0; b < 64; b++) begin : g_fault_8
+    always @(u_monitor_8.fault_hit or u_monitor_8.fault_level)
+      if (!u_monitor_8.fault_hit || fault_bit != b)
+        release dut.\u_core.u_result_buffer.g_result[0].u_result_ram.u_sram .A_DOUT[b];
+      else if (u_monitor_8.fault_level)
+        force dut.\u_core.u_result_buffer.g_result[0].u_result_ram.u_sram .A_DOUT[b] = 1'b1;
+      else
+        force dut.\u_core.u_result_buffer.g_result[0].u_result_ram.u_sram .A_DOUT[b] = 1'b0;
+  end
+
+  for (genvar b = 0; b < 64; b++) begin : g_fault_9
+    always @(u_monitor_9.fault_hit or u_monitor_9.fault_level)
+      if (!u_monitor_9.fault_hit || fault_bit != b)
+        release dut.\u_core.u_result_buffer.g_result[1].u_result_ram.u_sram .A_DOUT[b];
+      else if (u_monitor_9.fault_level)
+        force dut.\u_core.u_result_buffer.g_result[1].u_result_ram.u_sram .A_DOUT[b] = 1'b1;
+      else
+        force dut.\u_core.u_result_buffer.g_result[1].u_result_ram.u_sram .A_DOUT[b] = 1'b0;
   end
 
   // TAP driver
@@ -433,12 +554,17 @@ module gci_bist_tb;
       note($sformatf("IDCODE %s reads %08h", when, value));
   endtask
 
-  task automatic bist_ctrl_write(input logic run, input logic [20:0] previous);
+  task automatic bist_ctrl_load(input logic run, input logic [9:0] last, input logic [9:0] select,
+                                input logic [20:0] previous);
     logic [31:0] value;
-    tap_dr(21, {11'h0, run, LastAddress, AllMacros}, value);
+    tap_dr(21, {11'h0, run, last, select}, value);
     if (value[20:0] !== previous)
       fail($sformatf("BIST_CTRL captured %06h, expected %06h", value[20:0], previous));
-    note($sformatf("BIST_CTRL written with run %b, last %0d, select %03h", run, LastAddress, AllMacros));
+    note($sformatf("BIST_CTRL written with run %b, last %0d, select %03h", run, last, select));
+  endtask
+
+  task automatic bist_ctrl_write(input logic run, input logic [20:0] previous);
+    bist_ctrl_load(run, LastAddress, AllMacros, previous);
   endtask
 
   task automatic bist_status_read(output logic [15:0] status);
@@ -601,16 +727,146 @@ module gci_bist_tb;
   int macro_problems = 0;
 
   task automatic report_macros(input logic [9:0] flags);
-    u_monitor_0.report(flags[0], break_macro == 0, macro_problems);
-    u_monitor_1.report(flags[1], break_macro == 1, macro_problems);
-    u_monitor_2.report(flags[2], break_macro == 2, macro_problems);
-    u_monitor_3.report(flags[3], break_macro == 3, macro_problems);
-    u_monitor_4.report(flags[4], break_macro == 4, macro_problems);
-    u_monitor_5.report(flags[5], break_macro == 5, macro_problems);
-    u_monitor_6.report(flags[6], break_macro == 6, macro_problems);
-    u_monitor_7.report(flags[7], break_macro == 7, macro_problems);
-    u_monitor_8.report(flags[8], break_macro == 8, macro_problems);
-    u_monitor_9.report(flags[9], break_macro == 9, macro_problems);
+    u_monitor_0.report(flags[0], break_macro == 0 || fault_macro == 0, macro_problems);
+    u_monitor_1.report(flags[1], break_macro == 1 || fault_macro == 1, macro_problems);
+    u_monitor_2.report(flags[2], break_macro == 2 || fault_macro == 2, macro_problems);
+    u_monitor_3.report(flags[3], break_macro == 3 || fault_macro == 3, macro_problems);
+    u_monitor_4.report(flags[4], break_macro == 4 || fault_macro == 4, macro_problems);
+    u_monitor_5.report(flags[5], break_macro == 5 || fault_macro == 5, macro_problems);
+    u_monitor_6.report(flags[6], break_macro == 6 || fault_macro == 6, macro_problems);
+    u_monitor_7.report(flags[7], break_macro == 7 || fault_macro == 7, macro_problems);
+    u_monitor_8.report(flags[8], break_macro == 8 || fault_macro == 8, macro_problems);
+    u_monitor_9.report(flags[9], break_macro == 9 || fault_macro == 9, macro_problems);
+  endtask
+
+  task automatic plan_all(input int last);
+    u_monitor_0.plan(last);
+    u_monitor_1.plan(last);
+    u_monitor_2.plan(last);
+    u_monitor_3.plan(last);
+    u_monitor_4.plan(last);
+    u_monitor_5.plan(last);
+    u_monitor_6.plan(last);
+    u_monitor_7.plan(last);
+    u_monitor_8.plan(last);
+    u_monitor_9.plan(last);
+  endtask
+
+  task automatic report_search(input int macro, input int last, input logic fail_flag);
+    case (macro)
+      0: u_monitor_0.report_search(last, fail_flag, macro_problems);
+      1: u_monitor_1.report_search(last, fail_flag, macro_problems);
+      2: u_monitor_2.report_search(last, fail_flag, macro_problems);
+      3: u_monitor_3.report_search(last, fail_flag, macro_problems);
+      4: u_monitor_4.report_search(last, fail_flag, macro_problems);
+      5: u_monitor_5.report_search(last, fail_flag, macro_problems);
+      6: u_monitor_6.report_search(last, fail_flag, macro_problems);
+      7: u_monitor_7.report_search(last, fail_flag, macro_problems);
+      8: u_monitor_8.report_search(last, fail_flag, macro_problems);
+      default: u_monitor_9.report_search(last, fail_flag, macro_problems);
+    endcase
+  endtask
+
+  // One March C- run through the TAP, leaving run cleared
+  // The first status read waits for the run's own length, ten accesses a word, then it polls every 2 us.
+  logic [20:0] ctrl_value = '0;
+
+  task automatic bist_run(input logic [9:0] last, input logic [9:0] select, output logic [15:0] status);
+    int polls;
+    tap_ir(IrBistCtrl);
+    bist_ctrl_load(1'b0, last, select, ctrl_value);
+    bist_ctrl_load(1'b1, last, select, {1'b0, last, select});
+    ctrl_value = {1'b1, last, select};
+
+    tap_ir(IrBistStatus);
+    tap_idle(int'(10.0 * (last + 1) * core_period / TckPeriod));
+    bist_status_read(status);
+    polls = 1;
+    while (status[10] !== 1'b1 && (^status) !== 1'bx && polls < 100) begin
+      tap_idle(int'(2000.0 / TckPeriod));
+      bist_status_read(status);
+      polls++;
+    end
+    if (status[10] !== 1'b1 || status[11] !== 1'b0 || status[12] !== 1'b1)
+      fail($sformatf("BIST_STATUS %04h after %0d polls of the run to address %0d, expected done, not busy, run seen",
+                     status, polls, last));
+
+    tap_ir(IrBistCtrl);
+    bist_ctrl_load(1'b0, last, select, ctrl_value);
+    ctrl_value = {1'b0, last, select};
+  endtask
+
+  // One run of the search on a single macro
+  task automatic search_run(input int macro, input int last, output logic fail_flag);
+    logic [15:0] status;
+    plan_all(last);
+    bist_run(10'(last), 10'(1 << macro), status);
+    fail_flag = status[macro];
+    if ((status[9:0] & ~10'(1 << macro)) !== 10'h0)
+      fail($sformatf("run to address %0d on macro %0d alone gave fail flags %03h", last, macro, status[9:0]));
+    report_search(macro, last, fail_flag);
+  endtask
+
+  // Find the planted fault by its macro and first failing address, through the TAP alone
+  // No register holds the failing address, so it is found as the smallest last address whose run fails.
+  task automatic find_fault();
+    logic [15:0] status;
+    logic fail_flag;
+    int macro;
+    int low;
+    int high;
+    int middle;
+    int runs;
+    string outcome;
+    real started_us;
+
+    // Whole March C- on all ten macros
+    plan_all(LastAddress);
+    started_us = $realtime / 1000.0;
+    bist_run(LastAddress, AllMacros, status);
+    $display("bist netlist: BIST_STATUS %04h after the run on all macros, done %b busy %b run %b fail flags %03h, run took %0.1f us",
+             status, status[10], status[11], status[12], status[9:0], $realtime / 1000.0 - started_us);
+    report_macros(status[9:0]);
+    if ($countones(status[9:0]) != 1 || (^status[9:0]) === 1'bx) begin
+      fail($sformatf("fail flags %03h, expected exactly one macro flagged", status[9:0]));
+      return;
+    end
+    for (int index = 0; index < 10; index++)
+      if (status[index])
+        macro = index;
+    $display("bist netlist: macro %0d flagged alone", macro);
+
+    // Bisect on last with the flagged macro alone
+    low = 0;
+    high = macro < 8 ? 1023 : 511;
+    runs = 0;
+    while (low < high) begin
+      middle = (low + high) / 2;
+      search_run(macro, middle, fail_flag);
+      runs++;
+      if (fail_flag) begin
+        high = middle;
+        outcome = "fails";
+      end else begin
+        low = middle + 1;
+        outcome = "passes";
+      end
+      $display("bist netlist: search run %0d: last %0d %s, first failing address in %0d to %0d", runs, middle,
+               outcome, low, high);
+    end
+
+    // Confirm that the address found fails
+    search_run(macro, low, fail_flag);
+    if (!fail_flag) begin
+      fail($sformatf("macro %0d passes up to address %0d, so none of its addresses fails", macro, low));
+      return;
+    end
+    $display("bist netlist: result: macro %0d, address %0d, after %0d search runs", macro, low, runs + 1);
+    if (macro != fault_macro || low != expect_address)
+      fail($sformatf("macro %0d first fails at address %0d, expected macro %0d, address %0d", macro, low, fault_macro,
+                     expect_address));
+    if (macro_problems != 0)
+      fail($sformatf("%0d macro checks failed", macro_problems));
   endtask
 
   // Test sequence
@@ -626,16 +882,7 @@ module gci_bist_tb;
     void'($value$plusargs("tms_reset_cycles=%d", tms_reset_cycles));
     void'($value$plusargs("trst_cycles=%d", trst_cycles));
     void'($value$plusargs("cancel_after_us=%f", cancel_after_us));
-    u_monitor_0.plan(LastAddress);
-    u_monitor_1.plan(LastAddress);
-    u_monitor_2.plan(LastAddress);
-    u_monitor_3.plan(LastAddress);
-    u_monitor_4.plan(LastAddress);
-    u_monitor_5.plan(LastAddress);
-    u_monitor_6.plan(LastAddress);
-    u_monitor_7.plan(LastAddress);
-    u_monitor_8.plan(LastAddress);
-    u_monitor_9.plan(LastAddress);
+    plan_all(LastAddress);
 
     // Release rst_n 3 ns after a clk edge, after eight cycles low
     repeat (8) @(posedge clk);
@@ -654,6 +901,16 @@ module gci_bist_tb;
 
     // Read the IDCODE selected by the reset
     check_idcode("after reset");
+
+    // Search for the planted fault in place of the other checks
+    if (fault_macro >= 0) begin
+      find_fault();
+      tap_ir(IrIdcode);
+      check_idcode("after the fault runs");
+      $display("bist netlist: IDCODE %08h (expected %08h), %0d bench errors", idcode_read, expect_idcode, errors);
+      finish_run();
+      disable test_sequence;
+    end
 
     // Pass a pattern through BYPASS, by its code and by an unused one
     check_bypass(IrBypass, "BYPASS");

@@ -119,6 +119,7 @@ outside the checkout.
 | `make fill-check`, `make top-layer`, `make antenna-strict` | row-gap fill and spare reach, no signal wiring above Metal5, and the kit's antenna deck made stricter, on the final database and GDS |
 | `make scan-sim`, `make bist-sim`, `make bist-fault-sim` | scan shift and memory BIST simulations of the final netlist, and a BIST run with a forced read fault |
 | `make scan-sim-sdf`, `make bist-sim-sdf` | the same simulations with SDF cell delays at the slow and fast corners |
+| `make bist-fault-sim-netlist`, `make bist-fault-sim-netlist-bad` | read faults in a sample bank and a result memory, each found by macro and address through the TAP on the final netlist, and the failure of that run on a wrong expected address |
 | `make mutant-equiv`, `make mutant-equiv-bad` | the proof that the surviving sequencer mutant is equivalent, and its failure on a mutant that is not |
 | `make unit-cells` | the cells of each unit, synthesized alone |
 | `make handoff`, `make pad-map` | the hand-off views with their read-back, and the pad table of the integration notes |
