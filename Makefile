@@ -70,8 +70,8 @@ bist-sim: $(GCI_BUILD)/6_final.odb
 signoff:
 	status=0; \
 	for target in model vectors-check xcheck bench place-gate floorplan-check gds timing-report clock-report \
-	  capture-timing fill-check top-layer antenna-strict scan-sim bist-sim bist-fault-sim mutant-equiv mutant-equiv-bad \
-	  bist-sim-sdf scan-sim-sdf; do \
+	  capture-timing fill-check top-layer antenna-strict scan-sim bist-sim bist-fault-sim bist-fault-sim-netlist \
+	  bist-fault-sim-netlist-bad mutant-equiv mutant-equiv-bad bist-sim-sdf scan-sim-sdf; do \
 	  echo "signoff: make $$target"; \
 	  $(MAKE) --no-print-directory $$target || { echo "signoff: $$target failed"; status=1; }; \
 	done; \

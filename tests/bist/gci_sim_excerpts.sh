@@ -37,6 +37,10 @@ excerpt "Full March C- on the final netlist" "make bist-sim" "$bist/summary.txt"
 excerpt "BYPASS and IDCODE" "make bist-sim" "$bist/run.log" "IDCODE|BYPASS" 8
 excerpt "TAP reset during BIST" "make bist-sim" "$bist/run.log" \
   "TAP reset by|(TMS|TRST) reset: (BIST_|macro [07] |BIST cancelled)|before the|ERROR" 14
+for folder in "$build"/bist_fault_netlist_[0-9]*; do
+  excerpt "BIST with a planted read fault, $(basename "$folder")" "make bist-fault-sim-netlist" "$folder/summary.txt" \
+    "fault planted|fail flags|flagged alone|result: macro|planted macro|IDCODE|netlist: (PASS|FAIL)$" 12
+done
 excerpt "Scan shift" "make scan-sim" "$scan/script.log" "chain [0-9]|agree|PASS|FAIL|run time" 12
 for corner in slow fast; do
   excerpt "BIST with SDF, $corner corner" "make bist-sim-sdf" "$runs/bist_sim_sdf_$corner/summary.txt" \
