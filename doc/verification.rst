@@ -151,6 +151,13 @@ Other checks
        one address, which must flag that bank alone and find the address
        through the TAP (also run by the sign-off command's coverage and
        mutants as an extra bench)
+   * - ``make bist-fault-sim-netlist``, ``make bist-fault-sim-netlist-bad``
+     - on the final netlist, one read bit of a sample bank (bank 5, address
+       677) and of result memory B (address 300) read wrong, each in a run
+       of its own: the BIST driven through the TAP must flag that macro
+       alone, and the search must find the address; the second target plants
+       a fault at address 37 of result memory A, expects address 38, and
+       passes only when the search reports 37 and the run ends with FAIL
    * - ``make mutant-equiv``, ``make mutant-equiv-bad``
      - an induction proof that the bin start mutant of the sequencer is
        equivalent to the RTL, and that the same proof fails on a mutant that
