@@ -6,6 +6,7 @@
 source [file join [file dirname [info script]] gci_load.tcl]
 source [file join [file dirname [info script]] gci_names.tcl]
 source [file join [file dirname [info script]] gci_antennas.tcl]
+source [file join [file dirname [info script]] gci_unrouted.tcl]
 load_stage 10_droute.odb
 rename_clashing_nets
 load_constraints
@@ -48,6 +49,15 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 set touched [dict create]
+
+# Open the incremental global route ahead of every edit, with the fill taken out
+# The global router routes only the nets that it sees change while the incremental route is open. Run 017 made the
+# edits below first, and 16 of their new nets, whose cells the legaliser then left in place, got no guide and no wire.
+# The layer adjustments of the first global route are left out, because the routed wires already hold their tracks,
+# and with both the incremental route overflowed (GRT-0116).
+set_routing_layers -signal $signal_layers
+remove_fillers
+global_route -start_incremental
 
 proc iterm_centre {iterm} {
   set box [$iterm getBBox]
@@ -215,18 +225,17 @@ foreach inst [$block getInsts] {
 puts "GCI: $buffered_spares spare flip-flops on upper tree nets given a clock buffer"
 global_connect
 
-# Repair slew, capacitance, fanout, setup and hold, with the fill taken out
+# Repair slew, capacitance, fanout, setup and hold
 # Every net gets a placement estimate, and the extracted parasitics are read over them, so the repair times the nets
 # that it leaves alone on their routed wires and estimates the ones that it changes or adds. Run 014's repair, with no
 # estimates, saw the nets of its new buffers as pin loads alone, and one of them drove 503 fF against 300 at sign-off.
-# Placement estimates run about 12% under the routed wires at the slow corner, so the margin keeps more in hand.
-# The layer adjustments of the first global route are left out, because the routed wires already hold their tracks,
-# and with both the incremental route overflowed (GRT-0116).
-# The estimates come after the fill is removed, since any edit after them leaves the estimator inconsistent (EST-0104).
+# Placement estimates run about 12% under the routed wires at the slow corner, so the margin keeps more in hand. With
+# a capacitance margin of 15%, run 017 still read 317.6 fF against 300 at sign-off on a net whose far end a new
+# buffer had taken over, so the estimate lay at least 25% under the routed wire; the capacitance margin is now 35%.
+# The estimates come after the edits and the removal of the fill, since any edit after them leaves the estimator
+# inconsistent (EST-0104).
 set eco_design_margin 15
-set_routing_layers -signal $signal_layers
-remove_fillers
-global_route -start_incremental
+set eco_cap_margin 35
 estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/10_droute.$corner.spef
@@ -235,7 +244,7 @@ report_slack "edited"
 set start [clock seconds]
 # Setup is repaired by sizing and pin swaps alone, since rebuffering a net here stops on routes that the incremental
 # global route could not restore from the guides of the routed database (RSZ-0074).
-repair_design -slew_margin $eco_design_margin -cap_margin $eco_design_margin
+repair_design -slew_margin $eco_design_margin -cap_margin $eco_cap_margin
 puts "GCI: slew, capacitance and fanout repair [expr {[clock seconds] - $start}] s"
 report_slack "design repaired"
 set start [clock seconds]
@@ -290,6 +299,9 @@ puts "GCI: detailed route [expr {[clock seconds] - $start}] s, [count_router_mar
 # Repair antennas on the new wires
 # Run 014's one round left 2 of 21 nets; the route stage's second round has always ended at none.
 repair_wire_antennas "the repair's route" $build_dir/reports/10_eco_antennas.rpt $drc_report 2
+
+# Stop on a net that has pins to join and no wire
+check_unrouted_nets $block
 
 puts "GCI: timing repair stage [expr {[clock seconds] - $stage_start}] s"
 save_stage 10_eco.odb
