@@ -5,7 +5,8 @@
 # DATABASE defaults to DIR/6_final.odb, and DIR to build/gci_chip.
 #
 # Negative case: python3 scripts/gci_check_fill.py --break-fill
-# removes the fill and decap of one row and the four spare groups of the southwest corner in memory before the check
+# removes the fill and decap of one row, the four spare groups of the southwest corner and the NAND gate of group
+# spare_3_3 in memory before the check
 # reads the database, so the run must end in FAIL with a non-zero exit status.
 
 import argparse
@@ -34,6 +35,8 @@ def dump(database, break_fill):
         doomed = [inst for inst in block.getInsts() if inst.getMaster().getType() == "CORE_SPACER"
                   and inst.getBBox().yMin() == row_box.yMin() and row_box.xMin() <= inst.getBBox().xMin() < row_box.xMax()]
         doomed += [inst for inst in block.getInsts() if re.match(r"spare_[01]_[01]_", inst.getName())]
+        # and one cell of another group, which leaves that group short of one master
+        doomed += [inst for inst in block.getInsts() if inst.getName() == "spare_3_3_sg13g2_nand2_2"]
         for inst in doomed:
             inst.setDoNotTouch(False)
             odb.dbInst_destroy(inst)
@@ -132,8 +135,22 @@ def check(layout, settings, check):
     wanted = sorted(settings["spare_masters"] + [settings["tie_low"][0], settings["tie_high"][0]])
     groups = layout["groups"]
     check.expect(len(groups) > 0, f"{len(groups)} spare groups")
-    incomplete = [name for name, members in groups.items() if members != wanted]
+    # The repair stage may add cells to a group: a tie cell for each pin of a split tie net, and a clock buffer for a
+    # spare flip-flop on an upper tree net. A group passes when it holds each wanted master at least once.
+    incomplete = [name for name, members in groups.items() if any(members.count(master) < wanted.count(master)
+                                                                    for master in set(wanted))]
     check.expect(not incomplete, f"every group holds {', '.join(wanted)} {incomplete[:5] if incomplete else ''}".rstrip())
+    extra = {}
+    for name, members in sorted(groups.items()):
+        added = list(members)
+        for master in wanted:
+            if master in added:
+                added.remove(master)
+        if added:
+            extra[name] = added
+    if extra:
+        print(f"note: {len(extra)} groups hold cells beyond the set, "
+              + "; ".join(f"{name}: {', '.join(sorted(set(added)))} ({len(added)})" for name, added in list(extra.items())[:5]))
     limit = float(settings["spare_distance"][0])
     farthest = layout["farthest"]
     check.expect(farthest["distance"] <= limit,
