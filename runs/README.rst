@@ -139,3 +139,19 @@ is written by ``signoff run signoff/gci_chip.toml --record`` (runs 012 and
      -
      - density deck clean
      -
+   * - 016 last repairs on run 014's route
+     - repair stage, cut off
+     - +0.109 (repair's own)
+     - 0
+     - +0.051 (repair's own)
+     -
+     - 0 router
+     -
+   * - 017 build from an empty folder
+     - GDS, sign-off subset
+     - +0.086
+     - 0
+     - +0.013
+     - 0
+     - 0 router; 16 nets without wire
+     -
