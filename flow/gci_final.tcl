@@ -6,6 +6,37 @@ load_stage 10_eco.odb
 load_constraints
 set_propagated_clock [all_clocks]
 
+# Connect the supply pins of every cell, the dont-touch ones too
+# global_connect passes over a dont-touch cell. The repair stage gives each tie cell that it adds for a spare gate the
+# gate's dont-touch flag, and in run 018 eight such tie cells reached the final database with VDD and VSS unconnected,
+# which the read-back of the netlist with supply pins found. Their rails abut the row's rails, so only the database
+# lacked the connection.
+set block [ord::get_db_block]
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    lappend held $inst
+    $inst setDoNotTouch 0
+  }
+}
+global_connect
+foreach inst $held {
+  $inst setDoNotTouch 1
+}
+set unconnected {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      lappend unconnected "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+if {[llength $unconnected] > 0} {
+  puts "GCI: FAIL [llength $unconnected] supply pins unconnected, among them [lrange $unconnected 0 9]"
+  exit 1
+}
+puts "GCI: 0 supply pins unconnected, [llength $held] dont-touch cells connected too"
+
 # Check placement, antennas and supplies
 check_placement -verbose
 set violations [check_antennas -report_file $build_dir/reports/11_antennas.rpt]
