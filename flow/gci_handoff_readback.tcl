@@ -34,6 +34,10 @@ proc check_digest {path key} {
 }
 check_digest $handoff_dir/gci_chip.$mode.$corner.sdc sdc
 if {$mode eq "func"} {
+  set handle [open $build_dir/reports/handoff_model_$corner.txt]
+  set model_record [dict create {*}[read $handle]]
+  close $handle
+  dict set reference model [dict get $model_record model]
   check_digest $handoff_dir/gci_chip.$corner.lib model
 }
 

@@ -63,9 +63,9 @@ $(HANDOFF)/gci_chip.%.spef: $(HANDOFF_SPEF).slow.spef
 	  || (echo "handoff: $(HANDOFF_SPEF).$*.spef lacks *C_UNIT $(HANDOFF_CAP_SCALE_$*) PF"; exit 1)
 	cp $(HANDOFF_SPEF).$*.spef $@
 
-# Write each mode's constraints at each corner, and the timing model with the functional ones
+# Write each mode's constraints at each corner
 define handoff_timing_rule
-$(HANDOFF)/gci_chip.$(1).$(2).sdc $(HANDOFF_REPORTS)/handoff_$(1)_$(2).txt $(if $(filter func,$(1)),$(HANDOFF)/gci_chip.$(2).lib) &: \
+$(HANDOFF)/gci_chip.$(1).$(2).sdc $(HANDOFF_REPORTS)/handoff_$(1)_$(2).txt &: \
   flow/gci_handoff_timing.tcl $(GCI_BUILD)/6_final.odb $(HANDOFF)/gci_chip.$(2).spef $(wildcard constraints/*.sdc)
 	@mkdir -p $(HANDOFF) $(HANDOFF_LOGS) $(HANDOFF_REPORTS)
 	rm -f $(HANDOFF)/manifest.txt
@@ -75,11 +75,25 @@ $(HANDOFF)/gci_chip.$(1).$(2).sdc $(HANDOFF_REPORTS)/handoff_$(1)_$(2).txt $(if 
 	grep "handoff:" $(HANDOFF_LOGS)/timing_$(1)_$(2).log
 endef
 
+# Write the timing model of each corner in the functional mode, in a session of its own and without the board drivers
+define handoff_model_rule
+$(HANDOFF)/gci_chip.$(1).lib $(HANDOFF_REPORTS)/handoff_model_$(1).txt &: \
+  flow/gci_handoff_timing.tcl $(GCI_BUILD)/6_final.odb $(HANDOFF)/gci_chip.$(1).spef $(wildcard constraints/*.sdc)
+	@mkdir -p $(HANDOFF) $(HANDOFF_LOGS) $(HANDOFF_REPORTS)
+	rm -f $(HANDOFF)/manifest.txt
+	GCI_HANDOFF_MODEL=1 GCI_HANDOFF_MODE=func GCI_HANDOFF_CORNER=$(1) GCI_HANDOFF_DIR=$(HANDOFF) \
+	  GCI_HANDOFF_SPEF=$(HANDOFF_SPEF).$(1).spef $(OPENROAD) flow/gci_handoff_timing.tcl > $(HANDOFF_LOGS)/model_$(1).log 2>&1 \
+	  || (tail -20 $(HANDOFF_LOGS)/model_$(1).log; exit 1)
+	grep "handoff:" $(HANDOFF_LOGS)/model_$(1).log
+endef
+
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_model_rule,$(corner))))
+
 # Read the netlist, constraints, parasitics and timing model back in OpenSTA
 define handoff_readback_rule
 $(HANDOFF_REPORTS)/handoff_readback_$(1)_$(2).txt: flow/gci_handoff_readback.tcl $(HANDOFF)/gci_chip.v \
   $(HANDOFF)/gci_chip.$(1).$(2).sdc $(HANDOFF)/gci_chip.$(2).spef $(HANDOFF_REPORTS)/handoff_$(1)_$(2).txt \
-  $(if $(filter func,$(1)),$(HANDOFF)/gci_chip.$(2).lib)
+  $(if $(filter func,$(1)),$(HANDOFF)/gci_chip.$(2).lib $(HANDOFF_REPORTS)/handoff_model_$(2).txt)
 	@mkdir -p $(HANDOFF_LOGS)
 	rm -f $(HANDOFF)/manifest.txt $$@
 	GCI_HANDOFF_MODE=$(1) GCI_HANDOFF_CORNER=$(2) GCI_HANDOFF_DIR=$(HANDOFF) \
