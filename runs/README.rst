@@ -5,8 +5,8 @@ Each row is one run that decided something. The records beside this table
 give the tool's own lines, the diagnosis and the fix. Timing is at the slow
 corner (1.08 V, 125 C) with 5% derates and 0.3 ns of setup uncertainty; before
 the clock tree, clocks are ideal. Hold is at the fast corner. ``signoff.csv``
-is written by ``signoff run signoff/gci_chip.toml --record`` (runs 012 and
-014), and later whole runs are compared with it.
+is written by ``signoff run signoff/gci_chip.toml --record`` (runs 012, 014
+and 019), and later whole runs are compared with it.
 
 .. list-table::
    :header-rows: 1
@@ -155,3 +155,19 @@ is written by ``signoff run signoff/gci_chip.toml --record`` (runs 012 and
      - 0
      - 0 router; 16 nets without wire
      -
+   * - 018 repair with its fixes
+     - GDS, sign-off subset
+     - +0.121
+     - 0
+     - +0.012
+     - 0
+     - 0 router; 0 nets without wire
+     -
+   * - 019 final stage's supplies, sign-off run 6
+     - GDS, whole sign-off
+     - +0.121
+     - 0
+     - +0.012
+     - 0
+     - 0 router; 0 DRC
+     - 1,000,103 (cells)

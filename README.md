@@ -11,16 +11,17 @@ ring and tested through scan and a memory BIST behind an IEEE 1149.1 TAP.
 
 ![Routed chip](runs/gci_final.png)
 
-The design is **not signed off**. The full-size chip has been rebuilt from an
-empty build folder, routed, repaired on the parasitics that sign-off uses, and
-streamed with the kit's seal ring and density fill (run 014). Its whole
-sign-off run meets setup and hold in every mode at every corner, and passes
-DRC, LVS, IR drop, power, the bench on both netlists, equivalence, crossings,
-coverage and mutants. Four checks stay open with small counts, listed with
-their figures in `signoff/pending`: two antenna nets, one spare tie net with
-partial parasitics, a few slew, capacitance and clock-fanout misses, and the
-clock slew of four spare flip-flops. The routing row is the command's own
-fault (`tool:`).
+The design is **not signed off**. The full-size chip was built from an
+empty build folder (run 017), its repair stage was run again with three fixes
+(run 018) and its final stage once more (run 019), and it was streamed with
+the kit's seal ring and density fill. Sign-off run 6 on that database meets
+setup and hold in every mode at every corner, and passes DRC, LVS, IR drop,
+power, parasitics, electrical limits, the bench on both netlists,
+equivalence, crossings, coverage and mutants. Three checks stay open, listed
+with their figures in `signoff/pending`: two antenna nets that the repair
+stage's rounds leave (ratios 339 and 341 against 200), the clock slew of one
+register on an upper clock-tree net (176.6 ps against 150 at the typical
+corner), and the routing row, which is the command's own fault (`tool:`).
 
 The RTL was frozen at commit `8cad06a` (run 010). One change followed, with
 its reason in run 012's sign-off: the sign tree registers the selected lane
@@ -30,75 +31,79 @@ latency and nothing to the bin time. The die keeps the outline of RTL freeze,
 
 ## Targets and results
 
-The figures below come from run 014, a build of commit `e6464c1` from an
-empty build folder, stage by stage as `make signoff` runs them, and from
-sign-off run 5 on it (`signoff run signoff/gci_chip.toml --record`), whose
-figures `runs/signoff.csv` holds. Bench, coverage and mutants are from the
-same run.
+The figures below come from runs 017 to 019 and sign-off run 6 on their
+final database (`signoff run signoff/gci_chip.toml --record`), whose figures
+`runs/signoff.csv` holds. Run 017 built every stage from an empty build
+folder at commit `67bf8f7`; runs 018 and 019 built the repair and final
+stages again, in the same folder, with the flow of commit `6746113`, which is
+the flow committed here. `make signoff` was not run as one command from a
+clean checkout for these figures. Bench, coverage and mutants are from
+sign-off run 6.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | cycles a bin, 8 lanes | at most 330 | 325.3 (24-bin workload) | bench `+test=workload` |
 | search of 192 bins | at most 204,600 cycles | 62,463 (325.3 x 192) | bench `+test=workload` |
-| bench on the RTL and both netlists | every run passes | 12 of 12 on each | run 014 |
-| RTL coverage | 90% of lines and branches | 98.6% and 97.2% | run 014 |
-| mutants caught | 85% and 70% | 93.3% and 100% | run 014 |
-| placed cells | about 33,000 planned (ceiling 66,000) | 51,323 | run 014 |
-| die area | at most 7,274,000 um2 | 7,273,809 um2 (2,697 um square) | run 014 |
-| starting utilization | 54% | 54.1% | run 014 |
-| clock insertion from the pad, slow | 3.5 ns | 2.760 ns | run 014, `make clock-report` |
-| clock skew, slow | 0.6 ns | 0.501 ns | run 014, `make clock-report` |
-| setup, every mode and corner | 0 ns | +0.147 ns (slow) | run 014 |
-| hold, every mode and corner | 0 ns | +0.009 ns (fast) | run 014 |
-| scan capture, ring and core on `clk` | 0 ns | setup +4.887 ns, hold +0.009 ns | run 014, `make capture-timing` |
-| output clock-to-out into 10 pF | 12 ns | 8.66 ns worst (`out_valid`, slow) | run 014 |
-| scan shift through all four chains, final netlist | passes | passes | run 014, `make scan-sim` |
-| memory BIST and TAP on the final netlist | passes | passes, also with slow and fast SDF | run 014, `make bist-sim bist-sim-sdf` |
-| scan shift with SDF | passes | passes at slow and fast | run 014, `make scan-sim-sdf` |
-| BIST with a forced read fault | the faulted bank and address found | bank 5, address 677 | run 014, `make bist-fault-sim` |
+| bench on the RTL and both netlists | every run passes | 12 of 12 on each | sign-off run 6 |
+| RTL coverage | 90% of lines and branches | 98.6% and 97.2% | sign-off run 6 |
+| mutants caught | 85% and 70% | 90.0% and 100% | sign-off run 6 |
+| placed cells | about 33,000 planned (ceiling 66,000) | 51,526 | run 019, sign-off run 6 |
+| die area | at most 7,274,000 um2 | 7,273,809 um2 (2,697 um square) | run 017 |
+| starting utilization | 54% | 54.1% | run 017 |
+| clock insertion from the pad, slow | 3.5 ns | 2.832 ns | run 019, `make clock-report` |
+| clock skew, slow | 0.6 ns | 0.582 ns | run 019, `make clock-report` |
+| setup, every mode and corner | 0 ns | +0.121 ns (slow) | run 019, sign-off run 6 |
+| hold, every mode and corner | 0 ns | +0.012 ns (fast) | run 019, sign-off run 6 |
+| scan capture, ring and core on `clk` | 0 ns | setup +4.912 ns, hold +0.012 ns | run 019, `make capture-timing` |
+| output clock-to-out into 10 pF | 12 ns | 8.65 ns worst (`out_valid`, slow) | run 019 |
+| scan shift through all four chains, final netlist | passes | passes | run 019, `make scan-sim` |
+| memory BIST and TAP on the final netlist | passes | passes, also with slow and fast SDF | run 019, `make bist-sim bist-sim-sdf` |
+| scan shift with SDF | passes | passes at slow and fast | run 019, `make scan-sim-sdf` |
+| BIST with a forced read fault | the faulted macro and address found | RTL: bank 5, address 677; final netlist: bank 5, address 677 and result memory B, address 300 | `make bist-fault-sim`; run 019, `make bist-fault-sim-netlist` |
 | four-state reset simulation | no unknown control output | passes | `make xcheck` |
-| hand-off views read back | every view | GDS, netlists, LEF, and SPEF, SDC and Liberty of 9 modes and corners | run 014, `make handoff` |
-| routing | no overflow, no violation | 0 overflow, 0 router violations | run 014 |
-| signal wiring above Metal5 | none | none | run 014, `make top-layer` |
-| antennas | clean | 2 nets | run 014 |
-| strict antenna deck | clean | 6 inputs over 200 (worst 491.3), from 36 in run 012 | run 014, `make antenna-strict` |
-| row-gap fill and spare reach | every gap, 250 um | every gap, within reach | run 014, `make fill-check` |
-| static IR drop | 1.6% at the workload | 0.43% VDD, 0.42% VSS | run 014 |
-| power at the workload | | 64.27 mW | run 014 |
-| DRC | clean | clean (sign-off's deck, extra rules not run) | run 014 |
-| LVS | clean | clean | run 014 |
+| hand-off views read back | every view | GDS, netlists, LEF, and SPEF, SDC and Liberty of 9 modes and corners | run 019, `make handoff` |
+| routing | no overflow, no violation, no open | 0 overflow, 0 router violations, every net with a wire | runs 017 and 018, sign-off run 6 |
+| signal wiring above Metal5 | none | none | run 019, `make top-layer` |
+| antennas | clean | 2 nets (ratios 339.05 and 340.93) | run 019, sign-off run 6 |
+| strict antenna deck | clean | 5 inputs over 200: 342.5 and 341.6 on sign-off's two nets, and 200.6 to 201.0 | run 019, `make antenna-strict` |
+| row-gap fill and spare reach | every gap, 250 um | every gap, within reach | run 019, `make fill-check` |
+| static IR drop | 1.6% at the workload | 0.43% VDD, 0.42% VSS | sign-off run 6 |
+| power at the workload | | 64.35 mW | sign-off run 6 |
+| DRC | clean | clean (sign-off's deck, extra rules not run) | sign-off run 6 |
+| LVS | clean | clean | sign-off run 6 |
 
 ## Margins
 
-From run 014's final database, timed in the `func` mode in one session a
-corner with the extracted parasitics that sign-off uses (`make
-timing-report`, `scripts/gci_port_margins.tcl`).
+From run 019's final database, timed in one session a mode and corner with
+the extracted parasitics that sign-off uses (`make timing-report`,
+`scripts/gci_port_margins.tcl`).
 
 | mode | slow setup | slow hold | typical setup | typical hold | fast setup | fast hold |
 |---|---|---|---|---|---|---|
-| func | +0.147 | +0.100 | +2.917 | +0.047 | +3.232 | +0.009 |
-| shift | +4.887 | +0.100 | +7.493 | +0.047 | +8.843 | +0.009 |
-| mbist | +0.147 | +0.100 | +2.917 | +0.047 | +3.232 | +0.009 |
+| func | +0.121 | +0.100 | +2.907 | +0.045 | +3.226 | +0.012 |
+| shift | +4.912 | +0.100 | +7.508 | +0.045 | +8.853 | +0.012 |
+| mbist | +0.121 | +0.100 | +2.907 | +0.045 | +3.226 | +0.012 |
 
 Slacks are in ns, with the 0.3 ns setup uncertainty and 5% derates in. The
-flow's last figures equal sign-off's in every mode and corner (run 014).
+flow's figures equal sign-off run 6's worst setup (+0.121 ns) and hold
+(+0.012 ns).
 
 | ports | figure | slow | fast |
 |---|---|---|---|
-| `out_data[7:0]`, `out_valid`, `out_last`, `out_irq` | clock-to-out from the `clk` pad into 10 pF, against 12 ns | 7.92 to 8.66 ns | 3.41 to 3.60 ns |
-| same | setup and hold slack against the 0 to 12 ns output window | +2.742 ns, +5.515 ns | +7.977 ns, +2.091 ns |
-| `link_data[7:0]`, `link_valid`, `link_frame`, `link_strobe` | setup and hold slack against the 2 to 18 ns input window | +19.280 ns, +0.426 ns | +20.222 ns, +1.259 ns |
-| `out_ready` | hold slack | +0.400 ns | none in the list |
-| `ring_sdi`, `ring_load` | worst slack | setup +50.801 ns, hold +0.785 ns | setup +53.283 ns, hold +0.212 ns |
-| `ring_sdo` | setup and hold slack | +46.222 ns, +7.205 ns | +51.175 ns, +2.746 ns |
-| `tap_tdo` | setup and hold slack | +22.887 ns, +54.074 ns | +26.843 ns, +51.578 ns |
+| `out_data[7:0]`, `out_valid`, `out_last`, `out_irq` | clock-to-out from the `clk` pad into 10 pF, against 12 ns | 7.90 to 8.65 ns | 3.40 to 3.60 ns |
+| same | setup and hold slack against the 0 to 12 ns output window | +2.749 ns, +5.503 ns | +7.980 ns, +2.085 ns |
+| `link_data[7:0]`, `link_valid`, `link_frame`, `link_strobe` | setup and hold slack against the 2 to 18 ns input window | +19.351 ns, +0.442 ns | +20.249 ns, +1.266 ns |
+| `out_ready` | hold slack | +0.410 ns | none in the list |
+| `ring_sdi`, `ring_load` | worst slack | setup +51.529 ns, hold +0.384 ns | setup +53.477 ns, hold +0.083 ns |
+| `ring_sdo` | setup and hold slack | +46.120 ns, +7.285 ns | +51.137 ns, +2.777 ns |
+| `tap_tdo` | setup and hold slack | +22.912 ns, +54.051 ns | +26.853 ns, +51.569 ns |
 
 Port slacks are the worst of the paths that start or end at each port in
-sign-off's own endpoint list (`scripts/gci_port_slacks.py`), and a port that
-starts no endpoint's worst path has none there. The static drop is 5.10 mV
-(0.43%) on VDD and 4.99 mV (0.42%) on VSS, with the pads' own current left
-out. Standard cells take 997,343 um2 and cells and macros 61.9% of the core
-after routing.
+sign-off run 6's own endpoint list (`scripts/gci_port_slacks.py`), and a port
+that starts no endpoint's worst path has none there. The static drop is
+5.12 mV (0.43%) on VDD and 5.01 mV (0.42%) on VSS, with the pads' own current
+left out. Standard cells take 1,000,103 um2, and cells and macros 62.0% of
+the core after routing (run 019).
 
 ## Using the repository
 
@@ -123,7 +128,7 @@ outside the checkout.
 | `make mutant-equiv`, `make mutant-equiv-bad` | the proof that the surviving sequencer mutant is equivalent, and its failure on a mutant that is not |
 | `make unit-cells` | the cells of each unit, synthesized alone |
 | `make handoff`, `make pad-map` | the hand-off views with their read-back, and the pad table of the integration notes |
-| `make signoff` | the whole level from a clean checkout to GDS, every own check and `signoff run` (about six hours at `NUM_CORES=10`; outside CI) |
+| `make signoff` | the whole level from a clean checkout to GDS, every own check and `signoff run` (outside CI; it has not been timed as one command: in runs 017 to 019 the stages to GDS took 2 h 14 min at `NUM_CORES=14`, sign-off run 6 took 44 minutes, and the own checks about 40 minutes beside it) |
 | `make lanes-sim` | the core's unit bench at 6, 7 and 8 lanes |
 | `make vectors` | regenerates `tests/cases/` from the reference model |
 | `make bench` | `signoff run` of lock, design, bench, coverage and mutants |
@@ -150,19 +155,26 @@ CI runs `.ci/run`, which installs pytest and calls `make test`.
 The sign-off command's open checks are listed with their figures in
 `signoff/pending`. Also open:
 
-- The strict antenna deck flags 6 inputs on run 014's GDS. Two are above 220
-  (491.3 on the net that sign-off also flags, and 290.4), and four lie from
-  200.6 to 213.5. On run 012's GDS it flagged 36, among them 13 SRAM inputs,
-  which the diodes beside every macro input now guard.
-- Hold at the fast corner is +0.009 ns, on the repair's margin of 0.05 ns
+- Two antenna nets stay over the ratio (339.05 and 340.93 against 200, run
+  019). The repair stage routes about 1,900 nets again, which leaves 54
+  antenna nets, and its two antenna rounds leave 6 and then 2. A third round,
+  or diodes placed with the repair's new buffers, has not been tried.
+- The strict antenna deck flags 5 inputs on run 019's GDS: the two nets that
+  sign-off flags (342.5 and 341.6), and three from 200.6 to 201.0, which lie
+  within the 220 that may stand but stay listed. On run 014's GDS it flagged
+  6, among them 290.4 at the read registers of bank 6, which a macro output
+  drives; that one is gone after the repair's reroute, and no diode beside
+  gates that macro outputs drive has been added.
+- One register, `u_core.u_mbist.compare_men1[7]_reg`, hangs on an upper
+  clock-tree net 265 um from its driver, and its clock slew is 176.6 ps
+  against 150 at the typical corner. 69 registers and clock gates hang on
+  upper tree nets; the repair stage gives only the spare flip-flops among them
+  a buffer of their own.
+- Hold at the fast corner is +0.012 ns, on the repair's margin of 0.05 ns
   less the routing that followed it.
-- A last repair stage (`flow/gci_fix.tcl`, not yet in `make`) is meant to close
-  the electrical, parasitics and antenna rows: it ties each pin of a split
-  tie net from its own tie cell, splits the four clock buffers with 16 loads,
-  repairs slew and capacitance again, and repairs antennas once more.
-- The clock slew of the spare flip-flops comes from their place on the spare
-  grid, far from other sinks. The tree stage does not yet check it.
-
+- Release 1.0 has not been made: `make signoff` has not been run as one
+  command from a clean checkout, the chip is not signed off, and there is no
+  `v1.0` tag.
 - The kit's DRC deck reports Pad.fR markers, which sign-off does not count.
   Pad.fR is a recommended rule of the SG13G2 Layout Rules (section 6.9, Pad
   Dimensions), which asks for a Metal(n), TopMetal1 and TopMetal2 exit of at
@@ -183,16 +195,26 @@ The sign-off command's open checks are listed with their figures in
   so no test at the ports can show it. It has not been proved equivalent.
   The sequencer's bin start mutant survives the sign-off run and is proved
   equivalent by `make mutant-equiv`.
-- The faulted BIST bench is an RTL bench, not yet run on the final netlist.
-  It runs in the sign-off command's coverage and mutants as an extra bench, which a release run does not count, because the main
-  bench already holds the most runs allowed. It forces faults only on the
-  eight sample banks, and finds the failing address by repeated runs, since
-  the BIST reports no address.
+- The faulted BIST runs come in two kinds. The RTL bench (`make
+  bist-fault-sim`) forces faults on the eight sample banks only, and it runs in
+  the sign-off command's coverage and mutants as an extra bench, which a
+  release run does not count, because the main bench already holds the most
+  runs allowed. The netlist runs (`make bist-fault-sim-netlist`) plant a read
+  fault in a sample bank and in a result memory of the final netlist and find
+  each by macro and address through the TAP; they run in Icarus without SDF,
+  and in fault mode the bench leaves out its BYPASS and cancelled-run steps.
+  Both find the failing address by repeated runs, since the BIST reports no
+  address. The branch of the bad-input target that catches a run which breaks
+  off, rather than one that ends with the wrong address, has not been seen to
+  fire.
 - The SDF simulations annotate cell delays only. Icarus drops interconnect
   delays, conditional arcs and timing checks, and the SRAM models have no
   delays, so they do not check timing. The kit's fast SRAM Liberty is
   characterised at -55 C, the cells at -40 C.
 - The hand-off's Liberty model counts the link ports from `clk`, since the
   model writer drops arcs of a generated clock, so its user must apply the
-  one-in-four link phase. Its SDC files carry the measured link gate latency
+  one-in-four link phase. It is written in a session of its own at each corner, from
+  the functional constraints without their board drivers, since the model
+  writer counts the clock port's driving cell into every arc; the board's own
+  timing counts its drivers. Its SDC files carry the measured link gate latency
   of this layout.
