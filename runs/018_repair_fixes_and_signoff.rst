@@ -222,3 +222,19 @@ Figures against run 014
    * - power (mW)
      - 64.27
      - 64.35
+
+A third antenna round, tried outside the flow
+---------------------------------------------
+
+One more round of the repair stage's antenna repair was run in a scratch
+session on a copy of run 018's repair database, at 6 threads, with nothing
+written back to the build:
+
+.. code-block:: text
+
+   GCI: 2 antenna nets after a third round
+   [INFO GRT-0015] Inserted 2 diodes.
+   GCI: antenna round 1 after a third round 1359 s, 2207 fill cells cleared, 1 nets left, 0 router violations
+
+It closed ``net9150`` and left ``net9167``. The flow still runs two rounds;
+a third round, and what closes the last net, are for the next run.

@@ -158,7 +158,8 @@ The sign-off command's open checks are listed with their figures in
 - Two antenna nets stay over the ratio (339.05 and 340.93 against 200, run
   019). The repair stage routes about 1,900 nets again, which leaves 54
   antenna nets, and its two antenna rounds leave 6 and then 2. A third round,
-  or diodes placed with the repair's new buffers, has not been tried.
+  tried on a copy of the repair database outside the flow, closed one of the
+  two (runs/018 record); the flow does not run it yet.
 - The strict antenna deck flags 5 inputs on run 019's GDS: the two nets that
   sign-off flags (342.5 and 341.6), and three from 200.6 to 201.0, which lie
   within the 220 that may stand but stay listed. On run 014's GDS it flagged
