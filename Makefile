@@ -65,15 +65,26 @@ bist-sim: $(GCI_BUILD)/6_final.odb
 	scripts/gci_bist_netlist_sim.sh $(GCI_BUILD)/6_final.v
 
 # Whole sign-off run
-# Every step runs even after a failure, and the target fails if any step did.
+# The flow runs to GDS first. The own checks and the hand-off views then build in one make of their own beside the
+# sign-off command, which runs the bench, coverage and mutants too. Every step runs even after a failure, and the
+# target fails if any step did.
+OWN_CHECKS := clock-report capture-timing fill-check top-layer antenna-strict scan-sim bist-sim bist-fault-sim \
+  bist-fault-sim-netlist bist-fault-sim-netlist-bad mutant-equiv mutant-equiv-bad bist-sim-sdf scan-sim-sdf handoff \
+  pad-map
+OWN_CHECK_JOBS ?= 4
+SIGNOFF_JOBS ?= 10
 .PHONY: signoff
 signoff:
 	status=0; \
-	for target in model vectors-check xcheck bench place-gate floorplan-check gds timing-report clock-report \
-	  capture-timing fill-check top-layer antenna-strict scan-sim bist-sim bist-fault-sim bist-fault-sim-netlist \
-	  bist-fault-sim-netlist-bad mutant-equiv mutant-equiv-bad bist-sim-sdf scan-sim-sdf; do \
+	for target in model vectors-check xcheck place-gate floorplan-check gds timing-report; do \
 	  echo "signoff: make $$target"; \
 	  $(MAKE) --no-print-directory $$target || { echo "signoff: $$target failed"; status=1; }; \
 	done; \
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out build/signoff_full || status=1; \
+	mkdir -p $(GCI_BUILD)/logs; \
+	echo "signoff: make -k -j $(OWN_CHECK_JOBS) $(OWN_CHECKS), log in $(GCI_BUILD)/logs/own_checks.log"; \
+	$(MAKE) --no-print-directory -k -j $(OWN_CHECK_JOBS) NUM_CORES=2 ANTENNA_THREADS=4 $(OWN_CHECKS) \
+	  > $(GCI_BUILD)/logs/own_checks.log 2>&1 & own=$$!; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff_full || status=1; \
+	if wait $$own; then echo "signoff: own checks passed"; else echo "signoff: own checks failed"; status=1; fi; \
+	cat $(GCI_BUILD)/logs/own_checks.log; \
 	exit $$status

@@ -1,6 +1,7 @@
 # Repair of the routed database
-# Split tie nets are tied pin by pin, clock buffers over the fanout limit are split, spare flip-flops left on upper
-# tree nets move to leaf nets, and slew, capacitance, fanout, setup and hold are repaired on the extracted parasitics.
+# Split tie nets are tied pin by pin, clock buffers over the fanout limit are split, flip-flops on upper tree nets get
+# a clock buffer of their own where the edge there is slow, and slew, capacitance, fanout, setup and hold are repaired
+# on the extracted parasitics.
 # The changed nets are routed again, with rounds of antenna repair.
 
 source [file join [file dirname [info script]] gci_load.tcl]
@@ -185,18 +186,21 @@ foreach net [$block getNets] {
 }
 puts "GCI: $splits clock buffers split"
 
-# Give each spare flip-flop on an upper tree net a clock buffer of its own
-# The tree builder hangs some spare flip-flops on the nets between tree levels, up to 490 um from their driver, and
-# run 014 read 218 ps of clock slew at the typical corner on four of them, against 150. A small buffer beside the
-# flip-flop takes the slow edge at the end of the wire and drives the clock pin alone.
+# Give a flip-flop on an upper tree net a clock buffer of its own where its clock edge is slow
+# The tree builder hangs some flip-flops on the nets between tree levels, up to 630 um from their driver. Run 014 read
+# 218 ps of clock slew at the typical corner on four spare flip-flops, against 150, and run 019 read 176.6 ps on
+# u_core.u_mbist.compare_men1[7]_reg, 285 um from its driver, which the routed wires give 196 ps at the slow corner.
+# A small buffer beside the flip-flop takes the slow edge at the end of the wire and drives the clock pin alone. Every
+# spare flip-flop on such a net gets one; any other flip-flop gets one where its routed clock slew at the slow corner
+# is over the typical corner's limit, which holds back about a tenth for the corner. Clock gates keep their place,
+# since a buffer ahead of a gate would delay its whole branch.
 set spare_clock_master [[ord::get_db] findMaster sg13g2_buf_2]
+set upper_clock_slew_limit 0.150
 set buffered_spares 0
+set buffered_registers 0
 foreach inst [$block getInsts] {
-  if {![string match spare_* [$inst getName]]} {
-    continue
-  }
   set clock_pin [$inst findITerm CLK]
-  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL" || [string match *lgcp* [[$inst getMaster] getName]]} {
     continue
   }
   set net [$clock_pin getNet]
@@ -209,8 +213,19 @@ foreach inst [$block getInsts] {
   if {!$upper} {
     continue
   }
-  set buffer [odb::dbInst_create $block $spare_clock_master [$inst getName]_clkbuf]
-  set buffer_net [odb::dbNet_create $block [$inst getName]_clk]
+  set name [$inst getName]
+  if {[string match spare_* $name]} {
+    incr buffered_spares
+  } else {
+    set slew [get_property [get_pins $name/CLK] slew_max]
+    if {$slew <= $upper_clock_slew_limit} {
+      continue
+    }
+    puts "GCI: $name/CLK on upper tree net [$net getName] has a routed clock slew of $slew ns at the slow corner"
+    incr buffered_registers
+  }
+  set buffer [odb::dbInst_create $block $spare_clock_master ${name}_clkbuf]
+  set buffer_net [odb::dbNet_create $block ${name}_clk]
   $buffer_net setSigType CLOCK
   [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $buffer_net
@@ -220,9 +235,9 @@ foreach inst [$block getInsts] {
   $buffer setPlacementStatus PLACED
   dict set touched [$net getName] $net
   dict set touched [$buffer_net getName] $buffer_net
-  incr buffered_spares
 }
-puts "GCI: $buffered_spares spare flip-flops on upper tree nets given a clock buffer"
+puts "GCI: $buffered_spares spare flip-flops and $buffered_registers other flip-flops on upper tree nets given a clock\
+  buffer"
 global_connect
 
 # Repair slew, capacitance, fanout, setup and hold
@@ -297,8 +312,10 @@ detailed_route \
 puts "GCI: detailed route [expr {[clock seconds] - $start}] s, [count_router_markers $drc_report] violations"
 
 # Repair antennas on the new wires
-# Run 014's one round left 2 of 21 nets; the route stage's second round has always ended at none.
-repair_wire_antennas "the repair's route" $build_dir/reports/10_eco_antennas.rpt $drc_report 2
+# Run 014's one round left 2 of 21 nets, and run 018's two rounds left 2 of 54 (6 after the first). A third round,
+# run on a copy of run 018's database, closed one of the two, so up to four rounds run here; each ends the loop once
+# no net is left.
+repair_wire_antennas "the repair's route" $build_dir/reports/10_eco_antennas.rpt $drc_report 4
 
 # Stop on a net that has pins to join and no wire
 check_unrouted_nets $block
