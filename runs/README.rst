@@ -171,3 +171,11 @@ and 019), and later whole runs are compared with it.
      - 0
      - 0 router; 0 DRC
      - 1,000,103 (cells)
+   * - 020 clock buffers by slew, third antenna round
+     - GDS, sign-off subset
+     - +0.128
+     - 0
+     - +0.012
+     - 0
+     - 0 router; 0 antenna nets
+     -
