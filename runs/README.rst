@@ -179,3 +179,11 @@ and 019), and later whole runs are compared with it.
      - 0
      - 0 router; 0 antenna nets
      -
+   * - 021 release 1.0, clean checkout, sign-off run 7
+     - GDS, whole sign-off and release run
+     - +0.128
+     - 0
+     - +0.012
+     - 0
+     - 0 router; 0 DRC
+     - 1,000,144 (cells)

@@ -68,6 +68,6 @@ bist-fault-sim-netlist-bad: $(GCI_BUILD)/6_final.v
 	fi
 
 # Log excerpts of every netlist simulation, from the logs the runs above left
-SIM_EXCERPTS ?= runs/019_netlist_sims_excerpts.txt
+SIM_EXCERPTS ?= runs/021_netlist_sims_excerpts.txt
 sim-excerpts:
 	tests/bist/gci_sim_excerpts.sh > $(SIM_EXCERPTS)

@@ -11,17 +11,24 @@ ring and tested through scan and a memory BIST behind an IEEE 1149.1 TAP.
 
 ![Routed chip](runs/gci_final.png)
 
-The design is **not signed off**. The full-size chip was built from an
-empty build folder (run 017), its repair stage was run again with three fixes
-(run 018) and its final stage once more (run 019), and it was streamed with
-the kit's seal ring and density fill. Sign-off run 6 on that database meets
-setup and hold in every mode at every corner, and passes DRC, LVS, IR drop,
-power, parasitics, electrical limits, the bench on both netlists,
-equivalence, crossings, coverage and mutants. Three checks stay open, listed
-with their figures in `signoff/pending`: two antenna nets that the repair
-stage's rounds leave (ratios 339 and 341 against 200), the clock slew of one
-register on an upper clock-tree net (176.6 ps against 150 at the typical
-corner), and the routing row, which is the command's own fault (`tool:`).
+Release 1.0 is commit `179b9f3` (tag `v1.0`). One `make signoff
+NUM_CORES=14` from a clean checkout (run 021) built the chip from an empty
+build folder to the GDS with the kit's seal ring and density fill, ran every
+own check and the hand-off, and ran the sign-off command, whose verdict is
+`SIGNOFF OPEN gci_chip (not signed off): 29 passed; open: routing`. The
+release run (`signoff run signoff/gci_chip.toml --release`) on that build
+reads `SIGNOFF FAIL ... failed: routing`. The chip is **not signed off**:
+
+- The one open sign-off item is the routing check's top layer, a `tool:`
+  row in `signoff/pending`. The command counts the 44 signal ports, which are
+  the bond pads on TopMetal2, as nets above Metal5; `make top-layer` finds no
+  signal wire or via above Metal5.
+- One own check fails: the kit's antenna deck made stricter flags three
+  inputs at ratios of 200.6 to 201.0 against 200.
+
+Setup and hold are met in every mode at every corner, and DRC, LVS, IR drop,
+power, antennas, parasitics, electrical limits, clocks, the bench on the RTL
+and both netlists, equivalence, crossings, coverage and mutants all pass.
 
 The RTL was frozen at commit `8cad06a` (run 010). One change followed, with
 its reason in run 012's sign-off: the sign tree registers the selected lane
@@ -29,81 +36,114 @@ result ahead of its pair sums (commit `47bbf58`), which adds one cycle of
 latency and nothing to the bin time. The die keeps the outline of RTL freeze,
 2,697 um square around a 1,977 um core.
 
+## Release 1.0
+
+Release 1.0 is commit `179b9f3`, tagged `v1.0`; this README was brought up to
+date in later commits that change only `README.md`, `runs/` and the default
+excerpt file of `make sim-excerpts`.
+
+What it contains:
+
+- the RTL of the chip (frozen at run 010, with the registered lane select of
+  run 012), the reference model and its vectors, the testbench and the
+  benches of the own checks;
+- the constraints of the modes `func`, `shift` and `mbist`, the flow from
+  synthesis to the GDS with seal ring and fill, and the own checks, all
+  rebuilt by `make signoff` from the committed files;
+- the hand-off views that `make handoff` builds into `build/gci_chip/handoff/`
+  (GDS, netlist with and without supply pins, SPEF, SDC and Liberty model of
+  each mode and corner, abstract LEF, pad table) with a manifest of sizes,
+  checksums and commit; none of them is committed;
+- the integration notes with the pad map, and the netlist BIST, TAP and scan
+  results of run 021 in `runs/021_netlist_sims_excerpts.txt`.
+
+Sign-off verdict: `make signoff` from a clean checkout gives `SIGNOFF OPEN
+gci_chip (not signed off): 29 passed; open: routing` (sign-off run 7), and the
+release run gives `SIGNOFF FAIL gci_chip (not signed off): 29 passed; failed:
+routing`. Every own check passes except the strict antenna deck, so `make
+signoff` ends with status 1. Release 1.0 is **not signed off**. Open: the
+routing check's `tool:` row on the bond-pad ports, the three strict-deck
+inputs at 200.6 to 201.0, and the weaknesses listed at the end.
+
+Since run 019's database, the repair stage buffers the clock pin of any
+flip-flop on an upper clock-tree net whose routed clock slew is over 150 ps
+at the slow corner, and runs up to four antenna rounds (run 020). That closed
+sign-off's last two antenna nets and the clock slew of
+`u_core.u_mbist.compare_men1[7]_reg` (176.6 ps before, 135.2 ps now the worst
+pin of the chip).
+
 ## Targets and results
 
-The figures below come from runs 017 to 019 and sign-off run 6 on their
-final database (`signoff run signoff/gci_chip.toml --record`), whose figures
-`runs/signoff.csv` holds. Run 017 built every stage from an empty build
-folder at commit `67bf8f7`; runs 018 and 019 built the repair and final
-stages again, in the same folder, with the flow of commit `6746113`, which is
-the flow committed here. `make signoff` was not run as one command from a
-clean checkout for these figures. Bench, coverage and mutants are from
-sign-off run 6.
+The figures below come from run 021 and its sign-off run (sign-off run 7,
+`build/signoff_full`), made by `make signoff` from a clean checkout of
+release 1.0, commit `179b9f3`. Run 020 made the same final database, byte
+for byte, in another build folder.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | cycles a bin, 8 lanes | at most 330 | 325.3 (24-bin workload) | bench `+test=workload` |
 | search of 192 bins | at most 204,600 cycles | 62,463 (325.3 x 192) | bench `+test=workload` |
-| bench on the RTL and both netlists | every run passes | 12 of 12 on each | sign-off run 6 |
-| RTL coverage | 90% of lines and branches | 98.6% and 97.2% | sign-off run 6 |
-| mutants caught | 85% and 70% | 90.0% and 100% | sign-off run 6 |
-| placed cells | about 33,000 planned (ceiling 66,000) | 51,526 | run 019, sign-off run 6 |
-| die area | at most 7,274,000 um2 | 7,273,809 um2 (2,697 um square) | run 017 |
-| starting utilization | 54% | 54.1% | run 017 |
-| clock insertion from the pad, slow | 3.5 ns | 2.832 ns | run 019, `make clock-report` |
-| clock skew, slow | 0.6 ns | 0.582 ns | run 019, `make clock-report` |
-| setup, every mode and corner | 0 ns | +0.121 ns (slow) | run 019, sign-off run 6 |
-| hold, every mode and corner | 0 ns | +0.012 ns (fast) | run 019, sign-off run 6 |
-| scan capture, ring and core on `clk` | 0 ns | setup +4.912 ns, hold +0.012 ns | run 019, `make capture-timing` |
-| output clock-to-out into 10 pF | 12 ns | 8.65 ns worst (`out_valid`, slow) | run 019 |
-| scan shift through all four chains, final netlist | passes | passes | run 019, `make scan-sim` |
-| memory BIST and TAP on the final netlist | passes | passes, also with slow and fast SDF | run 019, `make bist-sim bist-sim-sdf` |
-| scan shift with SDF | passes | passes at slow and fast | run 019, `make scan-sim-sdf` |
-| BIST with a forced read fault | the faulted macro and address found | RTL: bank 5, address 677; final netlist: bank 5, address 677 and result memory B, address 300 | `make bist-fault-sim`; run 019, `make bist-fault-sim-netlist` |
+| bench on the RTL and both netlists | every run passes | 12 of 12 on each | sign-off run 7 |
+| RTL coverage | 90% of lines and branches | 98.6% and 97.2% | sign-off run 7 |
+| mutants caught | 85% and 70% | 93.3% and 100% (90.0% by the design's own bench alone) | sign-off run 7 |
+| placed cells | about 33,000 planned (ceiling 66,000) | 51,533 | run 021, sign-off run 7 |
+| die area | at most 7,274,000 um2 | 7,273,809 um2 (2,697 um square) | run 021 |
+| starting utilization | 54% | 54.1% | run 021 |
+| clock insertion from the pad, slow | 3.5 ns | 2.833 ns | run 021, `make clock-report` |
+| clock skew, slow | 0.6 ns | 0.582 ns | run 021, `make clock-report` |
+| clock slew, typical | 150 ps | 135.2 ps | run 021, sign-off run 7 |
+| setup, every mode and corner | 0 ns | +0.128 ns (slow) | run 021, sign-off run 7 |
+| hold, every mode and corner | 0 ns | +0.012 ns (fast) | run 021, sign-off run 7 |
+| scan capture, ring and core on `clk` | 0 ns | setup +4.912 ns, hold +0.012 ns | run 021, `make capture-timing` |
+| output clock-to-out into 10 pF | 12 ns | 8.65 ns worst (`out_valid`, slow) | run 021 |
+| scan shift through all four chains, final netlist | passes | passes | run 021, `make scan-sim` |
+| memory BIST and TAP on the final netlist | passes | passes, also with slow and fast SDF | run 021, `make bist-sim bist-sim-sdf` |
+| scan shift with SDF | passes | passes at slow and fast | run 021, `make scan-sim-sdf` |
+| BIST with a forced read fault | the faulted macro and address found | RTL: bank 5, address 677; final netlist: bank 5, address 677 and result memory B, address 300 | `make bist-fault-sim`; run 021, `make bist-fault-sim-netlist` |
 | four-state reset simulation | no unknown control output | passes | `make xcheck` |
-| hand-off views read back | every view | GDS, netlists, LEF, and SPEF, SDC and Liberty of 9 modes and corners | run 019, `make handoff` |
-| routing | no overflow, no violation, no open | 0 overflow, 0 router violations, every net with a wire | runs 017 and 018, sign-off run 6 |
-| signal wiring above Metal5 | none | none | run 019, `make top-layer` |
-| antennas | clean | 2 nets (ratios 339.05 and 340.93) | run 019, sign-off run 6 |
-| strict antenna deck | clean | 5 inputs over 200: 342.5 and 341.6 on sign-off's two nets, and 200.6 to 201.0 | run 019, `make antenna-strict` |
-| row-gap fill and spare reach | every gap, 250 um | every gap, within reach | run 019, `make fill-check` |
-| static IR drop | 1.6% at the workload | 0.43% VDD, 0.42% VSS | sign-off run 6 |
-| power at the workload | | 64.35 mW | sign-off run 6 |
-| DRC | clean | clean (sign-off's deck, extra rules not run) | sign-off run 6 |
-| LVS | clean | clean | sign-off run 6 |
+| hand-off views read back | every view | GDS, netlists, LEF, and SPEF, SDC and Liberty of 9 modes and corners | run 021, `make handoff` |
+| routing | no overflow, no violation, no open | 0 overflow, 0 router violations, every net with a wire | run 021, sign-off run 7 |
+| signal wiring above Metal5 | none | none | run 021, `make top-layer` |
+| antennas | clean | clean | run 021, sign-off run 7 |
+| strict antenna deck | clean | 3 inputs over 200: 201.0, 200.8 and 200.6 | run 021, `make antenna-strict` |
+| row-gap fill and spare reach | every gap, 250 um | every gap, within reach | run 021, `make fill-check` |
+| static IR drop | 1.6% at the workload | 0.43% VDD, 0.42% VSS | sign-off run 7 |
+| power at the workload | | 64.36 mW | sign-off run 7 |
+| DRC | clean | clean (sign-off's deck, extra rules not run) | sign-off run 7 |
+| LVS | clean | clean | sign-off run 7 |
 
 ## Margins
 
-From run 019's final database, timed in one session a mode and corner with
+From run 021's final database, timed in one session a mode and corner with
 the extracted parasitics that sign-off uses (`make timing-report`,
 `scripts/gci_port_margins.tcl`).
 
 | mode | slow setup | slow hold | typical setup | typical hold | fast setup | fast hold |
 |---|---|---|---|---|---|---|
-| func | +0.121 | +0.100 | +2.907 | +0.045 | +3.226 | +0.012 |
+| func | +0.128 | +0.100 | +2.907 | +0.045 | +3.226 | +0.012 |
 | shift | +4.912 | +0.100 | +7.508 | +0.045 | +8.853 | +0.012 |
-| mbist | +0.121 | +0.100 | +2.907 | +0.045 | +3.226 | +0.012 |
+| mbist | +0.128 | +0.100 | +2.907 | +0.045 | +3.226 | +0.012 |
 
 Slacks are in ns, with the 0.3 ns setup uncertainty and 5% derates in. The
-flow's figures equal sign-off run 6's worst setup (+0.121 ns) and hold
+flow's figures equal sign-off run 7's worst setup (+0.128 ns) and hold
 (+0.012 ns).
 
 | ports | figure | slow | fast |
 |---|---|---|---|
 | `out_data[7:0]`, `out_valid`, `out_last`, `out_irq` | clock-to-out from the `clk` pad into 10 pF, against 12 ns | 7.90 to 8.65 ns | 3.40 to 3.60 ns |
-| same | setup and hold slack against the 0 to 12 ns output window | +2.749 ns, +5.503 ns | +7.980 ns, +2.085 ns |
-| `link_data[7:0]`, `link_valid`, `link_frame`, `link_strobe` | setup and hold slack against the 2 to 18 ns input window | +19.351 ns, +0.442 ns | +20.249 ns, +1.266 ns |
-| `out_ready` | hold slack | +0.410 ns | none in the list |
+| same | setup and hold slack against the 0 to 12 ns output window | +2.749 ns, +5.504 ns | +7.980 ns, +2.086 ns |
+| `link_data[7:0]`, `link_valid`, `link_frame`, `link_strobe` | setup and hold slack against the 2 to 18 ns input window | +19.349 ns, +0.423 ns | +20.249 ns, +1.260 ns |
+| `out_ready` | hold slack | +0.409 ns | none in the list |
 | `ring_sdi`, `ring_load` | worst slack | setup +51.529 ns, hold +0.384 ns | setup +53.477 ns, hold +0.083 ns |
 | `ring_sdo` | setup and hold slack | +46.120 ns, +7.285 ns | +51.137 ns, +2.777 ns |
 | `tap_tdo` | setup and hold slack | +22.912 ns, +54.051 ns | +26.853 ns, +51.569 ns |
 
 Port slacks are the worst of the paths that start or end at each port in
-sign-off run 6's own endpoint list (`scripts/gci_port_slacks.py`), and a port
+sign-off run 7's own endpoint list (`scripts/gci_port_slacks.py`), and a port
 that starts no endpoint's worst path has none there. The static drop is
 5.12 mV (0.43%) on VDD and 5.01 mV (0.42%) on VSS, with the pads' own current
-left out. Standard cells take 1,000,103 um2, and cells and macros 62.0% of
-the core after routing (run 019).
+left out. Standard cells take 1,000,144 um2, and cells and macros 62.0% of
+the core after routing (run 021).
 
 ## Using the repository
 
@@ -128,7 +168,7 @@ outside the checkout.
 | `make mutant-equiv`, `make mutant-equiv-bad` | the proof that the surviving sequencer mutant is equivalent, and its failure on a mutant that is not |
 | `make unit-cells` | the cells of each unit, synthesized alone |
 | `make handoff`, `make pad-map` | the hand-off views with their read-back, and the pad table of the integration notes |
-| `make signoff` | the whole level from a clean checkout to GDS, every own check and `signoff run` (outside CI; it has not been timed as one command: in runs 017 to 019 the stages to GDS took 2 h 14 min at `NUM_CORES=14`, sign-off run 6 took 44 minutes, and the own checks about 40 minutes beside it) |
+| `make signoff` | the whole level from a clean checkout: model, vectors, reset simulation, flow to GDS and the timing report one after another, then every own check and the hand-off in one `make -k -j 4` beside `signoff run` (outside CI; 3 h 19 min at `NUM_CORES=14` in run 021, with another run beside it for its first 1 h 40 min) |
 | `make lanes-sim` | the core's unit bench at 6, 7 and 8 lanes |
 | `make vectors` | regenerates `tests/cases/` from the reference model |
 | `make bench` | `signoff run` of lock, design, bench, coverage and mutants |
@@ -155,27 +195,22 @@ CI runs `.ci/run`, which installs pytest and calls `make test`.
 The sign-off command's open checks are listed with their figures in
 `signoff/pending`. Also open:
 
-- Two antenna nets stay over the ratio (339.05 and 340.93 against 200, run
-  019). The repair stage routes about 1,900 nets again, which leaves 54
-  antenna nets, and its two antenna rounds leave 6 and then 2. A third round,
-  tried on a copy of the repair database outside the flow, closed one of the
-  two (runs/018 record); the flow does not run it yet.
-- The strict antenna deck flags 5 inputs on run 019's GDS: the two nets that
-  sign-off flags (342.5 and 341.6), and three from 200.6 to 201.0, which lie
-  within the 220 that may stand but stay listed. On run 014's GDS it flagged
-  6, among them 290.4 at the read registers of bank 6, which a macro output
-  drives; that one is gone after the repair's reroute, and no diode beside
-  gates that macro outputs drive has been added.
-- One register, `u_core.u_mbist.compare_men1[7]_reg`, hangs on an upper
-  clock-tree net 265 um from its driver, and its clock slew is 176.6 ps
-  against 150 at the typical corner. 69 registers and clock gates hang on
-  upper tree nets; the repair stage gives only the spare flip-flops among them
-  a buffer of their own.
+- The sign-off command's routing check fails its top layer on the 44 signal
+  bond pads, which the kit draws on TopMetal2. The `tool:` row stays in
+  `signoff/pending`, with `make top-layer` as the own check in its place; it
+  was tried again with the command's version 1.6d and reads the same. The
+  release run fails on this row alone.
+- The strict antenna deck flags 3 inputs on run 021's GDS: 201.0 on Metal3
+  and 200.8 and 200.6 on Metal4, each a pair of gates inside a lane
+  flip-flop (`word[9]_reg` of lane 4, `sum_i[7]_reg` of lane 1,
+  `pass_active_reg` of lane 7). They lie within the 220 that the sign-off
+  command's closing notes let stand, but over the kit's 200, so `make
+  antenna-strict` fails and they stay listed in `signoff/pending`. OpenROAD's
+  antenna check does not see them, even with the flow's 30% ratio margin, so
+  the flow's repair cannot reach them; no diode has been added for them, and
+  no diode has been added beside gates that macro outputs drive.
 - Hold at the fast corner is +0.012 ns, on the repair's margin of 0.05 ns
   less the routing that followed it.
-- Release 1.0 has not been made: `make signoff` has not been run as one
-  command from a clean checkout, the chip is not signed off, and there is no
-  `v1.0` tag.
 - The kit's DRC deck reports Pad.fR markers, which sign-off does not count.
   Pad.fR is a recommended rule of the SG13G2 Layout Rules (section 6.9, Pad
   Dimensions), which asks for a Metal(n), TopMetal1 and TopMetal2 exit of at
@@ -195,7 +230,9 @@ The sign-off command's open checks are listed with their figures in
   survives. It changes the BIST data pins only while no BIST write happens,
   so no test at the ports can show it. It has not been proved equivalent.
   The sequencer's bin start mutant survives the sign-off run and is proved
-  equivalent by `make mutant-equiv`.
+  equivalent by `make mutant-equiv`. Mutant 22 (the BIST's write operation
+  in element 0) is caught only by the faulted BIST bench, so it survives in
+  the release run, which counts the design's own bench alone (90.0%).
 - The faulted BIST runs come in two kinds. The RTL bench (`make
   bist-fault-sim`) forces faults on the eight sample banks only, and it runs in
   the sign-off command's coverage and mutants as an extra bench, which a
