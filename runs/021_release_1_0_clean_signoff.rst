@@ -164,14 +164,23 @@ map that ``make pad-map`` wrote into the integration notes left the committed
 file unchanged, and the hand-off manifest names commit ``179b9f3`` with no
 tracked file changed beside it.
 
-The three strict-deck inputs lie inside lane flip-flops:
-``u_core.g_lane[4].u_lane.word[9]_reg``, ``u_core.g_lane[1].u_lane.sum_i[7]_reg``
-and ``u_core.g_lane[7].u_lane.pass_active_reg``. OpenROAD's antenna check does
-not flag them: ``repair_antennas`` with the flow's 30% ratio margin finds no
-violation on the final database, and the largest ratio that OpenROAD gives on
-their input nets is 914 on ``word[9]_reg/D``, whose driver joins the net at
-that layer, and under 71 on the others. Which pin of each flip-flop the deck's
-gate belongs to has not been worked out.
+The three strict-deck inputs lie inside lane flip-flops. By the place of the
+flagged gates against the pins of each ``sg13g2_sdfrbpq_1``, they are the
+clock input of ``u_core.g_lane[7].u_lane.pass_active_reg`` (on clock net
+``clknet_3_4_0__31566_``, Metal3, 201.0) and the data or scan data input of
+``u_core.g_lane[4].u_lane.word[9]_reg`` (200.6) and of
+``u_core.g_lane[1].u_lane.sum_i[7]_reg`` (200.8). ``check_antennas -net
+clknet_3_4_0__31566_ -verbose`` on the final database gives that clock pin a
+cumulative ratio of 199.47 on Metal3 against 200, so OpenROAD counts it just
+under the limit where the deck counts it 0.8% over. The repair stage's
+rounds end when ``check_antennas`` finds no net over the limit, with no
+margin, so a net that OpenROAD puts just under 200 is never given a diode.
+``repair_antennas`` with the flow's 30% ratio margin, run in a scratch
+session on the final database as read from disk, found no violation either.
+The other two pins were not looked at in the same detail. The fix that
+follows from this, an exit test of the antenna rounds with a margin of a few
+percent, changes the routing stage and the repair stage, and has not been
+run.
 
 Release run
 -----------

@@ -39,8 +39,10 @@ latency and nothing to the bin time. The die keeps the outline of RTL freeze,
 ## Release 1.0
 
 Release 1.0 is commit `179b9f3`, tagged `v1.0`; this README was brought up to
-date in later commits that change only `README.md`, `runs/` and the default
-excerpt file of `make sim-excerpts`.
+date in later commits that change only `README.md`, `runs/`, the default
+excerpt file of `make sim-excerpts`, and the wording of the project's own
+`antenna_strict` row in `signoff/pending`, which the sign-off command does
+not judge.
 
 What it contains:
 
@@ -200,15 +202,17 @@ The sign-off command's open checks are listed with their figures in
   `signoff/pending`, with `make top-layer` as the own check in its place; it
   was tried again with the command's version 1.6d and reads the same. The
   release run fails on this row alone.
-- The strict antenna deck flags 3 inputs on run 021's GDS: 201.0 on Metal3
-  and 200.8 and 200.6 on Metal4, each a pair of gates inside a lane
-  flip-flop (`word[9]_reg` of lane 4, `sum_i[7]_reg` of lane 1,
-  `pass_active_reg` of lane 7). They lie within the 220 that the sign-off
-  command's closing notes let stand, but over the kit's 200, so `make
-  antenna-strict` fails and they stay listed in `signoff/pending`. OpenROAD's
-  antenna check does not see them, even with the flow's 30% ratio margin, so
-  the flow's repair cannot reach them; no diode has been added for them, and
-  no diode has been added beside gates that macro outputs drive.
+- The strict antenna deck flags 3 inputs on run 021's GDS, each a pair of
+  gates inside a lane flip-flop: the clock input of `pass_active_reg` of
+  lane 7 (201.0 on Metal3), and the data or scan data input of `word[9]_reg`
+  of lane 4 (200.6 on Metal4) and of `sum_i[7]_reg` of lane 1 (200.8 on
+  Metal4). They lie within the 220 that the sign-off command's closing notes
+  let stand, but over the kit's 200, so `make antenna-strict` fails and they
+  stay listed in `signoff/pending`. OpenROAD counts the clock pin at 199.47,
+  just under the limit, and the flow's antenna rounds end once no net is over
+  it, with no margin, so no diode was added; an exit test with a margin of a
+  few percent has not been run (runs/021 record). No diode has been added
+  beside gates that macro outputs drive.
 - Hold at the fast corner is +0.012 ns, on the repair's margin of 0.05 ns
   less the routing that followed it.
 - The kit's DRC deck reports Pad.fR markers, which sign-off does not count.
