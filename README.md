@@ -71,8 +71,8 @@ Since run 019's database, the repair stage buffers the clock pin of any
 flip-flop on an upper clock-tree net whose routed clock slew is over 150 ps
 at the slow corner, and runs up to four antenna rounds (run 020). That closed
 sign-off's last two antenna nets and the clock slew of
-`u_core.u_mbist.compare_men1[7]_reg` (176.6 ps before, 135.2 ps now the worst
-pin of the chip).
+`u_core.u_mbist.compare_men1[7]_reg`, which was 176.6 ps; the worst clock
+pin of the chip is now at 135.2 ps.
 
 ## Targets and results
 
