@@ -187,3 +187,11 @@ and 019), and later whole runs are compared with it.
      - 0
      - 0 router; 0 DRC
      - 1,000,144 (cells)
+   * - 022 diodes at pins near the antenna limit (trial outside the flow)
+     - GDS, strict antenna deck
+     - +0.124
+     - 0
+     - +0.012
+     - 0
+     - 0 antenna nets; strict deck 0 markers
+     -

@@ -210,9 +210,13 @@ The sign-off command's open checks are listed with their figures in
   let stand, but over the kit's 200, so `make antenna-strict` fails and they
   stay listed in `signoff/pending`. OpenROAD counts the clock pin at 199.47,
   just under the limit, and the flow's antenna rounds end once no net is over
-  it, with no margin, so no diode was added; an exit test with a margin of a
-  few percent has not been run (runs/021 record). No diode has been added
-  beside gates that macro outputs drive.
+  it, with no margin, so no diode was added. A trial outside the flow on a
+  copy of the release database (run 022) put a diode beside each of the 18
+  pins within 5% of their limit in OpenROAD's count, routed again, and ran one
+  antenna round: the strict deck then found 0 markers, with setup at +0.124
+  ns and hold at +0.012 ns. The flow does not do this yet, and sign-off was
+  not run on that database. No diode has been added beside gates that macro
+  outputs drive.
 - Hold at the fast corner is +0.012 ns, on the repair's margin of 0.05 ns
   less the routing that followed it.
 - The kit's DRC deck reports Pad.fR markers, which sign-off does not count.
