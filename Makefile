@@ -69,8 +69,8 @@ bist-sim: $(GCI_BUILD)/6_final.odb
 # sign-off command, which runs the bench, coverage and mutants too. Every step runs even after a failure, and the
 # target fails if any step did.
 OWN_CHECKS := clock-report capture-timing fill-check top-layer antenna-strict scan-sim bist-sim bist-fault-sim \
-  bist-fault-sim-netlist bist-fault-sim-netlist-bad mutant-equiv mutant-equiv-bad bist-sim-sdf scan-sim-sdf handoff \
-  pad-map
+  bist-fault-sim-netlist bist-fault-sim-netlist-bad mutant-equiv mutant-equiv-bad mutant-equiv-mbist \
+  mutant-equiv-mbist-bad bist-sim-sdf scan-sim-sdf handoff pad-map
 OWN_CHECK_JOBS ?= 4
 SIGNOFF_JOBS ?= 10
 .PHONY: signoff

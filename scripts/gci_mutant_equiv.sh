@@ -1,9 +1,9 @@
 #!/usr/bin/env bash
-# Sequential equivalence of a bin start mutant
+# Sequential equivalence of a surviving mutant
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-usage="usage: scripts/gci_mutant_equiv.sh [--mutant index2|pass0]"
+usage="usage: scripts/gci_mutant_equiv.sh [--mutant index2|pass0|din_decode|data_zero]"
 mutant=index2
 while [ $# -gt 0 ]; do
   case "$1" in
@@ -24,6 +24,7 @@ done
 
 out=${GCI_EQUIV_OUT:-build/mutant_equiv}/$mutant
 time_limit=${GCI_EQUIV_TIMEOUT:-600}
+kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 
 say() {
   echo "mutant equiv: $1"
@@ -35,12 +36,36 @@ give_up() {
   exit 1
 }
 
-# Pick the edit of the bin start flag
-original="schedule_bin_start <= index == 6'd0 && pass == 4'd0;"
+# Pick the unit and its edits, as pairs of old and new text
 case "$mutant" in
-  index2) changed="schedule_bin_start <= {index[5:3], 1'b0, index[1:0]} == 6'd0 && pass == 4'd0;" ;;
-  pass0)  changed="schedule_bin_start <= index == 6'd0 && {pass[3:1], 1'b0} == 4'd0;" ;;
-  *)      echo "$usage"; give_up "unknown mutant '$mutant'" ;;
+  index2)
+    unit=gci_sequencer
+    edits=("schedule_bin_start <= index == 6'd0 && pass == 4'd0;"
+      "schedule_bin_start <= {index[5:3], 1'b0, index[1:0]} == 6'd0 && pass == 4'd0;")
+    ;;
+  pass0)
+    unit=gci_sequencer
+    edits=("schedule_bin_start <= index == 6'd0 && pass == 4'd0;"
+      "schedule_bin_start <= index == 6'd0 && {pass[3:1], 1'b0} == 4'd0;")
+    ;;
+  din_decode)
+    # The sign-off command's mutant inverts the match of ENABLE_IDLE in the next-state logic of din_value alone,
+    # so din_value loads the data word in every other state while run is seen and the march is not complete.
+    unit=gci_mbist
+    edits=($'      endcase\n    end\n  end\n\n  assign bist_din'
+      $'      endcase\n      din_value <= state != ENABLE_IDLE && run_sync && !march_complete ? operation_value : din_value;\n    end\n  end\n\n  assign bist_din')
+    ;;
+  data_zero)
+    unit=gci_mbist
+    edits=($'            state <= EXIT_IDLE;\n          end else begin\n            state     <= MARCH;'
+      $'            state <= EXIT_IDLE;\n            din_value <= operation_value;\n          end else begin\n            state     <= MARCH;'
+      $'            bist_addr <= address;\n            din_value <= operation_value;\n'
+      $'            bist_addr <= address;\n')
+    ;;
+  *)
+    echo "$usage"
+    give_up "unknown mutant '$mutant'"
+    ;;
 esac
 
 for tool in yosys python3 timeout; do
@@ -50,15 +75,19 @@ rm -rf "$out"
 mkdir -p "$out/gold" "$out/gate"
 cp rtl/*.sv "$out/gold/"
 cp rtl/*.sv "$out/gate/"
-python3 - "$out/gate/gci_sequencer.sv" "$original" "$changed" <<'EOF' || give_up "the edit does not apply"
+
+# Apply the edits to the gate copy, each of which must match exactly once
+python3 - "$out/gate/$unit.sv" "${edits[@]}" <<'EOF' || give_up "the edit does not apply"
 import sys
-path, before, after = sys.argv[1:]
+path, edits = sys.argv[1], sys.argv[2:]
 text = open(path).read()
-if text.count(before) != 1:
-    sys.exit(f"{path}: '{before}' occurs {text.count(before)} times, not once")
-open(path, "w").write(text.replace(before, after))
+for before, after in zip(edits[0::2], edits[1::2]):
+    if text.count(before) != 1:
+        sys.exit(f"{path}: '{before}' occurs {text.count(before)} times, not once")
+    text = text.replace(before, after)
+open(path, "w").write(text)
 EOF
-say "gate: $(diff "$out/gold/gci_sequencer.sv" "$out/gate/gci_sequencer.sv" | grep '^>' | sed 's/^> *//')"
+say "gate: $(diff "$out/gold/$unit.sv" "$out/gate/$unit.sv" | grep '^[<>]' | sed 's/^\([<>]\) */\1 /' | paste -sd ' ')"
 
 # Port stubs of the kit cells below the cut units
 cat > "$out/cells.v" <<'EOF'
@@ -75,18 +104,24 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (input A_CLK, A_MEN, A_WEN, A_REN, input 
   A_BIST_REN, input [8:0] A_BIST_ADDR, input [63:0] A_BIST_DIN, input [63:0] A_BIST_BM);
 endmodule
 EOF
-
-# Every unit of the core except the sequencer and the crossbar is cut out. Its input pins become outputs of
-# the compared logic and its output pins free inputs, so the proof holds for anything those units do.
-cut=""
-for unit in gci_reset_sync gci_clock_mux gci_link_clock gci_cfg_ring gci_link_rx gci_sample_buffer gci_lane \
-  gci_sign_tree gci_result_buffer gci_out_port gci_tap gci_mbist; do
-  cut="$cut --blackboxed-module $unit"
-done
 files=$(python3 -c 'import json; print(" ".join(f for f in json.load(open("design.json"))["files"] if not f.endswith("gci_chip.sv")))')
 
-# The three registers of the bin start flag are the mutated signal itself, so they are left unmatched
-cat > "$out/unmatched.txt" <<'EOF'
+if [ "$unit" = gci_sequencer ]; then
+  top=gci_core
+  bounded=5
+  start="a start of zeros"
+  points="cut points and ports"
+
+  # Every unit of the core except the sequencer and the crossbar is cut out. Its input pins become outputs of
+  # the compared logic and its output pins free inputs, so the proof holds for anything those units do.
+  cut=""
+  for cut_unit in gci_reset_sync gci_clock_mux gci_link_clock gci_cfg_ring gci_link_rx gci_sample_buffer gci_lane \
+    gci_sign_tree gci_result_buffer gci_out_port gci_tap gci_mbist; do
+    cut="$cut --blackboxed-module $cut_unit"
+  done
+
+  # The three registers of the bin start flag are the mutated signal itself, so they are left unmatched
+  cat > "$out/unmatched.txt" <<'EOF'
 u_sequencer.schedule_bin_start
 u_sequencer.delay_bin_start
 u_sequencer.stream_bin_start
@@ -94,12 +129,12 @@ u_xbar.stream_bin_start
 stream_bin_start
 EOF
 
-for side in gold gate; do
-  side_files=""
-  for file in $files; do
-    side_files="$side_files $out/$side/$(basename "$file")"
-  done
-  cat >> "$out/equiv.ys" <<EOF
+  for side in gold gate; do
+    side_files=""
+    for file in $files; do
+      side_files="$side_files $out/$side/$(basename "$file")"
+    done
+    cat >> "$out/equiv.ys" <<EOF
 # Read the $side core with the other units as black boxes
 read_verilog -lib $out/cells.v
 read_slang --top gci_core $cut $side_files
@@ -116,9 +151,9 @@ rename gci_core $side
 design -stash $side
 
 EOF
-done
+  done
 
-cat >> "$out/equiv.ys" <<EOF
+  cat >> "$out/equiv.ys" <<EOF
 # Check the first five cycles from a common start of zeros, registers included
 # Merging the cells the two copies share keeps the problem small enough for the solver.
 design -copy-from gold -as gold gold
@@ -145,6 +180,165 @@ tee -o $out/status.txt equiv_status
 equiv_status -assert
 EOF
 
+else
+  top=gci_mbist_written
+  bounded=20
+  start="reset"
+  points="ports"
+
+  # Compare the BIST data only when a macro can take it
+  # In the kit's SRAM model a macro uses A_BIST_DIN only with A_BIST_EN high, in a write at the rising A_BIST_CLK
+  # with A_BIST_MEN and A_BIST_WEN high, which is also the only write-through to A_DOUT. The core wires bist_en,
+  # bist_wen, bist_men[i], clk and bist_din straight to these pins of the ten macros, and bits 63:32 of the data
+  # reach only the two result memories (bist_men[9:8]). Both facts are checked below before the proof.
+  sram=$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+  [ -f "$sram" ] || give_up "kit model $sram is missing"
+  for line in "assign DIN_MUX=(A_BIST_EN==1'b1)?A_BIST_DIN:A_DIN;" "if(MEN_MUX==1'b1 && WEN_MUX==1'b1) begin"; do
+    grep -qF "$line" "$sram" || give_up "the SRAM model lacks '$line', so the write condition must be decided again"
+  done
+
+  # Read the core with the units as black boxes and trace the BIST pins to the macros
+  cut=""
+  for cut_unit in gci_reset_sync gci_clock_mux gci_link_clock gci_cfg_ring gci_link_rx gci_sequencer gci_xbar gci_lane \
+    gci_sign_tree gci_out_port gci_tap gci_mbist; do
+    cut="$cut --blackboxed-module $cut_unit"
+  done
+  side_files=""
+  for file in $files; do
+    side_files="$side_files $out/gold/$(basename "$file")"
+  done
+  timeout "$time_limit" yosys -q -l "$out/wiring.log" -p "read_verilog -lib $out/cells.v; read_slang --top gci_core \
+    $cut $side_files; hierarchy -top gci_core; proc; opt_clean; write_json $out/core.json" > /dev/null 2>&1 ||
+    give_up "cannot read the core, see $out/wiring.log"
+  wiring=$(python3 - "$out/core.json" <<'EOF'
+import json, sys
+core = json.load(open(sys.argv[1]))["modules"]["gci_core"]
+cells = core["cells"]
+bist = cells["u_mbist"]["connections"]
+data = bist["bist_din"]
+macros = {name: cell["connections"] for name, cell in cells.items() if cell["type"].startswith("RM_IHPSG13_")}
+problems = []
+if len(macros) != 10:
+    problems.append(f"{len(macros)} macros instead of 10")
+for name, pins in sorted(macros.items()):
+    for pin, port in (("A_BIST_EN", "bist_en"), ("A_BIST_WEN", "bist_wen"), ("A_BIST_CLK", "clk")):
+        if pins[pin] != bist[port]:
+            problems.append(f"{name}.{pin} is not the BIST's {port}")
+    if len(pins["A_BIST_MEN"]) != 1 or pins["A_BIST_MEN"][0] not in bist["bist_men"]:
+        problems.append(f"{name}.A_BIST_MEN is not a bit of the BIST's bist_men")
+        continue
+    select = bist["bist_men"].index(pins["A_BIST_MEN"][0])
+    for bit in pins["A_BIST_DIN"]:
+        if bit not in data:
+            problems.append(f"{name}.A_BIST_DIN is not taken from the BIST's bist_din")
+            break
+        if data.index(bit) >= 32 and select < 8:
+            problems.append(f"{name} takes bist_din[63:32] under bist_men[{select}]")
+            break
+
+# Every other load of the data bits is a fault in the argument
+data_bits = {bit for bit in data if isinstance(bit, int)}
+for name, cell in cells.items():
+    for pin, bits in cell["connections"].items():
+        if cell.get("port_directions", {}).get(pin, "input") == "output" or not data_bits & set(bits):
+            continue
+        if not (name in macros and pin == "A_BIST_DIN"):
+            problems.append(f"{name}.{pin} reads bist_din")
+for name, port in core["ports"].items():
+    if data_bits & set(port["bits"]):
+        problems.append(f"core port {name} carries bist_din")
+print("; ".join(problems) if problems else f"{len(macros)} macros take bist_din only at A_BIST_DIN")
+sys.exit(1 if problems else 0)
+EOF
+  ) || give_up "the BIST pins do not reach the macros as the proof assumes: $wiring"
+  say "$wiring"
+
+  # Mask the data outside macro writes, once for each half of the word
+  cat > "$out/written.sv" <<'EOF'
+// Memory BIST with its data seen only in writes
+module gci_mbist_written (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         bist_run,
+  input  logic [9:0]   bist_select,
+  input  logic [9:0]   bist_last,
+  output logic         bist_busy,
+  output logic         bist_done,
+  output logic         bist_run_core,
+  output logic [9:0]   bist_fail,
+  output logic         bist_request,
+  input  logic         bist_grant,
+  output logic         bist_en,
+  output logic [9:0]   bist_men,
+  output logic         bist_wen,
+  output logic         bist_ren,
+  output logic [9:0]   bist_addr,
+  output logic [63:0]  bist_din_written,
+  input  logic [255:0] bank_bist_read,
+  input  logic [127:0] result_bist_read
+);
+
+  logic [63:0] bist_din;
+
+  gci_mbist u_mbist (.*);
+
+  assign bist_din_written[31:0]  = bist_en && bist_wen && |bist_men ? bist_din[31:0] : '0;
+  assign bist_din_written[63:32] = bist_en && bist_wen && |bist_men[9:8] ? bist_din[63:32] : '0;
+
+endmodule
+EOF
+
+  # The data register and the compare stage that copies it are the mutated signal, so they are left unmatched
+  cat > "$out/unmatched.txt" <<'EOF'
+bist_din
+u_mbist.bist_din
+u_mbist.din_value
+u_mbist.compare_value1
+EOF
+
+  for side in gold gate; do
+    cat >> "$out/equiv.ys" <<EOF
+# Read the $side unit with its data masked
+read_slang --top gci_mbist_written $out/$side/gci_sync.sv $out/$side/gci_mbist.sv $out/written.sv
+hierarchy -top gci_mbist_written
+proc
+chformal -remove
+opt_clean
+tee -q -o $out/$side.ports select -list gci_mbist_written/x:*
+tee -q -o $out/$side.clocks select -list gci_mbist_written/t:*dff* %ci1:+[CLK] gci_mbist_written/w:* %i
+rename gci_mbist_written $side
+design -stash $side
+
+EOF
+  done
+
+  cat >> "$out/equiv.ys" <<EOF
+# Check the first $bounded cycles after a reset from any state, registers included
+design -copy-from gold -as gold gold
+design -copy-from gate -as gate gate
+expose -dff -shared gold/w:* gate/w:* %u gold/w:u_mbist.din_value gold/w:u_mbist.compare_value1 \
+  gate/w:u_mbist.din_value gate/w:u_mbist.compare_value1 %u %u %u %d
+miter -equiv -flatten -make_assert -ignore_gold_x gold gate miter
+hierarchy -top miter
+async2sync
+opt -fast
+sat -verify -prove-asserts -set-at 1 in_rst_n 0 -seq $bounded -timeout 300 miter
+design -reset
+
+# Prove by induction that the matched signals never part
+design -copy-from gold -as gold gold
+design -copy-from gate -as gate gate
+equiv_make -blacklist $out/unmatched.txt gold gate equiv
+hierarchy -top equiv
+tee -q -o $out/uncompared.txt select -list equiv/o:* equiv/t:\$equiv %co1 %d
+async2sync
+equiv_simple -seq 5
+equiv_induct -seq 5
+tee -o $out/status.txt equiv_status
+equiv_status -assert
+EOF
+fi
+
 say "proving with yosys, time limit $time_limit s"
 timeout "$time_limit" yosys -q -l "$out/yosys.log" -s "$out/equiv.ys" > /dev/null 2>&1
 status=$?
@@ -154,14 +348,18 @@ status=$?
 for side in gold gate; do
   [ -s "$out/$side.ports" ] || give_up "no port list for $side, see $out/yosys.log"
 done
-cmp -s "$out/gold.ports" "$out/gate.ports" || give_up "gold and gate differ in their cut points"
-say "$(wc -l < "$out/gold.ports") cut points and ports, registers clocked by $(sed 's/^gci_core\///' "$out/gold.clocks" | paste -sd ' ')"
+cmp -s "$out/gold.ports" "$out/gate.ports" || give_up "gold and gate differ in their $points"
+say "$(wc -l < "$out/gold.ports") $points, registers clocked by $(sed "s/^$top\///" "$out/gold.clocks" | paste -sd ' ')"
 [ "$(wc -l < "$out/gold.clocks")" -eq 1 ] || give_up "the compared logic has more than one clock"
 if grep -q "^SAT proof finished - model found: FAIL" "$out/yosys.log"; then
-  give_up "outputs or registers differ within 5 cycles of a start of zeros, see $out/yosys.log"
+  give_up "outputs or registers differ within $bounded cycles of $start, see $out/yosys.log"
 fi
 grep -q "^SAT proof finished - no model found: SUCCESS" "$out/yosys.log" ||
   give_up "the first cycles were not proved, see $out/yosys.log"
+if [ "$unit" = gci_mbist ]; then
+  [ -f "$out/uncompared.txt" ] || give_up "the outputs were not matched, see $out/yosys.log"
+  [ ! -s "$out/uncompared.txt" ] || give_up "outputs left out of the proof: $(sed 's/^equiv\///' "$out/uncompared.txt" | paste -sd ' ')"
+fi
 if [ -s "$out/status.txt" ]; then
   say "$(grep -E "Found [0-9]+ \\\$equiv cells|Of those cells [0-9]+ are proven and [0-9]+ are unproven" "$out/status.txt" | sed 's/^ *//' | paste -sd ' ')"
 fi

@@ -1,6 +1,6 @@
-# Memory BIST fault and bin start mutant checks
+# Memory BIST fault and mutant equivalence checks
 
-.PHONY: bist-fault-sim mutant-equiv mutant-equiv-bad
+.PHONY: bist-fault-sim mutant-equiv mutant-equiv-bad mutant-equiv-mbist mutant-equiv-mbist-bad
 
 # Read fault found through the TAP, which catches the BIST write mutant
 bist-fault-sim:
@@ -19,4 +19,20 @@ mutant-equiv-bad:
 	  echo "mutant-equiv-bad: the proof failed as it must"; \
 	else \
 	  echo "mutant-equiv-bad: the run broke before the proof"; exit 1; \
+	fi
+
+# BIST data mutant (sign-off mutant 23, the ENABLE_IDLE match of din_value inverted) proved equivalent to the RTL
+# wherever the data can be written into a macro
+mutant-equiv-mbist:
+	scripts/gci_mutant_equiv.sh --mutant din_decode
+
+# The data held at zero in the march changes the written data and must fail the same proof
+mutant-equiv-mbist-bad:
+	@scripts/gci_mutant_equiv.sh --mutant data_zero | tee build/mutant_equiv_mbist_bad.log; \
+	if grep -q "^mutant equiv: PASS" build/mutant_equiv_mbist_bad.log; then \
+	  echo "mutant-equiv-mbist-bad: the proof passed a mutant that changes the written data"; exit 1; \
+	elif grep -q "not proved equal\|differ within" build/mutant_equiv_mbist_bad.log; then \
+	  echo "mutant-equiv-mbist-bad: the proof failed as it must"; \
+	else \
+	  echo "mutant-equiv-mbist-bad: the run broke before the proof"; exit 1; \
 	fi

@@ -168,6 +168,7 @@ outside the checkout.
 | `make scan-sim-sdf`, `make bist-sim-sdf` | the same simulations with SDF cell delays at the slow and fast corners |
 | `make bist-fault-sim-netlist`, `make bist-fault-sim-netlist-bad` | read faults in a sample bank and a result memory, each found by macro and address through the TAP on the final netlist, and the failure of that run on a wrong expected address |
 | `make mutant-equiv`, `make mutant-equiv-bad` | the proof that the surviving sequencer mutant is equivalent, and its failure on a mutant that is not |
+| `make mutant-equiv-mbist`, `make mutant-equiv-mbist-bad` | the proof that the surviving BIST data mutant changes nothing that a macro can take, and its failure on a mutant that changes the written data |
 | `make unit-cells` | the cells of each unit, synthesized alone |
 | `make handoff`, `make pad-map` | the hand-off views with their read-back, and the pad table of the integration notes |
 | `make signoff` | the whole level from a clean checkout: model, vectors, reset simulation, flow to GDS and the timing report one after another, then every own check and the hand-off in one `make -k -j 4` beside `signoff run` (outside CI; 3 h 19 min at `NUM_CORES=14` in run 021, with another run beside it for its first 1 h 40 min) |
@@ -234,10 +235,13 @@ The sign-off command's open checks are listed with their figures in
   eight lanes are needed for the throughput and the sign tree forms all eight
   sign patterns in one cycle. The specification's size derivation gives each
   unit's cells.
-- Mutant 23 of the sign-off draw (the BIST data value in the idle state)
-  survives. It changes the BIST data pins only while no BIST write happens,
-  so no test at the ports can show it. It has not been proved equivalent.
-  The sequencer's bin start mutant survives the sign-off run and is proved
+- Mutant 23 of the sign-off draw (the `ENABLE_IDLE` match in the BIST data
+  register's logic) survives the sign-off run. `make mutant-equiv-mbist`
+  proves with Yosys that the mutated BIST controller equals the RTL on every
+  output after reset, and on the BIST data pins in every cycle in which a
+  macro can write them. The same proof fails on an edit that holds the
+  written data at zero (`make mutant-equiv-mbist-bad`). The proof takes the
+  kit's behavioural SRAM model as the truth. The sequencer's bin start mutant survives the sign-off run and is proved
   equivalent by `make mutant-equiv`. Mutant 22 (the BIST's write operation
   in element 0) is caught only by the faulted BIST bench, so it survives in
   the release run, which counts the design's own bench alone (90.0%).
@@ -251,8 +255,9 @@ The sign-off command's open checks are listed with their figures in
   and in fault mode the bench leaves out its BYPASS and cancelled-run steps.
   Both find the failing address by repeated runs, since the BIST reports no
   address. The branch of the bad-input target that catches a run which breaks
-  off, rather than one that ends with the wrong address, has not been seen to
-  fire.
+  off, rather than one that ends with the wrong address, fired once when the
+  run was given a 20 s time limit (`GCI_BIST_TIMEOUT=20`), on run 020's
+  netlist.
 - The SDF simulations annotate cell delays only. Icarus drops interconnect
   delays, conditional arcs and timing checks, and the SRAM models have no
   delays, so they do not check timing. The kit's fast SRAM Liberty is
