@@ -4,10 +4,11 @@ KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KLAYOUT_KIT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz
 DRC_THREADS ?= $(NUM_CORES)
 
-.PHONY: route eco final gds drc-klayout fill-check extract timing-report
+.PHONY: route eco antenna-close final gds drc-klayout fill-check extract timing-report
 
 route: $(GCI_BUILD)/10_droute.odb
 eco: $(GCI_BUILD)/10_eco.odb
+antenna-close: $(GCI_BUILD)/10_antenna.odb
 final: $(GCI_BUILD)/6_final.odb
 gds: $(GCI_BUILD)/6_final.gds $(GCI_BUILD)/6_final.png
 drc-klayout: $(GCI_BUILD)/drc_klayout/summary.txt
@@ -23,7 +24,12 @@ $(GCI_BUILD)/10_eco.odb: $(STAMPS)/eco.sha $(STAMPS)/margin_diodes.sha $(STAMPS)
 	$(OPENROAD) flow/gci_eco.tcl > $(GCI_BUILD)/logs/10_eco.log 2>&1 || (tail -20 $(GCI_BUILD)/logs/10_eco.log; exit 1)
 	grep "GCI:" $(GCI_BUILD)/logs/10_eco.log
 
-$(GCI_BUILD)/6_final.odb: $(STAMPS)/final.sha $(STAMPS)/names.sha $(GCI_BUILD)/10_eco.odb $(STAMPS)/sdc.sha
+# Give every pin over or near its antenna limit a diode of its own
+$(GCI_BUILD)/10_antenna.odb: $(STAMPS)/antenna_close.sha $(STAMPS)/margin_diodes.sha $(STAMPS)/antennas.sha $(STAMPS)/unrouted.sha $(GCI_BUILD)/10_eco.odb
+	$(OPENROAD) flow/gci_antenna_close.tcl > $(GCI_BUILD)/logs/10_antenna.log 2>&1 || (tail -20 $(GCI_BUILD)/logs/10_antenna.log; exit 1)
+	grep "GCI:" $(GCI_BUILD)/logs/10_antenna.log
+
+$(GCI_BUILD)/6_final.odb: $(STAMPS)/final.sha $(STAMPS)/names.sha $(GCI_BUILD)/10_antenna.odb $(STAMPS)/sdc.sha
 	$(OPENROAD) flow/gci_final.tcl > $(GCI_BUILD)/logs/11_final.log 2>&1 || (tail -20 $(GCI_BUILD)/logs/11_final.log; exit 1)
 	grep "GCI:" $(GCI_BUILD)/logs/11_final.log
 
