@@ -8,12 +8,13 @@ load_stage 10_eco.odb
 set block [ord::get_db_block]
 set stage_start [clock seconds]
 
-# Put a diode beside every pin that is over or near its limit, until none is left
+# Put a diode beside every gate of each net with a pin over or near its limit, until no such pin is left
 # Routing a net again to its new diode can push a neighbouring net over the limit. In run 023 the repair stage's
 # rounds moved the miss between two long input nets along the lower SRAM row (net2810 and net2792) and ended with one
-# at a ratio of 430, so each round here gives the pins it finds a diode of their own, placed at the pin, instead of
-# leaving the place to the router's repair. A pin that already has a diode counts against a higher limit, so the
-# rounds end.
+# at a ratio of 430. A first version of this stage gave only the flagged pin a diode, and the reroute of net2792 then
+# put the next of its four gates at 240.8. Each round here gives every gate of such a net a diode of its own, placed
+# at the pin, instead of leaving the place to the router's repair, and a pin that has a diode counts against a higher
+# limit.
 set rounds 4
 set drc_report $build_dir/reports/10_antenna_drc.rpt
 for {set round 1} {$round <= $rounds} {incr round} {
@@ -26,6 +27,17 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
   if {[dict size $near] == 0} {
     break
+  }
+
+  # Give every gate of those nets a diode, since routing a net again moves its long wire to another of its pins
+  foreach pin [dict keys $near] {
+    set net [[$block findITerm $pin] getNet]
+    foreach iterm [$net getITerms] {
+      set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne $antenna_cell && ![dict exists $near $name]} {
+        dict set near $name [list [$net getName] gate]
+      }
+    }
   }
 
   # Rename the earlier diodes, since the diode procedure numbers its cells from 0
