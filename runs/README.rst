@@ -195,3 +195,11 @@ and 019), and later whole runs are compared with it.
      - 0
      - 0 antenna nets; strict deck 0 markers
      -
+   * - 023 margin diodes and antenna closing, release 1.1, sign-off run 8
+     - GDS, whole sign-off and release run
+     - +0.127
+     - 0
+     - +0.012
+     - 0
+     - 0 router; 0 DRC; strict deck 0 markers
+     - 1,000,297 (cells)

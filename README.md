@@ -11,24 +11,22 @@ ring and tested through scan and a memory BIST behind an IEEE 1149.1 TAP.
 
 ![Routed chip](runs/gci_final.png)
 
-Release 1.0 is commit `179b9f3` (tag `v1.0`). One `make signoff
-NUM_CORES=14` from a clean checkout (run 021) built the chip from an empty
-build folder to the GDS with the kit's seal ring and density fill, ran every
-own check and the hand-off, and ran the sign-off command, whose verdict is
+Release 1.1 is the commit tagged `v1.1`. One `make signoff
+NUM_CORES=14` in a clean clone (run 023) built the chip from an empty build
+folder to the GDS with the kit's seal ring and density fill, ran every own
+check and the hand-off, and ran the sign-off command, whose verdict is
 `SIGNOFF OPEN gci_chip (not signed off): 29 passed; open: routing`. The
 release run (`signoff run signoff/gci_chip.toml --release`) on that build
-reads `SIGNOFF FAIL ... failed: routing`. The chip is **not signed off**:
+reads `SIGNOFF FAIL ... failed: routing`. The chip is **not signed off**. The
+one open item is the routing check's top layer, a `tool:` row in
+`signoff/pending`. The command counts the 44 signal ports, which are the bond
+pads on TopMetal2, as nets above Metal5, and `make top-layer` finds no signal
+wire or via above Metal5.
 
-- The one open sign-off item is the routing check's top layer, a `tool:`
-  row in `signoff/pending`. The command counts the 44 signal ports, which are
-  the bond pads on TopMetal2, as nets above Metal5; `make top-layer` finds no
-  signal wire or via above Metal5.
-- One own check fails: the kit's antenna deck made stricter flags three
-  inputs at ratios of 200.6 to 201.0 against 200.
-
-Setup and hold are met in every mode at every corner, and DRC, LVS, IR drop,
+Setup and hold are met in every mode at every corner. DRC, LVS, IR drop,
 power, antennas, parasitics, electrical limits, clocks, the bench on the RTL
-and both netlists, equivalence, crossings, coverage and mutants all pass.
+and both netlists, equivalence, crossings, coverage and mutants all pass, and
+so does every own check, the kit's antenna deck made stricter among them.
 
 The RTL was frozen at commit `8cad06a` (run 010). One change followed, with
 its reason in run 012's sign-off: the sign tree registers the selected lane
@@ -36,13 +34,30 @@ result ahead of its pair sums (commit `47bbf58`), which adds one cycle of
 latency and nothing to the bin time. The die keeps the outline of RTL freeze,
 2,697 um square around a 1,977 um core.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit `179b9f3`, tagged `v1.0`; this README was brought up to
-date in later commits that change only `README.md`, `runs/`, the default
-excerpt file of `make sim-excerpts`, and the wording of the project's own
-`antenna_strict` row in `signoff/pending`, which the sign-off command does
-not judge.
+Release 1.1 is the commit tagged `v1.1`. Run 023 built it from
+commit `ea25ef9`, and the release commit adds only `README.md`, `runs/` and
+the removal of the project's own `antenna_strict` row from
+`signoff/pending`, which the sign-off command does not judge. Release 1.0
+(commit `179b9f3`, tag `v1.0`) is the same RTL, constraints and flow up to
+the repair stage.
+
+What changed since release 1.0:
+
+- The repair stage puts a diode beside every pin whose cumulative antenna
+  ratio in OpenROAD's count is within 5% of its limit, and routes those nets
+  again (run 022's trial, now in the flow). The strict deck's three inputs of
+  release 1.0, at 200.6 to 201.0, lay just under the limit in OpenROAD's
+  count.
+- A new stage between the repair and the final database,
+  `flow/gci_antenna_close.tcl`, gives every input of a net with a pin over
+  its limit or within 5% of it a diode, in up to four rounds. In run 023 the
+  repair stage's rounds had left `net2792` at 430.8, after they moved the
+  miss back and forth between it and a parallel net. One round closed it.
+- `make mutant-equiv-mbist` proves the surviving BIST data mutant harmless
+  to every macro write, and `make mutant-equiv-mbist-bad` shows the same
+  proof failing on the data edit. Both are own checks.
 
 What it contains:
 
@@ -57,95 +72,86 @@ What it contains:
   each mode and corner, abstract LEF, pad table) with a manifest of sizes,
   checksums and commit; none of them is committed;
 - the integration notes with the pad map, and the netlist BIST, TAP and scan
-  results of run 021 in `runs/021_netlist_sims_excerpts.txt`.
+  results of run 023 in `runs/023_netlist_sims_excerpts.txt`.
 
-Sign-off verdict: `make signoff` from a clean checkout gives `SIGNOFF OPEN
-gci_chip (not signed off): 29 passed; open: routing` (sign-off run 7), and the
-release run gives `SIGNOFF FAIL gci_chip (not signed off): 29 passed; failed:
-routing`. Every own check passes except the strict antenna deck, so `make
-signoff` ends with status 1. Release 1.0 is **not signed off**. Open: the
-routing check's `tool:` row on the bond-pad ports, the three strict-deck
-inputs at 200.6 to 201.0, and the weaknesses listed at the end.
-
-Since run 019's database, the repair stage buffers the clock pin of any
-flip-flop on an upper clock-tree net whose routed clock slew is over 150 ps
-at the slow corner, and runs up to four antenna rounds (run 020). That closed
-sign-off's last two antenna nets and the clock slew of
-`u_core.u_mbist.compare_men1[7]_reg`, which was 176.6 ps; the worst clock
-pin of the chip is now at 135.2 ps.
+Sign-off verdict: `make signoff` gives `SIGNOFF OPEN gci_chip (not signed
+off): 29 passed; open: routing` (sign-off run 8), with every own check
+passing, and the release run gives `SIGNOFF FAIL gci_chip (not signed off):
+29 passed; failed: routing`. Release 1.1 is **not signed off**. Open: the
+routing check's `tool:` row on the bond-pad ports, and the weaknesses listed
+at the end.
 
 ## Targets and results
 
-The figures below come from run 021 and its sign-off run (sign-off run 7,
-`build/signoff_full`), made by `make signoff` from a clean checkout of
-release 1.0, commit `179b9f3`. Run 020 made the same final database, byte
-for byte, in another build folder.
+The figures below come from run 023 and its sign-off run (sign-off run 8,
+`build/signoff_full`), made by `make signoff` in a clean clone, whose flow
+files are those of release 1.1.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | cycles a bin, 8 lanes | at most 330 | 325.3 (24-bin workload) | bench `+test=workload` |
 | search of 192 bins | at most 204,600 cycles | 62,463 (325.3 x 192) | bench `+test=workload` |
-| bench on the RTL and both netlists | every run passes | 12 of 12 on each | sign-off run 7 |
-| RTL coverage | 90% of lines and branches | 98.6% and 97.2% | sign-off run 7 |
-| mutants caught | 85% and 70% | 93.3% and 100% (90.0% by the design's own bench alone) | sign-off run 7 |
-| placed cells | about 33,000 planned (ceiling 66,000) | 51,533 | run 021, sign-off run 7 |
-| die area | at most 7,274,000 um2 | 7,273,809 um2 (2,697 um square) | run 021 |
-| starting utilization | 54% | 54.1% | run 021 |
-| clock insertion from the pad, slow | 3.5 ns | 2.833 ns | run 021, `make clock-report` |
-| clock skew, slow | 0.6 ns | 0.582 ns | run 021, `make clock-report` |
-| clock slew, typical | 150 ps | 135.2 ps | run 021, sign-off run 7 |
-| setup, every mode and corner | 0 ns | +0.128 ns (slow) | run 021, sign-off run 7 |
-| hold, every mode and corner | 0 ns | +0.012 ns (fast) | run 021, sign-off run 7 |
-| scan capture, ring and core on `clk` | 0 ns | setup +4.912 ns, hold +0.012 ns | run 021, `make capture-timing` |
-| output clock-to-out into 10 pF | 12 ns | 8.65 ns worst (`out_valid`, slow) | run 021 |
-| scan shift through all four chains, final netlist | passes | passes | run 021, `make scan-sim` |
-| memory BIST and TAP on the final netlist | passes | passes, also with slow and fast SDF | run 021, `make bist-sim bist-sim-sdf` |
-| scan shift with SDF | passes | passes at slow and fast | run 021, `make scan-sim-sdf` |
-| BIST with a forced read fault | the faulted macro and address found | RTL: bank 5, address 677; final netlist: bank 5, address 677 and result memory B, address 300 | `make bist-fault-sim`; run 021, `make bist-fault-sim-netlist` |
+| bench on the RTL and both netlists | every run passes | 12 of 12 on each | sign-off run 8 |
+| RTL coverage | 90% of lines and branches | 98.6% and 97.2% | sign-off run 8 |
+| mutants caught | 85% and 70% | 93.3% and 100% (90.0% by the design's own bench alone) | sign-off run 8 |
+| placed cells | about 33,000 planned (ceiling 66,000) | 51,561 | run 023, sign-off run 8 |
+| die area | at most 7,274,000 um2 | 7,273,809 um2 (2,697 um square) | run 023 |
+| starting utilization | 54% | 54.1% | run 023 |
+| clock insertion from the pad, slow | 3.5 ns | 2.833 ns | run 023, `make clock-report` |
+| clock skew, slow | 0.6 ns | 0.583 ns | run 023, `make clock-report` |
+| clock slew, typical | 150 ps | 129.2 ps | run 023, sign-off run 8 |
+| setup, every mode and corner | 0 ns | +0.127 ns (slow) | run 023, sign-off run 8 |
+| hold, every mode and corner | 0 ns | +0.012 ns (fast) | run 023, sign-off run 8 |
+| scan capture, ring and core on `clk` | 0 ns | setup +4.912 ns, hold +0.012 ns | run 023, `make capture-timing` |
+| output clock-to-out into 10 pF | 12 ns | 8.65 ns worst (`out_valid`, slow) | run 023 |
+| scan shift through all four chains, final netlist | passes | passes | run 023, `make scan-sim` |
+| memory BIST and TAP on the final netlist | passes | passes, also with slow and fast SDF | run 023, `make bist-sim bist-sim-sdf` |
+| scan shift with SDF | passes | passes at slow and fast | run 023, `make scan-sim-sdf` |
+| BIST with a forced read fault | the faulted macro and address found | RTL: bank 5, address 677; final netlist: bank 5, address 677 and result memory B, address 300 | `make bist-fault-sim`; run 023, `make bist-fault-sim-netlist` |
 | four-state reset simulation | no unknown control output | passes | `make xcheck` |
-| hand-off views read back | every view | GDS, netlists, LEF, and SPEF, SDC and Liberty of 9 modes and corners | run 021, `make handoff` |
-| routing | no overflow, no violation, no open | 0 overflow, 0 router violations, every net with a wire | run 021, sign-off run 7 |
-| signal wiring above Metal5 | none | none | run 021, `make top-layer` |
-| antennas | clean | clean | run 021, sign-off run 7 |
-| strict antenna deck | clean | 3 inputs over 200: 201.0, 200.8 and 200.6 | run 021, `make antenna-strict` |
-| row-gap fill and spare reach | every gap, 250 um | every gap, within reach | run 021, `make fill-check` |
-| static IR drop | 1.6% at the workload | 0.43% VDD, 0.42% VSS | sign-off run 7 |
-| power at the workload | | 64.36 mW | sign-off run 7 |
-| DRC | clean | clean (sign-off's deck, extra rules not run) | sign-off run 7 |
-| LVS | clean | clean | sign-off run 7 |
+| hand-off views read back | every view | GDS, netlists, LEF, and SPEF, SDC and Liberty of 9 modes and corners | run 023, `make handoff` |
+| routing | no overflow, no violation, no open | 0 overflow, 0 router violations, every net with a wire | run 023, sign-off run 8 |
+| signal wiring above Metal5 | none | none | run 023, `make top-layer` |
+| antennas | clean | clean | run 023, sign-off run 8 |
+| strict antenna deck | clean | 0 markers | run 023, `make antenna-strict` |
+| row-gap fill and spare reach | every gap, 250 um | every gap, within reach | run 023, `make fill-check` |
+| static IR drop | 1.6% at the workload | 0.43% VDD, 0.42% VSS | sign-off run 8 |
+| power at the workload | | 64.36 mW | sign-off run 8 |
+| DRC | clean | clean (sign-off's deck, extra rules not run) | sign-off run 8 |
+| LVS | clean | clean | sign-off run 8 |
 
 ## Margins
 
-From run 021's final database, timed in one session a mode and corner with
+From run 023's final database, timed in one session a mode and corner with
 the extracted parasitics that sign-off uses (`make timing-report`,
 `scripts/gci_port_margins.tcl`).
 
 | mode | slow setup | slow hold | typical setup | typical hold | fast setup | fast hold |
 |---|---|---|---|---|---|---|
-| func | +0.128 | +0.100 | +2.907 | +0.045 | +3.226 | +0.012 |
-| shift | +4.912 | +0.100 | +7.508 | +0.045 | +8.853 | +0.012 |
-| mbist | +0.128 | +0.100 | +2.907 | +0.045 | +3.226 | +0.012 |
+| func | +0.127 | +0.099 | +2.907 | +0.045 | +3.226 | +0.012 |
+| shift | +4.912 | +0.099 | +7.508 | +0.045 | +8.853 | +0.012 |
+| mbist | +0.127 | +0.099 | +2.907 | +0.045 | +3.226 | +0.012 |
 
 Slacks are in ns, with the 0.3 ns setup uncertainty and 5% derates in. The
-flow's figures equal sign-off run 7's worst setup (+0.128 ns) and hold
+flow's figures equal sign-off run 8's worst setup (+0.127 ns) and hold
 (+0.012 ns).
 
 | ports | figure | slow | fast |
 |---|---|---|---|
 | `out_data[7:0]`, `out_valid`, `out_last`, `out_irq` | clock-to-out from the `clk` pad into 10 pF, against 12 ns | 7.90 to 8.65 ns | 3.40 to 3.60 ns |
 | same | setup and hold slack against the 0 to 12 ns output window | +2.749 ns, +5.504 ns | +7.980 ns, +2.086 ns |
-| `link_data[7:0]`, `link_valid`, `link_frame`, `link_strobe` | setup and hold slack against the 2 to 18 ns input window | +19.349 ns, +0.423 ns | +20.249 ns, +1.260 ns |
+| `link_data[7:0]`, `link_valid`, `link_frame`, `link_strobe` | setup and hold slack against the 2 to 18 ns input window | +19.348 ns, +0.439 ns | +20.248 ns, +1.265 ns |
 | `out_ready` | hold slack | +0.409 ns | none in the list |
-| `ring_sdi`, `ring_load` | worst slack | setup +51.529 ns, hold +0.384 ns | setup +53.477 ns, hold +0.083 ns |
-| `ring_sdo` | setup and hold slack | +46.120 ns, +7.285 ns | +51.137 ns, +2.777 ns |
-| `tap_tdo` | setup and hold slack | +22.912 ns, +54.051 ns | +26.853 ns, +51.569 ns |
+| `ring_sdi`, `ring_load` | worst slack | setup +51.519 ns, hold +0.393 ns | setup +53.474 ns, hold +0.086 ns |
+| `ring_sdo` | setup and hold slack | +46.119 ns, +7.286 ns | +51.137 ns, +2.777 ns |
+| `tap_tdo` | setup and hold slack | +22.912 ns, +54.051 ns | +26.853 ns, +51.568 ns |
 
 Port slacks are the worst of the paths that start or end at each port in
-sign-off run 7's own endpoint list (`scripts/gci_port_slacks.py`), and a port
+sign-off run 8's own endpoint list (`scripts/gci_port_slacks.py`), and a port
 that starts no endpoint's worst path has none there. The static drop is
-5.12 mV (0.43%) on VDD and 5.01 mV (0.42%) on VSS, with the pads' own current
-left out. Standard cells take 1,000,144 um2, and cells and macros 62.0% of
-the core after routing (run 021).
+5.12 mV (0.43%) on VDD and 5.02 mV (0.42%) on VSS, with the pads' own current
+left out. Standard cells take 1,000,297 um2, and cells and macros 62.0% of
+the core after routing (run 023).
 
 ## Using the repository
 
@@ -160,7 +166,7 @@ outside the checkout.
 | `make test` | the checks that CI runs: model tests, vector freshness, four-state reset simulation, bench with coverage and mutants, flow through scan stitching, the placement gate, floorplan check, early sign-off (about 16 minutes at `NUM_CORES=8`) |
 | `make place` | synthesis, floorplan, macros, scan replacement, power grid and placement into `build/gci_chip/` |
 | `make cts` | scan stitching and the clock tree |
-| `make route eco final gds` | routing, timing repair on the routed parasitics, the final database, and the GDS with seal ring and fill |
+| `make route eco antenna-close final gds` | routing, timing repair on the routed parasitics with diodes at pins near their antenna limit, the antenna closing rounds, the final database, and the GDS with seal ring and fill |
 | `make timing-report` | each mode at each corner on the final database with its extracted parasitics |
 | `make clock-report`, `make capture-timing` | insertion and skew from the clock pad, and scan capture timing, on the routed chip |
 | `make fill-check`, `make top-layer`, `make antenna-strict` | row-gap fill and spare reach, no signal wiring above Metal5, and the kit's antenna deck made stricter, on the final database and GDS |
@@ -203,21 +209,16 @@ The sign-off command's open checks are listed with their figures in
   `signoff/pending`, with `make top-layer` as the own check in its place; it
   was tried again with the command's version 1.6d and reads the same. The
   release run fails on this row alone.
-- The strict antenna deck flags 3 inputs on run 021's GDS, each a pair of
-  gates inside a lane flip-flop: the clock input of `pass_active_reg` of
-  lane 7 (201.0 on Metal3), and the data or scan data input of `word[9]_reg`
-  of lane 4 (200.6 on Metal4) and of `sum_i[7]_reg` of lane 1 (200.8 on
-  Metal4). They lie within the 220 that the sign-off command's closing notes
-  let stand, but over the kit's 200, so `make antenna-strict` fails and they
-  stay listed in `signoff/pending`. OpenROAD counts the clock pin at 199.47,
-  just under the limit, and the flow's antenna rounds end once no net is over
-  it, with no margin, so no diode was added. A trial outside the flow on a
-  copy of the release database (run 022) put a diode beside each of the 18
-  pins within 5% of their limit in OpenROAD's count, routed again, and ran one
-  antenna round: the strict deck then found 0 markers, with setup at +0.124
-  ns and hold at +0.012 ns. The flow does not do this yet, and sign-off was
-  not run on that database. No diode has been added beside gates that macro
-  outputs drive.
+- The strict antenna deck finds no marker on run 023's GDS. OpenROAD's
+  antenna count ran up to 1% under the deck's on release 1.0, and the flow
+  now adds a diode at 95% of OpenROAD's limit to cover that, so a pin at
+  more than 5% of difference between the two would still pass the flow and
+  fail the deck. No diode has been added beside gates that macro outputs
+  drive. The first version of the antenna closing stage stopped in detailed
+  routing with DRT-1231 (a pin without an access point) in its second round,
+  and the pin it named was not kept (run 023). The stage that was kept needed
+  one round, so the router's behaviour on a second round has not been seen
+  again.
 - Hold at the fast corner is +0.012 ns, on the repair's margin of 0.05 ns
   less the routing that followed it.
 - The kit's DRC deck reports Pad.fR markers, which sign-off does not count.
