@@ -11,7 +11,7 @@ ring and tested through scan and a memory BIST behind an IEEE 1149.1 TAP.
 
 ![Routed chip](runs/gci_final.png)
 
-Release 1.1 is the commit tagged `v1.1`. One `make signoff
+Release 1.1 is commit `c83f37d` (tag `v1.1`). One `make signoff
 NUM_CORES=14` in a clean clone (run 023) built the chip from an empty build
 folder to the GDS with the kit's seal ring and density fill, ran every own
 check and the hand-off, and ran the sign-off command, whose verdict is
@@ -36,12 +36,13 @@ latency and nothing to the bin time. The die keeps the outline of RTL freeze,
 
 ## Release 1.1
 
-Release 1.1 is the commit tagged `v1.1`. Run 023 built it from
+Release 1.1 is commit `c83f37d`, tagged `v1.1`. Run 023 built it from
 commit `ea25ef9`, and the release commit adds only `README.md`, `runs/` and
 the removal of the project's own `antenna_strict` row from
-`signoff/pending`, which the sign-off command does not judge. Release 1.0
-(commit `179b9f3`, tag `v1.0`) is the same RTL, constraints and flow up to
-the repair stage.
+`signoff/pending`, which the sign-off command does not judge. This README
+names the release commit from a later commit that changes only this file.
+Release 1.0 (commit `179b9f3`, tag `v1.0`) has the same RTL and constraints,
+and the same flow up to the repair stage's antenna rounds.
 
 What changed since release 1.0:
 
