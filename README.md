@@ -11,10 +11,14 @@ ring and tested through scan and a memory BIST behind an IEEE 1149.1 TAP.
 
 ![Routed chip](runs/gci_final.png)
 
-Release 1.1 is commit `c83f37d` (tag `v1.1`). One `make signoff
-NUM_CORES=14` in a clean clone (run 023) built the chip from an empty build
-folder to the GDS with the kit's seal ring and density fill, ran every own
-check and the hand-off, and ran the sign-off command, whose verdict is
+Release 1.1 is commit `c83f37d` (tag `v1.1`). `make signoff NUM_CORES=14`
+in a clean clone (run 023) built the chip from an empty build folder to the
+GDS with the kit's seal ring and density fill, ran every own check and the
+hand-off, and ran the sign-off command. It was stopped and started again
+twice in the same folder, after fast-forwards that added the antenna closing
+stage, and each restart rebuilt only that stage and the ones after it. An
+uninterrupted run of the release commit has not been made. The sign-off
+verdict is
 `SIGNOFF OPEN gci_chip (not signed off): 29 passed; open: routing`. The
 release run (`signoff run signoff/gci_chip.toml --release`) on that build
 reads `SIGNOFF FAIL ... failed: routing`. The chip is **not signed off**. The
@@ -178,7 +182,7 @@ outside the checkout.
 | `make mutant-equiv-mbist`, `make mutant-equiv-mbist-bad` | the proof that the surviving BIST data mutant changes nothing that a macro can take, and its failure on a mutant that changes the written data |
 | `make unit-cells` | the cells of each unit, synthesized alone |
 | `make handoff`, `make pad-map` | the hand-off views with their read-back, and the pad table of the integration notes |
-| `make signoff` | the whole level from a clean checkout: model, vectors, reset simulation, flow to GDS and the timing report one after another, then every own check and the hand-off in one `make -k -j 4` beside `signoff run` (outside CI; 3 h 19 min at `NUM_CORES=14` in run 021, with another run beside it for its first 1 h 40 min) |
+| `make signoff` | the whole level from a clean checkout: model, vectors, reset simulation, flow to GDS and the timing report one after another, then every own check and the hand-off in one `make -k -j 4` beside `signoff run` (outside CI; 3 h 19 min at `NUM_CORES=14` in run 021, with another run beside it for its first 1 h 40 min; since then the repair stage has grown from 56 to 90 minutes and the antenna closing stage adds about 12, in run 023) |
 | `make lanes-sim` | the core's unit bench at 6, 7 and 8 lanes |
 | `make vectors` | regenerates `tests/cases/` from the reference model |
 | `make bench` | `signoff run` of lock, design, bench, coverage and mutants |
