@@ -203,3 +203,11 @@ and 019), and later whole runs are compared with it.
      - 0
      - 0 router; 0 DRC; strict deck 0 markers
      - 1,000,297 (cells)
+   * - 024 one uninterrupted make signoff from a clean checkout, sign-off run 9
+     - GDS, whole sign-off
+     - +0.127
+     - 0
+     - +0.012
+     - 0
+     - 0 router; 0 DRC; strict deck 0 markers
+     - 1,000,297 (cells)

@@ -11,21 +11,20 @@ ring and tested through scan and a memory BIST behind an IEEE 1149.1 TAP.
 
 ![Routed chip](runs/gci_final.png)
 
-Release 1.1 is commit `c83f37d` (tag `v1.1`). `make signoff NUM_CORES=14`
-in a clean clone (run 023) built the chip from an empty build folder to the
-GDS with the kit's seal ring and density fill, ran every own check and the
-hand-off, and ran the sign-off command. It was stopped and started again
-twice in the same folder, after fast-forwards that added the antenna closing
-stage, and each restart rebuilt only that stage and the ones after it. An
-uninterrupted run of the release commit has not been made. The sign-off
-verdict is
-`SIGNOFF OPEN gci_chip (not signed off): 29 passed; open: routing`. The
-release run (`signoff run signoff/gci_chip.toml --release`) on that build
-reads `SIGNOFF FAIL ... failed: routing`. The chip is **not signed off**. The
-one open item is the routing check's top layer, a `tool:` row in
-`signoff/pending`. The command counts the 44 signal ports, which are the bond
-pads on TopMetal2, as nets above Metal5, and `make top-layer` finds no signal
-wire or via above Metal5.
+Release 1.1 is commit `c83f37d` (tag `v1.1`). Run 024 ran `make signoff
+NUM_CORES=14` once, from start to end without a stop, in a clean clone of
+commit `0a7e193`, whose files differ from the release's in this README alone.
+It built the chip from an empty build folder to the GDS with the kit's seal
+ring and density fill, ran every own check and the hand-off, and ran the
+sign-off command, in 5 h 13 min on this machine. Its verdict is
+`SIGNOFF OPEN gci_chip (not signed off): 29 passed; open: routing`, with
+every own check passing. The chip is **not signed off**. The one open item
+is the routing check's top layer, a `tool:` row in `signoff/pending`. The
+command counts the 44 signal ports, which are the bond pads on TopMetal2, as
+nets above Metal5, and `make top-layer` finds no signal wire or via above
+Metal5. Run 023 had built the same release, but was stopped and started
+again twice in its folder; run 024 gave the same figures and the same layout
+picture.
 
 Setup and hold are met in every mode at every corner. DRC, LVS, IR drop,
 power, antennas, parasitics, electrical limits, clocks, the bench on the RTL
@@ -88,46 +87,47 @@ at the end.
 
 ## Targets and results
 
-The figures below come from run 023 and its sign-off run (sign-off run 8,
-`build/signoff_full`), made by `make signoff` in a clean clone, whose flow
-files are those of release 1.1.
+The figures below come from run 024 and its sign-off run (sign-off run 9,
+`build/signoff_full`), made by one uninterrupted `make signoff` in a clean
+clone of commit `0a7e193`, whose files other than this README are those of
+release 1.1. Each equals run 023's.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | cycles a bin, 8 lanes | at most 330 | 325.3 (24-bin workload) | bench `+test=workload` |
 | search of 192 bins | at most 204,600 cycles | 62,463 (325.3 x 192) | bench `+test=workload` |
-| bench on the RTL and both netlists | every run passes | 12 of 12 on each | sign-off run 8 |
-| RTL coverage | 90% of lines and branches | 98.6% and 97.2% | sign-off run 8 |
-| mutants caught | 85% and 70% | 93.3% and 100% (90.0% by the design's own bench alone) | sign-off run 8 |
-| placed cells | about 33,000 planned (ceiling 66,000) | 51,561 | run 023, sign-off run 8 |
-| die area | at most 7,274,000 um2 | 7,273,809 um2 (2,697 um square) | run 023 |
-| starting utilization | 54% | 54.1% | run 023 |
-| clock insertion from the pad, slow | 3.5 ns | 2.833 ns | run 023, `make clock-report` |
-| clock skew, slow | 0.6 ns | 0.583 ns | run 023, `make clock-report` |
-| clock slew, typical | 150 ps | 129.2 ps | run 023, sign-off run 8 |
-| setup, every mode and corner | 0 ns | +0.127 ns (slow) | run 023, sign-off run 8 |
-| hold, every mode and corner | 0 ns | +0.012 ns (fast) | run 023, sign-off run 8 |
-| scan capture, ring and core on `clk` | 0 ns | setup +4.912 ns, hold +0.012 ns | run 023, `make capture-timing` |
-| output clock-to-out into 10 pF | 12 ns | 8.65 ns worst (`out_valid`, slow) | run 023 |
-| scan shift through all four chains, final netlist | passes | passes | run 023, `make scan-sim` |
-| memory BIST and TAP on the final netlist | passes | passes, also with slow and fast SDF | run 023, `make bist-sim bist-sim-sdf` |
-| scan shift with SDF | passes | passes at slow and fast | run 023, `make scan-sim-sdf` |
-| BIST with a forced read fault | the faulted macro and address found | RTL: bank 5, address 677; final netlist: bank 5, address 677 and result memory B, address 300 | `make bist-fault-sim`; run 023, `make bist-fault-sim-netlist` |
+| bench on the RTL and both netlists | every run passes | 12 of 12 on each | sign-off run 9 |
+| RTL coverage | 90% of lines and branches | 98.6% and 97.2% | sign-off run 9 |
+| mutants caught | 85% and 70% | 93.3% and 100% (90.0% by the design's own bench alone) | sign-off run 9 |
+| placed cells | about 33,000 planned (ceiling 66,000) | 51,561 | run 024, sign-off run 9 |
+| die area | at most 7,274,000 um2 | 7,273,809 um2 (2,697 um square) | run 024 |
+| starting utilization | 54% | 54.1% | run 024 |
+| clock insertion from the pad, slow | 3.5 ns | 2.833 ns | run 024, `make clock-report` |
+| clock skew, slow | 0.6 ns | 0.583 ns | run 024, `make clock-report` |
+| clock slew, typical | 150 ps | 129.2 ps | run 024, sign-off run 9 |
+| setup, every mode and corner | 0 ns | +0.127 ns (slow) | run 024, sign-off run 9 |
+| hold, every mode and corner | 0 ns | +0.012 ns (fast) | run 024, sign-off run 9 |
+| scan capture, ring and core on `clk` | 0 ns | setup +4.912 ns, hold +0.012 ns | run 024, `make capture-timing` |
+| output clock-to-out into 10 pF | 12 ns | 8.65 ns worst (`out_valid`, slow) | run 024 |
+| scan shift through all four chains, final netlist | passes | passes | run 024, `make scan-sim` |
+| memory BIST and TAP on the final netlist | passes | passes, also with slow and fast SDF | run 024, `make bist-sim bist-sim-sdf` |
+| scan shift with SDF | passes | passes at slow and fast | run 024, `make scan-sim-sdf` |
+| BIST with a forced read fault | the faulted macro and address found | RTL: bank 5, address 677; final netlist: bank 5, address 677 and result memory B, address 300 | `make bist-fault-sim`; run 024, `make bist-fault-sim-netlist` |
 | four-state reset simulation | no unknown control output | passes | `make xcheck` |
-| hand-off views read back | every view | GDS, netlists, LEF, and SPEF, SDC and Liberty of 9 modes and corners | run 023, `make handoff` |
-| routing | no overflow, no violation, no open | 0 overflow, 0 router violations, every net with a wire | run 023, sign-off run 8 |
-| signal wiring above Metal5 | none | none | run 023, `make top-layer` |
-| antennas | clean | clean | run 023, sign-off run 8 |
-| strict antenna deck | clean | 0 markers | run 023, `make antenna-strict` |
-| row-gap fill and spare reach | every gap, 250 um | every gap, within reach | run 023, `make fill-check` |
-| static IR drop | 1.6% at the workload | 0.43% VDD, 0.42% VSS | sign-off run 8 |
-| power at the workload | | 64.36 mW | sign-off run 8 |
-| DRC | clean | clean (sign-off's deck, extra rules not run) | sign-off run 8 |
-| LVS | clean | clean | sign-off run 8 |
+| hand-off views read back | every view | GDS, netlists, LEF, and SPEF, SDC and Liberty of 9 modes and corners | run 024, `make handoff` |
+| routing | no overflow, no violation, no open | 0 overflow, 0 router violations, every net with a wire | run 024, sign-off run 9 |
+| signal wiring above Metal5 | none | none | run 024, `make top-layer` |
+| antennas | clean | clean | run 024, sign-off run 9 |
+| strict antenna deck | clean | 0 markers | run 024, `make antenna-strict` |
+| row-gap fill and spare reach | every gap, 250 um | every gap, within reach | run 024, `make fill-check` |
+| static IR drop | 1.6% at the workload | 0.43% VDD, 0.42% VSS | sign-off run 9 |
+| power at the workload | | 64.36 mW | sign-off run 9 |
+| DRC | clean | clean (sign-off's deck, extra rules not run) | sign-off run 9 |
+| LVS | clean | clean | sign-off run 9 |
 
 ## Margins
 
-From run 023's final database, timed in one session a mode and corner with
+From run 024's final database, timed in one session a mode and corner with
 the extracted parasitics that sign-off uses (`make timing-report`,
 `scripts/gci_port_margins.tcl`).
 
@@ -138,7 +138,7 @@ the extracted parasitics that sign-off uses (`make timing-report`,
 | mbist | +0.127 | +0.099 | +2.907 | +0.045 | +3.226 | +0.012 |
 
 Slacks are in ns, with the 0.3 ns setup uncertainty and 5% derates in. The
-flow's figures equal sign-off run 8's worst setup (+0.127 ns) and hold
+flow's figures equal sign-off run 9's worst setup (+0.127 ns) and hold
 (+0.012 ns).
 
 | ports | figure | slow | fast |
@@ -152,11 +152,11 @@ flow's figures equal sign-off run 8's worst setup (+0.127 ns) and hold
 | `tap_tdo` | setup and hold slack | +22.912 ns, +54.051 ns | +26.853 ns, +51.568 ns |
 
 Port slacks are the worst of the paths that start or end at each port in
-sign-off run 8's own endpoint list (`scripts/gci_port_slacks.py`), and a port
+sign-off run 9's own endpoint list (`scripts/gci_port_slacks.py`), and a port
 that starts no endpoint's worst path has none there. The static drop is
 5.12 mV (0.43%) on VDD and 5.02 mV (0.42%) on VSS, with the pads' own current
 left out. Standard cells take 1,000,297 um2, and cells and macros 62.0% of
-the core after routing (run 023).
+the core after routing (run 024).
 
 ## Using the repository
 
@@ -182,7 +182,7 @@ outside the checkout.
 | `make mutant-equiv-mbist`, `make mutant-equiv-mbist-bad` | the proof that the surviving BIST data mutant changes nothing that a macro can take, and its failure on a mutant that changes the written data |
 | `make unit-cells` | the cells of each unit, synthesized alone |
 | `make handoff`, `make pad-map` | the hand-off views with their read-back, and the pad table of the integration notes |
-| `make signoff` | the whole level from a clean checkout: model, vectors, reset simulation, flow to GDS and the timing report one after another, then every own check and the hand-off in one `make -k -j 4` beside `signoff run` (outside CI; 3 h 19 min at `NUM_CORES=14` in run 021, with another run beside it for its first 1 h 40 min; since then the repair stage has grown from 56 to 90 minutes and the antenna closing stage adds about 12, in run 023) |
+| `make signoff` | the whole level from a clean checkout: model, vectors, reset simulation, flow to GDS and the timing report one after another, then every own check and the hand-off in one `make -k -j 4` beside `signoff run` (outside CI; 5 h 13 min at `NUM_CORES=14` in run 024, with a CI run beside it for 17 minutes; the repair stage took 138 minutes and the antenna closing stage 21 there, against 90 and 12 in run 023 on an earlier machine) |
 | `make lanes-sim` | the core's unit bench at 6, 7 and 8 lanes |
 | `make vectors` | regenerates `tests/cases/` from the reference model |
 | `make bench` | `signoff run` of lock, design, bench, coverage and mutants |
@@ -212,9 +212,10 @@ The sign-off command's open checks are listed with their figures in
 - The sign-off command's routing check fails its top layer on the 44 signal
   bond pads, which the kit draws on TopMetal2. The `tool:` row stays in
   `signoff/pending`, with `make top-layer` as the own check in its place; it
-  was tried again with the command's version 1.6d and reads the same. The
+  was tried again with the command's version 1.6d, last in run 024, and reads
+  the same. The
   release run fails on this row alone.
-- The strict antenna deck finds no marker on run 023's GDS. OpenROAD's
+- The strict antenna deck finds no marker on run 024's GDS. OpenROAD's
   antenna count ran up to 1% under the deck's on release 1.0, and the flow
   now adds a diode at 95% of OpenROAD's limit to cover that, so a pin at
   more than 5% of difference between the two would still pass the flow and
@@ -222,8 +223,8 @@ The sign-off command's open checks are listed with their figures in
   drive. The first version of the antenna closing stage stopped in detailed
   routing with DRT-1231 (a pin without an access point) in its second round,
   and the pin it named was not kept (run 023). The stage that was kept needed
-  one round, so the router's behaviour on a second round has not been seen
-  again.
+  one round, in run 023 and again in run 024, so the router's behaviour on a
+  second round has not been seen again.
 - Hold at the fast corner is +0.012 ns, on the repair's margin of 0.05 ns
   less the routing that followed it.
 - The kit's DRC deck reports Pad.fR markers, which sign-off does not count.
