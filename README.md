@@ -19,7 +19,7 @@ ring and density fill, ran every own check and the hand-off, and ran the
 sign-off command, in 5 h 13 min on this machine. Its verdict is
 `SIGNOFF OPEN gci_chip (not signed off): 29 passed; open: routing`, with
 every own check passing. The chip is **not signed off**. The one open item
-is the routing check's top layer, a `tool:` row in `signoff/pending`. The
+is the routing check's top layer, a `tool:` row in `tb/pending`. The
 command counts the 44 signal ports, which are the bond pads on TopMetal2, as
 nets above Metal5, and `make top-layer` finds no signal wire or via above
 Metal5. Run 023 had built the same release, but was stopped and started
@@ -42,7 +42,7 @@ latency and nothing to the bin time. The die keeps the outline of RTL freeze,
 Release 1.1 is commit `c83f37d`, tagged `v1.1`. Run 023 built it from
 commit `ea25ef9`, and the release commit adds only `README.md`, `runs/` and
 the removal of the project's own `antenna_strict` row from
-`signoff/pending`, which the sign-off command does not judge. This README
+the pending list (then `signoff/pending`), which the sign-off command does not judge. This README
 names the release commit from a later commit that changes only this file.
 Release 1.0 (commit `179b9f3`, tag `v1.0`) has the same RTL and constraints,
 and the same flow up to the repair stage's antenna rounds.
@@ -195,23 +195,23 @@ CI runs `.ci/run`, which installs pytest and calls `make test`.
 |---|---|
 | `doc/` | specification, interface, integration notes, verification plan, design review |
 | `rtl/` | SystemVerilog, one module per file; `gci_chip` is the pad-ring top |
-| `tb/` | self-checking testbench, twelve runs |
+| `tb/` | self-checking testbench, twelve runs, and the pending list of open sign-off items |
 | `model/` | bit-exact Python reference model, its vector generator and tests |
 | `tests/` | stimulus and expected results written by the model, and the benches of the own checks |
 | `constraints/` | SDC for the modes `func`, `shift` and `mbist`, and the flow's variant |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and their make rules |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configuration, locked limits and the pending list |
+| `signoff/` | sign-off configuration and locked limits |
 | `runs/` | run table and records |
 
 ## Open items and weaknesses
 
 The sign-off command's open checks are listed with their figures in
-`signoff/pending`. Also open:
+`tb/pending`. Also open:
 
 - The sign-off command's routing check fails its top layer on the 44 signal
   bond pads, which the kit draws on TopMetal2. The `tool:` row stays in
-  `signoff/pending`, with `make top-layer` as the own check in its place; it
+  `tb/pending`, with `make top-layer` as the own check in its place; it
   was tried again with the command's version 1.6d, last in run 024, and reads
   the same. The
   release run fails on this row alone.
