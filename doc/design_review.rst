@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed against the requirements before design work, by working
 concrete cases through it: ordinary operation, limits and mode changes, and
-the budgets. A second set of cases came from a later reading of the plan. Each
+the budgets. A second set of cases came from a later reading of the plan, and a third (D1
+to D3) from the plan of release 2.0, which recovers area and turnaround. Each
 row gives the failing case, its severity, the fix now in the specification,
 and the test or run that covers it. Bench runs are named by their plusargs.
 
@@ -146,6 +147,44 @@ Findings
      - A TAP reset cancels BIST through the normal exit. ``rst_n`` cancels
        it, and the run needs a new rising edge of the request.
      - ``+test=reset_tap``, ``+test=reset_core``
+   * - D1
+     - A sign tree that formed patterns ``p`` and ``p + 4`` in one cycle
+       passed them to the running best as 0, 4, 1, 5, 2, 6, 3, 7. With
+       ``B[0] = (3, 3)``, ``B[1] = (3, -3)``, ``B[2] = (3, 3)`` and
+       ``B[3] = (-3, 3)``, patterns 1 and 4 tie at the maximum, and keeping
+       the earlier candidate reported ``p = 4`` where the rule gives 1.
+     - moderate
+     - Cycle ``k`` fixes the signs of ``B[2]`` and ``B[3]`` and forms
+       ``X[2k]`` and ``X[2k + 1]``, so patterns arrive in ascending ``p``, and
+       only a strictly larger magnitude replaces the running best.
+     - model test ``test_tied_patterns_across_cycles``, and the tie case of
+       the tree's unit bench (``make tree-sim``)
+   * - D2
+     - A tree that ends a pass up to 32 cycles after lane 0's result, flushed
+       by a strobe, lost a bin whose lanes had ended, and a strobe 8 to 32
+       cycles after the last bin's lanes ended turned a finished search into
+       an aborted one.
+     - moderate
+     - A bin is finished when its lanes end its last pass. On an abort the
+       tree completes the pass it holds, then the finished bins' records and
+       the header are written. A strobe after the last bin's lanes end finds
+       the search finished. BIST entry and reset still flush.
+     - strobe bench (``make strobe-sim``): a strobe at every offset from 0 to
+       40 cycles after the last lane result of a bin and of the last bin, and
+       at offsets before it, with the header's bin count, the incomplete flag
+       and the search-overrun counter checked against the model
+   * - D3
+     - Antenna diodes put in from the global route did not make the first
+       detailed route final. Where the detailed router kept a run on a lower
+       layer than its guide, a sink's ratio grew by the whole run, and a diode
+       then needed a free site that the row-gap decap had taken.
+     - moderate (turnaround)
+     - The misses of the global-route repair are read from the failing nets
+       and fixed where they arise. At most one round follows each detailed
+       route, and it routes only the changed nets.
+     - the run record of the first build of release 2.0, with antenna nets
+       after each detailed route, diodes and nets rerouted in each round, and
+       stage times beside run 024's
 
 Budgets
 -------

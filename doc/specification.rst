@@ -455,13 +455,45 @@ place takes that. On a tie the lower frequency therefore ranks first. Both place
 0, so a bin whose magnitudes are all zero reports zeros. The noise-floor sum is
 the sum of ``best(h)`` over all 64 frequencies, the peaks included (25 bits).
 
-The tree is a pipeline. The finished lane result is registered first, then
-the pair sums, the absolute values, the magnitudes, the best of four, the best
-pattern and the top two, so the records of a bin are updated seven cycles
-after the lane result of each frequency. The first register was added after
-the first routed sign-off, where the one-hot select over eight lanes and the
-pair adders together missed setup by 0.41 ns. It adds one cycle to the
-latency and nothing to the bin time.
+The tree takes two sign patterns a cycle. Every lane holds its four bit sums
+in its result register from the end of a pass until it ends the next one, at
+least 40 cycles later, so the tree reads lane ``l`` in the four cycles that
+start ``4*l`` cycles after lane 0 presented its result. A pass of eight lanes
+thus takes the tree 32 cycles, and one of six or seven lanes 24 or 28. The
+tree skips a lane that did not end the pass (an idle lane of the last pass, or
+a lane stopped by an abort). In its cycle ``k`` (0 to 3) for a lane, the tree
+fixes the signs of ``B[2]`` and ``B[3]`` and forms the two patterns that differ
+in the sign of ``B[1]``:
+
+.. code-block:: text
+
+   T      = B[0] + sgn(2k, 1)*B[2] + sgn(2k, 2)*B[3]
+   X[2k]     = T + B[1]
+   X[2k + 1] = T - B[1]
+
+The patterns of a frequency therefore reach its running best in ascending
+``p``, the lower of each pair first, and a pattern replaces the running best
+only when its magnitude is strictly larger. That gives the lowest ``p`` on a
+tie, across cycles as well as within one. An order that varied the sign of
+``B[3]`` within a cycle (``p`` = 0 and 4, then 1 and 5) would break the rule:
+with ``B[0] = (3, 3)``, ``B[1] = (3, -3)``, ``B[2] = (3, 3)`` and
+``B[3] = (-3, 3)``, patterns 1 and 4 tie at the maximum, and ``sign(h)`` must
+be 1.
+
+The tree is a pipeline. The selected lane's bit sums are registered first,
+then the three-term sum ``T`` with ``B[1]``, the two patterns, their absolute
+values, their magnitudes, and the running best of the frequency, which enters
+the top two and the noise floor after its fourth pair. With eight lanes the top
+two of a bin are final 38 cycles after lane 0 of its last pass presented its
+result, and never later than 40 cycles. Frequencies still enter the top two in
+the order ``h = 0, 1, ..., 63``, because lanes are read in order within a pass
+and passes in order within a bin.
+
+A bin is finished when its lanes end its last pass, that is, in the cycle in
+which the last active lane of that pass presents its result. The tree then
+writes the bin's records A and B within 40 cycles. The next bin's first pass
+ends 41 cycles after the last one, so records of successive bins never
+overlap.
 
 Results
 -------
@@ -544,11 +576,30 @@ Buffer layout
 Abort and overrun
 ~~~~~~~~~~~~~~~~~
 
-A strobe that arrives while a search is running aborts it. The bins finished so
-far keep their records, the header is written with ``incomplete`` set and
-``bins`` equal to the number of finished bins, the buffer becomes ready, the
-search-overrun counter advances, and the commit starts. The input never
-stalls.
+A strobe that arrives while a search is running aborts it. The lanes stop at
+once and the input never stalls. The tree completes the pass that it holds,
+taking only the lanes that ended it, so the records of every finished bin are
+written, and a bin whose last pass the lanes did not end gets no record. The
+header is written after the last record, with ``incomplete`` set and ``bins``
+equal to the number of finished bins. The buffer then becomes ready, the
+search-overrun counter advances, and the commit starts. The commit uses
+neither the lanes nor the tree.
+
+A search is running from its start until the lanes end the last bin's last
+pass. A strobe after that finds the search finished, even while the tree
+writes the last records and the header, so it aborts nothing, sets no
+``incomplete`` flag and does not advance the counter. Its commit runs while
+the tree finishes, and the next search's first lane result comes at least 40
+cycles after that search starts, so the two never meet.
+
+Timed in core cycles from the cycle in which the last active lane of a bin's
+last pass presents its result (offset 0) to the cycle in which the strobe
+reaches the sequencer, a strobe at offset 0 or later keeps the bin, and a
+strobe at offset -1 or earlier loses it. A lane result presented in the cycle
+in which the strobe reaches the sequencer still counts, and one presented
+later does not. For the last bin, offset 0 or later means that the search
+has finished. Memory BIST entry and reset stop the
+lanes and the tree at once and discard the buffer being filled.
 
 Output port
 ~~~~~~~~~~~
@@ -649,9 +700,12 @@ Verification model
 
 The Python reference model in ``model/`` is bit-exact to this document for the
 sample buffer contents, the commit, the lane arithmetic, the sign tree and the
-result buffer contents, for 6, 7 and 8 lanes. It does not model cycle timing.
-Whether a search completes or is aborted depends on strobe spacing, so the
-testbench compares complete buffers word for word and the finished bins of an
+result buffer contents, for 6, 7 and 8 lanes. It does not model cycle timing,
+apart from the rule of the section *Abort and overrun* on a strobe near the end
+of a bin, which it gives as the header, records and search-overrun count that
+follow from a strobe at an offset from a bin's last lane result. Whether a
+search completes or is aborted depends on strobe spacing, so the testbench
+compares complete buffers word for word and the finished bins of an
 incomplete buffer against the model's records for those bins.
 
 Floorplan
