@@ -30,6 +30,10 @@ module gci_core #(
   output logic [3:0] scan_out
 );
 
+  // Lane of hypothesis 63
+  localparam int PASSES = (64 + LANES - 1) / LANES;
+  localparam int LAST_LANE = 63 - LANES * (PASSES - 1);
+
   // Clocks and resets
   logic core_rst_n;
   logic ring_clock;
@@ -93,6 +97,8 @@ module gci_core #(
   logic [LANES*6-1:0]  result_hypothesis;
   logic [LANES-1:0]    result_active;
   logic [LANES*8-1:0]  result_bin;
+  logic                bin_ended;
+  logic [7:0]          ended_bin;
 
   // Records and result buffers
   logic        record_valid;
@@ -107,8 +113,10 @@ module gci_core #(
   logic        search_start;
   logic [6:0]  search_w0;
   logic [7:0]  search_bins;
+  logic        search_stop;
   logic        search_abort;
   logic        discard;
+  logic        tree_busy;
   logic        search_busy;
   logic        result_overrun;
   logic [7:0]  search_overruns;
@@ -252,8 +260,12 @@ module gci_core #(
     .search_start     (search_start),
     .search_w0        (search_w0),
     .search_bins      (search_bins),
+    .search_stop      (search_stop),
     .search_abort     (search_abort),
     .discard          (discard),
+    .bin_ended        (bin_ended),
+    .ended_bin        (ended_bin),
+    .tree_busy        (tree_busy),
     .search_busy      (search_busy),
     .result_overrun   (result_overrun),
     .bist_request     (bist_request),
@@ -337,11 +349,17 @@ module gci_core #(
     );
   end
 
+  // Find the end of each bin, the result of its last active lane
+  assign bin_ended = result_valid[LAST_LANE] && result_hypothesis[6*LAST_LANE +: 6] == 6'd63;
+  assign ended_bin = result_bin[8*LAST_LANE +: 8];
+
   // Rank the frequencies
+  // A strobe stops the tree, which completes its pass. Only BIST entry flushes it.
   gci_sign_tree #(.LANES(LANES)) u_sign_tree (
     .clk                    (clk),
     .rst_n                  (core_rst_n),
-    .flush                  (lane_flush),
+    .flush                  (discard),
+    .stop                   (search_stop),
     .lane_result_valid      (result_valid),
     .lane_result_sum_i      (result_sum_i),
     .lane_result_sum_q      (result_sum_q),
@@ -356,8 +374,43 @@ module gci_core #(
     .second_sign            (second_sign),
     .first_magnitude        (first_magnitude),
     .second_magnitude       (second_magnitude),
-    .noise_sum              (noise_sum)
+    .noise_sum              (noise_sum),
+    .busy                   (tree_busy)
   );
+
+  // Check that a record follows the end of its bin
+  // A lane result counts up to the cycle in which an aborting strobe reaches the sequencer, and none counts after
+  // it until the next search starts.
+  logic       end_open;
+  logic       end_seen;
+  logic [7:0] end_bin;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      end_open <= 1'b0;
+      end_seen <= 1'b0;
+      end_bin  <= 8'd0;
+    end else begin
+      if (search_start) begin
+        end_open <= 1'b1;
+      end else if (search_stop || discard) begin
+        end_open <= 1'b0;
+      end
+      if (bin_ended && end_open && !discard) begin
+        end_seen <= 1'b1;
+        end_bin  <= ended_bin;
+      end else if (record_valid || discard) begin
+        end_seen <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_rst_n) begin
+      assert (!record_valid || (end_seen && end_bin == record_bin))
+        else $error("record of bin %0d written, but the lanes did not end that bin", record_bin);
+    end
+  end
 
   // Store the results
   gci_result_buffer u_result_buffer (

@@ -34,8 +34,12 @@ module gci_sequencer #(
   output logic        search_start,
   output logic [6:0]  search_w0,
   output logic [7:0]  search_bins,
+  output logic        search_stop,
   output logic        search_abort,
   output logic        discard,
+  input  logic        bin_ended,
+  input  logic [7:0]  ended_bin,
+  input  logic        tree_busy,
   input  logic        search_busy,
   input  logic        result_overrun,
   input  logic        bist_request,
@@ -72,7 +76,7 @@ module gci_sequencer #(
   logic [4:0]  commit_group;
   logic        commit_final;
   logic [9:0]  ring_base;
-  logic [1:0]  abort_delay;
+  logic        abort_pending;
 
   logic [7:0]  bin;
   logic [3:0]  pass;
@@ -92,6 +96,7 @@ module gci_sequencer #(
   logic [7:0]  delay_bin;
 
   logic        epoch_strobe;
+  logic        search_ending;
   logic        search_running;
   logic        abort;
   logic        bist_entry;
@@ -129,7 +134,8 @@ module gci_sequencer #(
   assign epoch_next        = next_epoch(epoch);
   assign commit_epoch_next = next_epoch(commit_epoch);
   assign epoch_strobe      = strobe && !strobe_first;
-  assign search_running    = (state == SEARCH) || (state == FINISH && search_busy);
+  assign search_ending     = bin_ended && ended_bin + 8'd1 == search_bins;
+  assign search_running    = (state == SEARCH) || (state == FINISH && !search_ending);
   assign abort             = epoch_strobe && search_running;
   assign bist_entry        = bist_request && state != STOP && state != BIST;
   assign drain_done        = (drain_count == DRAIN_CYCLES);
@@ -139,7 +145,7 @@ module gci_sequencer #(
   always_comb begin
     start_commit = 1'b0;
     start_epoch  = epoch;
-    if (state == IDLE || (state == FINISH && !search_busy)) begin
+    if (state == IDLE || (state == FINISH && search_ending)) begin
       start_commit = epoch_strobe;
     end else if (state == DRAIN) begin
       start_commit = drain_done;
@@ -282,7 +288,7 @@ module gci_sequencer #(
                 state        <= DRAIN;
                 drain_count  <= 4'd0;
                 commit_epoch <= epoch;
-              end else if (!search_busy) begin
+              end else if (search_ending) begin
                 state <= IDLE;
               end
             end
@@ -458,14 +464,21 @@ module gci_sequencer #(
   end
 
   // Signal the abort
-  // It waits until the lane flush has acted, so every record of a finished bin is in first.
+  // The tree takes the lane results up to the stop and completes the pass it holds. The result buffer is closed
+  // only when the tree is idle, so every record of a finished bin is in first.
+  assign search_stop = abort;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      abort_delay  <= 2'd0;
-      search_abort <= 1'b0;
+      abort_pending <= 1'b0;
+      search_abort  <= 1'b0;
     end else begin
-      abort_delay  <= {abort_delay[0], abort};
-      search_abort <= abort_delay[1];
+      search_abort <= abort_pending && !tree_busy;
+      if (abort) begin
+        abort_pending <= 1'b1;
+      end else if (!tree_busy) begin
+        abort_pending <= 1'b0;
+      end
     end
   end
 

@@ -6,6 +6,7 @@ module gci_sign_tree #(
   input  logic                clk,
   input  logic                rst_n,
   input  logic                flush,
+  input  logic                stop,
   input  logic [LANES-1:0]    lane_result_valid,
   input  logic [LANES*68-1:0] lane_result_sum_i,
   input  logic [LANES*68-1:0] lane_result_sum_q,
@@ -20,235 +21,290 @@ module gci_sign_tree #(
   output logic [2:0]          second_sign,
   output logic [17:0]         first_magnitude,
   output logic [17:0]         second_magnitude,
-  output logic [24:0]         noise_sum
+  output logic [24:0]         noise_sum,
+  output logic                busy
 );
 
   localparam int LAST_FREQUENCY = 63;
+  localparam int PASSES = (64 + LANES - 1) / LANES;
+  localparam logic [4:0] LAST_READ = 5'(4 * LANES - 1);
 
-  // Select the lane with a result
-  // The data follow the valid flag alone. At most one lane is valid, and an inactive result is dropped by
-  // select_valid, so the active flag stays off the wide data select.
-  logic        select_valid;
-  logic [67:0] select_sum_i;
-  logic [67:0] select_sum_q;
-  logic [5:0]  select_hypothesis;
-  logic [7:0]  select_bin;
+  logic [4:0] read_count;
 
-  always_comb begin
-    select_valid = 1'b0;
-    select_sum_i = '0;
-    select_sum_q = '0;
-    select_hypothesis = '0;
-    select_bin = '0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (lane_result_valid[lane] && lane_result_active[lane]) begin
-        select_valid = 1'b1;
-      end
-      if (lane_result_valid[lane]) begin
-        select_sum_i = select_sum_i | lane_result_sum_i[lane*68 +: 68];
-        select_sum_q = select_sum_q | lane_result_sum_q[lane*68 +: 68];
-        select_hypothesis = select_hypothesis | lane_result_hypothesis[lane*6 +: 6];
-        select_bin = select_bin | lane_result_bin[lane*8 +: 8];
-      end
-    end
-  end
+  // Take the lane results that count
+  // A result in the cycle of a stop still counts. The lanes see a stop two cycles late and may end a pass in
+  // between, so results are dropped for 15 cycles after a stop or a flush, well before the next search can start.
+  // A lane flushed while its last word is in the multiplier presents an early result with the first word of the
+  // next search. That of a later lane is dropped, because it comes before lane 0 starts a pass and would keep the
+  // tree busy. That of lane 0 is ranked as frequency 0, which the full pass redoes 40 cycles later.
+  logic [3:0]       stop_count;
+  logic [LANES-1:0] accepted;
 
   always_comb begin
-    if (rst_n) begin
-      assert final ((lane_result_valid & (lane_result_valid - 1'b1)) == '0)
-        else $error("more than one lane result in a cycle");
+    accepted = lane_result_valid & lane_result_active;
+    if (read_count == 5'd0) begin
+      accepted[LANES-1:1] = '0;
+    end
+    if (flush || stop_count != 4'd0) begin
+      accepted = '0;
     end
   end
-
-  // Register the selected result
-  // The one-hot select over all lanes and the pair adders do not fit in one cycle together.
-  logic        selected_valid;
-  logic [67:0] selected_sum_i;
-  logic [67:0] selected_sum_q;
-  logic [5:0]  selected_hypothesis;
-  logic [7:0]  selected_bin;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      selected_valid <= 1'b0;
-      selected_sum_i <= '0;
-      selected_sum_q <= '0;
-      selected_hypothesis <= '0;
-      selected_bin <= '0;
-    end else begin
-      selected_valid <= select_valid && !flush;
-      selected_sum_i <= select_sum_i;
-      selected_sum_q <= select_sum_q;
-      selected_hypothesis <= select_hypothesis;
-      selected_bin <= select_bin;
+      stop_count <= '0;
+    end else if (stop || flush) begin
+      stop_count <= 4'd15;
+    end else if (stop_count != 4'd0) begin
+      stop_count <= stop_count - 4'd1;
     end
   end
 
-  // Pair sums of the bit sums
+  // Read each lane in four cycles
+  // Lane l is read in cycles 4*l to 4*l + 3 after lane 0 presented its result, one sign pair a cycle. Lane 0 is
+  // read in its own result cycle, so this cycle's results are taken beside the held ones.
+  logic [2:0]       read_lane;
+  logic [1:0]       read_pair;
+  logic [LANES-1:0] read_slot;
+  logic [LANES-1:0] taken;
+  logic [LANES-1:0] held;
+  logic             read_valid;
+
+  assign read_lane  = read_count[4:2];
+  assign read_pair  = read_count[1:0];
+  assign held       = taken | accepted;
+  assign read_valid = |(held & read_slot);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_count <= '0;
+    end else if (flush || read_count == LAST_READ) begin
+      read_count <= '0;
+    end else if (read_count != 5'd0 || accepted[0]) begin
+      read_count <= read_count + 5'd1;
+    end
+  end
+
+  // Keep the lane slot in one-hot form beside the count
+  // The flags use the slot, and the count drives only the wide select. A select that shares its count with the
+  // flag logic maps into about twice the cells.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_slot <= LANES'(1);
+    end else if (flush || read_count == LAST_READ) begin
+      read_slot <= LANES'(1);
+    end else if (read_pair == 2'd3) begin
+      read_slot <= read_slot << 1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      taken <= '0;
+    end else if (flush) begin
+      taken <= '0;
+    end else begin
+      taken <= held & ~(read_pair == 2'd3 ? read_slot : '0);
+    end
+  end
+
+  // Check the lane schedule
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        assert (!(lane_result_valid[lane] && taken[lane]))
+          else $error("lane %0d result overwritten before the tree read it", lane);
+        assert (!accepted[lane] ||
+                (lane == 0 ? read_count == 5'd0 : read_count != 5'd0 && read_count <= 5'(4 * lane)))
+          else $error("lane %0d result arrives at read count %0d, outside the read of its pass", lane, read_count);
+      end
+    end
+  end
+
+  // Register the selected lane
+  logic        select_valid;
+  logic [1:0]  select_pair;
+  logic [5:0]  select_frequency;
+  logic [67:0] select_sum_i;
+  logic [67:0] select_sum_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      select_valid <= 1'b0;
+      select_pair <= '0;
+      select_frequency <= '0;
+      select_sum_i <= '0;
+      select_sum_q <= '0;
+    end else begin
+      select_valid <= read_valid && !flush;
+      select_pair <= read_pair;
+      select_frequency <= lane_result_hypothesis[read_lane*6 +: 6];
+      select_sum_i <= lane_result_sum_i[read_lane*68 +: 68];
+      select_sum_q <= lane_result_sum_q[read_lane*68 +: 68];
+    end
+  end
+
+  // Record bin
+  // Every lane of a pass has the same bin, so lane 0 gives it at the start of the last pass.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      record_bin <= '0;
+    end else if (accepted[0] && lane_result_hypothesis[5:0] == 6'(LANES * (PASSES - 1))) begin
+      record_bin <= lane_result_bin[7:0];
+    end
+  end
+
+  // Split the bit sums
   logic signed [16:0] bit_i [4];
   logic signed [16:0] bit_q [4];
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      bit_i[k] = selected_sum_i[k*17 +: 17];
-      bit_q[k] = selected_sum_q[k*17 +: 17];
+      bit_i[k] = select_sum_i[k*17 +: 17];
+      bit_q[k] = select_sum_q[k*17 +: 17];
     end
   end
 
-  logic               pair_valid;
-  logic [5:0]         pair_frequency;
-  logic signed [17:0] first_pair_i [2];
-  logic signed [17:0] first_pair_q [2];
-  logic signed [17:0] second_pair_i [2];
-  logic signed [17:0] second_pair_q [2];
+  // Three-term sum with the signs of B2 and B3 fixed for the pair
+  // Bit 1 of the pattern is bit 0 of the pair, and bit 2 is bit 1. A negated term is taken as its complement,
+  // and the ones that complete it are added as the pair bits.
+  function automatic logic signed [18:0] signed_term(input logic signed [16:0] value, input logic negative);
+    return 19'(value) ^ {19{negative}};
+  endfunction
+
+  logic               three_valid;
+  logic [1:0]         three_pair;
+  logic [5:0]         three_frequency;
+  logic signed [18:0] three_i;
+  logic signed [18:0] three_q;
+  logic signed [16:0] second_bit_i;
+  logic signed [16:0] second_bit_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pair_valid <= 1'b0;
-      pair_frequency <= '0;
-      first_pair_i <= '{default: '0};
-      first_pair_q <= '{default: '0};
-      second_pair_i <= '{default: '0};
-      second_pair_q <= '{default: '0};
+      three_valid <= 1'b0;
+      three_pair <= '0;
+      three_frequency <= '0;
+      three_i <= '0;
+      three_q <= '0;
+      second_bit_i <= '0;
+      second_bit_q <= '0;
     end else begin
-      pair_valid <= selected_valid && !flush;
-      pair_frequency <= selected_hypothesis;
-      first_pair_i[0] <= 18'(bit_i[0]) + 18'(bit_i[1]);
-      first_pair_i[1] <= 18'(bit_i[0]) - 18'(bit_i[1]);
-      first_pair_q[0] <= 18'(bit_q[0]) + 18'(bit_q[1]);
-      first_pair_q[1] <= 18'(bit_q[0]) - 18'(bit_q[1]);
-      second_pair_i[0] <= 18'(bit_i[2]) + 18'(bit_i[3]);
-      second_pair_i[1] <= 18'(bit_i[2]) - 18'(bit_i[3]);
-      second_pair_q[0] <= 18'(bit_q[2]) + 18'(bit_q[3]);
-      second_pair_q[1] <= 18'(bit_q[2]) - 18'(bit_q[3]);
+      three_valid <= select_valid && !flush;
+      three_pair <= select_pair;
+      three_frequency <= select_frequency;
+      three_i <= 19'(bit_i[0]) + signed_term(bit_i[2], select_pair[0]) + signed_term(bit_i[3], select_pair[1]) +
+                 19'(select_pair[0]) + 19'(select_pair[1]);
+      three_q <= 19'(bit_q[0]) + signed_term(bit_q[2], select_pair[0]) + signed_term(bit_q[3], select_pair[1]) +
+                 19'(select_pair[0]) + 19'(select_pair[1]);
+      second_bit_i <= bit_i[1];
+      second_bit_q <= bit_q[1];
     end
   end
 
-  // Record bin
+  // Two patterns that differ in the sign of B1, the lower pattern first
+  logic               pattern_valid;
+  logic [1:0]         pattern_pair;
+  logic [5:0]         pattern_frequency;
+  logic signed [18:0] pattern_i [2];
+  logic signed [18:0] pattern_q [2];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      record_bin <= '0;
-    end else if (selected_valid && selected_hypothesis == 6'(LAST_FREQUENCY)) begin
-      record_bin <= selected_bin;
+      pattern_valid <= 1'b0;
+      pattern_pair <= '0;
+      pattern_frequency <= '0;
+      pattern_i <= '{default: '0};
+      pattern_q <= '{default: '0};
+    end else begin
+      pattern_valid <= three_valid && !flush;
+      pattern_pair <= three_pair;
+      pattern_frequency <= three_frequency;
+      pattern_i[0] <= three_i + 19'(second_bit_i);
+      pattern_i[1] <= three_i - 19'(second_bit_i);
+      pattern_q[0] <= three_q + 19'(second_bit_q);
+      pattern_q[1] <= three_q - 19'(second_bit_q);
     end
   end
 
-  // Sign patterns and their absolute values
-  // Pattern p is (B0 + s0*B1) + s1*(B2 + s1*s2*B3), so bit 1 of p selects the
-  // subtraction and bits 1 and 2 together select the second pair sum.
-  logic signed [18:0] pattern_i [8];
-  logic signed [18:0] pattern_q [8];
+  // Absolute values and which part is larger
+  logic [18:0] pattern_absolute_i [2];
+  logic [18:0] pattern_absolute_q [2];
 
   always_comb begin
-    for (int p = 0; p < 8; p++) begin
-      if (p[1]) begin
-        pattern_i[p] = 19'(first_pair_i[p[0]]) - 19'(second_pair_i[p[1] ^ p[2]]);
-        pattern_q[p] = 19'(first_pair_q[p[0]]) - 19'(second_pair_q[p[1] ^ p[2]]);
-      end else begin
-        pattern_i[p] = 19'(first_pair_i[p[0]]) + 19'(second_pair_i[p[1] ^ p[2]]);
-        pattern_q[p] = 19'(first_pair_q[p[0]]) + 19'(second_pair_q[p[1] ^ p[2]]);
-      end
+    for (int n = 0; n < 2; n++) begin
+      pattern_absolute_i[n] = pattern_i[n] < 0 ? 19'(-pattern_i[n]) : 19'(pattern_i[n]);
+      pattern_absolute_q[n] = pattern_q[n] < 0 ? 19'(-pattern_q[n]) : 19'(pattern_q[n]);
     end
   end
 
   logic        absolute_valid;
+  logic [1:0]  absolute_pair;
   logic [5:0]  absolute_frequency;
-  logic [18:0] absolute_i [8];
-  logic [18:0] absolute_q [8];
+  logic [18:0] absolute_i [2];
+  logic [18:0] absolute_q [2];
+  logic [1:0]  i_larger;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       absolute_valid <= 1'b0;
+      absolute_pair <= '0;
       absolute_frequency <= '0;
       absolute_i <= '{default: '0};
       absolute_q <= '{default: '0};
+      i_larger <= '0;
     end else begin
-      absolute_valid <= pair_valid && !flush;
-      absolute_frequency <= pair_frequency;
-      for (int p = 0; p < 8; p++) begin
-        absolute_i[p] <= pattern_i[p] < 0 ? 19'(-pattern_i[p]) : 19'(pattern_i[p]);
-        absolute_q[p] <= pattern_q[p] < 0 ? 19'(-pattern_q[p]) : 19'(pattern_q[p]);
+      absolute_valid <= pattern_valid && !flush;
+      absolute_pair <= pattern_pair;
+      absolute_frequency <= pattern_frequency;
+      absolute_i <= pattern_absolute_i;
+      absolute_q <= pattern_absolute_q;
+      for (int n = 0; n < 2; n++) begin
+        i_larger[n] <= pattern_absolute_i[n] >= pattern_absolute_q[n];
       end
     end
   end
 
-  // Magnitude of each pattern
-  // Both orders are summed while the comparison runs, and the comparison picks one.
-  logic [17:0] i_larger [8];
-  logic [17:0] q_larger [8];
-  logic [7:0]  i_wins;
+  // Magnitudes
+  logic [18:0] larger [2];
+  logic [18:0] smaller [2];
 
   always_comb begin
-    for (int p = 0; p < 8; p++) begin
-      i_larger[p] = 18'(absolute_i[p] + (absolute_q[p] >> 2) + (absolute_q[p] >> 3));
-      q_larger[p] = 18'(absolute_q[p] + (absolute_i[p] >> 2) + (absolute_i[p] >> 3));
-      i_wins[p] = absolute_i[p] >= absolute_q[p];
+    for (int n = 0; n < 2; n++) begin
+      larger[n] = i_larger[n] ? absolute_i[n] : absolute_q[n];
+      smaller[n] = i_larger[n] ? absolute_q[n] : absolute_i[n];
     end
   end
 
   logic        magnitude_valid;
+  logic [1:0]  magnitude_pair;
   logic [5:0]  magnitude_frequency;
-  logic [17:0] magnitude [8];
+  logic [17:0] magnitude [2];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       magnitude_valid <= 1'b0;
+      magnitude_pair <= '0;
       magnitude_frequency <= '0;
       magnitude <= '{default: '0};
     end else begin
       magnitude_valid <= absolute_valid && !flush;
+      magnitude_pair <= absolute_pair;
       magnitude_frequency <= absolute_frequency;
-      for (int p = 0; p < 8; p++) begin
-        magnitude[p] <= i_wins[p] ? i_larger[p] : q_larger[p];
+      for (int n = 0; n < 2; n++) begin
+        magnitude[n] <= 18'(larger[n] + (smaller[n] >> 2) + (smaller[n] >> 3));
       end
     end
   end
 
-  // Best pattern, lowest pattern on a tie
-  logic [17:0] quarter_magnitude [4];
-  logic [2:0]  quarter_sign [4];
-  logic [17:0] half_magnitude [2];
-  logic [2:0]  half_sign [2];
+  // Running best of the frequency
+  // The first pair starts it, and a later pattern replaces it only when strictly larger, so a tie keeps the
+  // lowest pattern.
+  logic        pair_odd;
+  logic [17:0] pair_magnitude;
 
-  always_comb begin
-    for (int n = 0; n < 4; n++) begin
-      if (magnitude[2*n+1] > magnitude[2*n]) begin
-        quarter_magnitude[n] = magnitude[2*n+1];
-        quarter_sign[n] = 3'(2*n+1);
-      end else begin
-        quarter_magnitude[n] = magnitude[2*n];
-        quarter_sign[n] = 3'(2*n);
-      end
-    end
-    for (int n = 0; n < 2; n++) begin
-      if (quarter_magnitude[2*n+1] > quarter_magnitude[2*n]) begin
-        half_magnitude[n] = quarter_magnitude[2*n+1];
-        half_sign[n] = quarter_sign[2*n+1];
-      end else begin
-        half_magnitude[n] = quarter_magnitude[2*n];
-        half_sign[n] = quarter_sign[2*n];
-      end
-    end
-  end
-
-  logic        candidate_valid;
-  logic [5:0]  candidate_frequency;
-  logic [17:0] candidate_magnitude [2];
-  logic [2:0]  candidate_sign [2];
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      candidate_valid <= 1'b0;
-      candidate_frequency <= '0;
-      candidate_magnitude <= '{default: '0};
-      candidate_sign <= '{default: '0};
-    end else begin
-      candidate_valid <= magnitude_valid && !flush;
-      candidate_frequency <= magnitude_frequency;
-      candidate_magnitude <= half_magnitude;
-      candidate_sign <= half_sign;
-    end
-  end
+  assign pair_odd       = magnitude[1] > magnitude[0];
+  assign pair_magnitude = pair_odd ? magnitude[1] : magnitude[0];
 
   logic        frequency_valid;
   logic [5:0]  frequency;
@@ -262,14 +318,11 @@ module gci_sign_tree #(
       frequency_magnitude <= '0;
       frequency_sign <= '0;
     end else begin
-      frequency_valid <= candidate_valid && !flush;
-      frequency <= candidate_frequency;
-      if (candidate_magnitude[1] > candidate_magnitude[0]) begin
-        frequency_magnitude <= candidate_magnitude[1];
-        frequency_sign <= candidate_sign[1];
-      end else begin
-        frequency_magnitude <= candidate_magnitude[0];
-        frequency_sign <= candidate_sign[0];
+      frequency_valid <= magnitude_valid && magnitude_pair == 2'd3 && !flush;
+      frequency <= magnitude_frequency;
+      if (magnitude_valid && (magnitude_pair == 2'd0 || pair_magnitude > frequency_magnitude)) begin
+        frequency_magnitude <= pair_magnitude;
+        frequency_sign <= {magnitude_pair, pair_odd};
       end
     end
   end
@@ -337,5 +390,9 @@ module gci_sign_tree #(
       record_valid <= frequency_valid && frequency == 6'(LAST_FREQUENCY) && !flush;
     end
   end
+
+  // Results not yet ranked
+  assign busy = |taken || select_valid || three_valid || pattern_valid || absolute_valid || magnitude_valid ||
+                frequency_valid;
 
 endmodule
