@@ -4,7 +4,8 @@ Verification plan
 The chip is verified at its ports by a self-checking testbench that replays
 stimulus written by the Python reference model and compares the result
 streams with the model's records. The model follows *GNSS coherent integrator
-specification* bit for bit and does not model cycle timing.
+specification* bit for bit and does not model cycle timing, apart from the
+rule for a strobe near the end of a bin.
 
 Stimulus and expected results
 -----------------------------
@@ -102,6 +103,139 @@ RTL assertions run in every bench run: the age of each word a lane takes
 around every change of ``A_BIST_EN`` in both RAM wrappers, one lane result at
 a time into the sign tree, and the copies of commit state near the banks.
 
+Sign tree bench
+---------------
+
+``make tree-sim`` runs ``tests/unit/gci_sign_tree_tb.sv`` on ``gci_sign_tree``
+alone, built for 8, 7 and 6 lanes. The bench presents lane results with the
+schedule's timing: lane ``l`` one cycle after lane ``l - 1``, passes 40 cycles
+apart and 41 at a change of bin, each lane's bit sums held until its next
+result, and the idle lanes of a last pass with their active flag low and
+random bit sums. It pulses ``stop`` and ``flush`` where the vectors say.
+
+Every record must equal the model's, in order, and must arrive after its bin's
+last active lane and no later than 40 cycles after lane 0 of the bin's last
+pass presented its result. A record for a bin that did not finish fails the
+run. That is a bin whose last active lane presented its result after the
+stop, or whose record a flush overtook. ``busy`` must be high while a record
+is due and low before each scenario. The scenarios are random bins back to
+back, the tie of finding D1 and ties between frequencies, all-zero bins,
+full-scale 17-bit bit sums, stops from a middle pass to 20 cycles after a bin
+ends, and two flushes. Lane results still arrive for a few cycles after a
+stop or flush, and the tree must ignore them.
+
+The vectors are written by ``model/gci_tree_vectors.py`` into
+``tests/tree/lanesN/``, which its README lists by scenario.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - line format
+     - content
+   * - ``events.hex``
+     - 56 hex digits, ``{cycle[23:0], kind[3:0], lane[3:0], active[3:0],
+       hypothesis[7:0], bin[7:0], 12'b0, B[k].i at [80 + 20k +: 17],
+       B[k].q at [20k +: 17]}``
+     - one event a line in cycle order; kind 0 is a lane result, 1 a stop, 2
+       a flush, 3 a check that ``busy`` is low, 4 the end
+   * - ``expect.hex``
+     - 48 hex digits, ``{end[31:0], deadline[31:0], record A, record B}``
+     - the expected records in order, each with the cycle in which its bin
+       ended and the last cycle allowed for it
+   * - ``info.hex``
+     - 8 hex digits
+     - lanes, events, records and the cycle of the end
+
+The bench reads the folder that ``+tree`` names, relative to the project
+root, takes its clock period from ``+period_ns`` and ends with ``BENCH PASS``
+or ``BENCH FAIL``, so the sign-off command can run it as an extra bench at
+its default of 8 lanes. ``make tree-sim`` ends with a run on a copy of the
+8-lane vectors in which bit 0 of the noise sum of record 5 is flipped. The
+target passes only if that run fails on record 5 alone.
+
+Strobe bench
+------------
+
+``make strobe-sim`` runs ``tests/unit/gci_strobe_tb.sv`` on ``gci_core`` with 8
+lanes and 3 bins. It checks the rule of finding D2 in *Design review*. A
+strobe that reaches the sequencer 0 or more cycles after the last active lane
+of a bin's last pass presented its result keeps the bin, and one that comes
+earlier loses it. For the last bin a strobe at 0 or later finds the search
+finished.
+
+The bench first fills the window with 39 complete searches, and measures the
+cycles from each search's strobe to the last lane result of every bin. It
+then runs two searches for each target offset from -3 to 40, counted from the
+last lane result of bin 1 and of bin 2. The first is ended by a strobe at
+that offset, and the second runs to completion. Link strobes fall on link
+edges, four core cycles apart, so the bench sends 0 to 3 sums right after the
+search's strobe to set the rest of the offset. Each of their writes delays
+the commit and the search by one cycle. The offset is measured from
+``u_sequencer.strobe`` and the lanes' result ports in ``gci_core``. When the
+strobe stops the lanes before the last result of the bin, its cycle is taken
+from the first result of the last pass and the lane stagger. A missed offset
+is corrected and retried twice, and a target that is never hit fails the run.
+
+Every buffer is read from the output port. The header of an ended search
+must carry the model's bin count, incomplete flag, ``W0`` and search number,
+and the records of its finished bins must match the model bit for bit. The
+step of ``u_sequencer.search_overruns`` across the ending strobe must match
+too. The complete searches must match the model word for word and leave the
+counter alone. The run prints the offsets that fail for each bin.
+
+The vectors are written by ``model/gci_strobe_vectors.py`` into
+``tests/strobe/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - line format
+     - content
+   * - ``sums.hex``
+     - 6 hex digits, ``{q[11:0], i[11:0]}``
+     - the sums of each sub-epoch for bins 0 to 2, sent after its strobe
+   * - ``expect.hex``
+     - 16 hex digits
+     - for search ``n`` (lines ``7n`` to ``7n + 6``), the words of the
+       complete buffer
+   * - ``outcome.hex``
+     - 8 hex digits, ``{bin[7:0], offset[7:0], bins[7:0], incomplete[3:0],
+       step[3:0]}``
+     - for each target, the header's bin count and incomplete flag and the
+       counter step that the model's strobe rule gives
+   * - ``info.hex``
+     - 16 hex digits
+     - configuration word, lanes, bins, sub-epochs and targets
+
+Model tests
+-----------
+
+``make model`` runs the model's own tests. The sign tree and the strobe rule
+have these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - what it shows
+   * - ``test_tied_patterns_across_cycles``
+     - the bit sums of finding D1 give pattern 1, and the order 0, 4, 1, 5
+       gives pattern 4 and fails the same test (a strict expected failure)
+   * - ``test_pair_schedule_equals_enumeration``
+     - two patterns a cycle in ascending order give the best magnitude and
+       lowest pattern of all eight, for 4,000 random bit sums with many ties
+   * - ``test_ties_between_frequencies``
+     - equal peaks in one pass and across passes, a later peak equal to the
+       first place, and all-zero bins
+   * - ``test_strobe_rule_keeps_a_bin_from_offset_zero``, ``test_strobe_rule_limits``
+     - the header, records and counter step at offsets -3 to 40 from a middle
+       bin and from the last bin, and offsets outside the bin's span refused
+   * - ``test_tree_records_follow_from_the_events_alone``
+     - the sign tree vectors decoded without the generator give the same
+       records
+
 Other checks
 ------------
 
@@ -112,7 +246,8 @@ Other checks
      - what it checks
    * - ``make model``
      - the reference model at 6, 7 and 8 lanes, and that the vectors on disk
-       equal freshly generated ones
+       (``tests/cases``, ``tests/tree``, ``tests/strobe``) equal freshly
+       generated ones
    * - ``make xcheck``
      - a four-state Icarus simulation of the RTL in which no control output
        is unknown during and after reset
@@ -120,6 +255,13 @@ Other checks
      - the core's unit bench at 6, 7 and 8 lanes: every word each lane takes
        against the memory map, bank contents after each commit, read slots
        and write waits
+   * - ``make tree-sim``
+     - the sign tree alone at 8, 7 and 6 lanes against the model's records,
+       with ties, full-scale bit sums, stops, flushes and the record deadline
+   * - ``make strobe-sim``
+     - the core with a strobe at every offset from -3 to 40 cycles from the
+       last lane result of a middle bin and of the last bin: bin count,
+       incomplete flag, records and search-overrun counter against the model
    * - ``make place-gate``
      - unmatched constraint names, unconstrained endpoints, macros off the
        core or overlapping, and unconnected supply pins after stitching
@@ -175,8 +317,12 @@ Each of these own checks was seen to fail on a bad input: a register
 without reset (``tests/xcheck``), a misspelt port in the SDC
 (``tests/gate``), a moved and mirrored bank (``--break-bank``), an empty row
 gap (``--break-fill``), a flip-flop skipped in a chain (``--break-chain``), a
-stuck read bit in one macro (``--break-macro``), and limits below the
-measured clock and hold figures.
+stuck read bit in one macro (``--break-macro``), limits below the
+measured clock and hold figures, a flipped bit in one expected record of the
+sign tree bench, and the RTL of commit cdec278 in the strobe bench. That RTL
+flushes the tree at an abort and fails at offsets 0 to 4 of bin 1, where the
+bin is lost, and at offsets 0 to 10 of the last bin, where the finished search
+counts as aborted.
 
 Without SDF the two netlist simulations are functional. The kit's Icarus
 models pass a new value through a zero-delay clock tree before the flip-flop

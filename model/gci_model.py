@@ -170,6 +170,8 @@ def lane_bit_sums(rotated, step):
 
 PATTERN_SIGNS = tuple(tuple(-1 if pattern >> bit & 1 else 1 for bit in range(BITS - 1))
                       for pattern in range(PATTERNS))
+TREE_CYCLES = PATTERNS // 2
+PAIRED_BIT = 0
 
 
 def magnitude(value_i, value_q):
@@ -178,17 +180,44 @@ def magnitude(value_i, value_q):
     return max(a, b) + (low >> 2) + (low >> 3)
 
 
-def best_pattern(bit_sums):
-    """Return (best magnitude, lowest pattern reaching it) over the eight sign patterns."""
-    (i0, q0), (i1, q1), (i2, q2), (i3, q3) = bit_sums
-    best, best_sign, largest = -1, 0, 0
-    for pattern, (sign1, sign2, sign3) in enumerate(PATTERN_SIGNS):
-        total_i = i0 + sign1 * i1 + sign2 * i2 + sign3 * i3
-        total_q = q0 + sign1 * q1 + sign2 * q2 + sign3 * q3
-        largest = max(largest, abs(total_i), abs(total_q))
-        value = magnitude(total_i, total_q)
-        if value > best:
-            best, best_sign = value, pattern
+def pattern_pairs(paired_bit=PAIRED_BIT):
+    """Patterns of each tree cycle as (lower, higher), which differ only in bit paired_bit of p.
+
+    The tree pairs on bit 0, the sign of B[1], so cycle k forms X[2k] and X[2k + 1]. Any other bit is kept for the
+    tests, which show that pairing on bit 2 breaks the tie rule.
+    """
+    pairs = []
+    for cycle in range(TREE_CYCLES):
+        low_bits = cycle & ((1 << paired_bit) - 1)
+        lower = (cycle >> paired_bit) << (paired_bit + 1) | low_bits
+        pairs.append((lower, lower | 1 << paired_bit))
+    return pairs
+
+
+def pattern_pair(bit_sums, lower, paired_bit=PAIRED_BIT):
+    """X[lower] and X[higher] of one cycle: the shared sum with the paired bit sum added and subtracted."""
+    shared_i, shared_q = bit_sums[0]
+    for bit in range(BITS - 1):
+        if bit != paired_bit:
+            sign = PATTERN_SIGNS[lower][bit]
+            shared_i += sign * bit_sums[bit + 1][0]
+            shared_q += sign * bit_sums[bit + 1][1]
+    paired_i, paired_q = bit_sums[paired_bit + 1]
+    return (shared_i + paired_i, shared_q + paired_q), (shared_i - paired_i, shared_q - paired_q)
+
+
+def best_pattern(bit_sums, paired_bit=PAIRED_BIT):
+    """Return (best magnitude, lowest pattern reaching it), forming two patterns a cycle in ascending order.
+
+    The running best starts at magnitude 0 and pattern 0, and a pattern replaces it only when strictly larger.
+    """
+    best, best_sign, largest = 0, 0, 0
+    for lower, higher in pattern_pairs(paired_bit):
+        for pattern, (total_i, total_q) in zip((lower, higher), pattern_pair(bit_sums, lower, paired_bit)):
+            largest = max(largest, abs(total_i), abs(total_q))
+            value = magnitude(total_i, total_q)
+            if value > best:
+                best, best_sign = value, pattern
     check_width(largest, 19)
     check_width(best, 18, is_signed=False)
     return best, best_sign
@@ -223,19 +252,24 @@ class BinResult:
         return self.first[0] << 32 | self.second[0]
 
 
+def tree_bin(bin_number, bit_sums):
+    """Rank a bin from the bit sums of its frequencies, given in the order h = 0, 1, ..., 63."""
+    result = BinResult(bin_number, [best_pattern(sums) for sums in bit_sums])
+    result.rank()
+    return result
+
+
 def search_bin(bin_number, words, config, lanes, mask_idle_lanes=True):
     """Run the passes of one bin over its 40 window words and rank the hypotheses."""
     rotated = rotations(words)
-    best = {}
+    bit_sums = {}
     for pass_number in range(passes(lanes)):
         for lane in range(lanes):
             hypothesis = lanes * pass_number + lane
             if hypothesis >= HYPOTHESES and mask_idle_lanes:
                 continue
-            best[hypothesis] = best_pattern(lane_bit_sums(rotated, config.step(hypothesis)))
-    result = BinResult(bin_number, [best[h] for h in sorted(best)])
-    result.rank()
-    return result
+            bit_sums[hypothesis] = lane_bit_sums(rotated, config.step(hypothesis))
+    return tree_bin(bin_number, [bit_sums[h] for h in sorted(bit_sums)])
 
 
 # Results
@@ -261,6 +295,25 @@ class SearchResult:
         for result in self.bins:
             block += [result.record_a(), result.record_b()]
         return block
+
+
+def strobe_outcome(search, bin_number, offset, lanes=8, overrun=False):
+    """Buffer words of a search that a strobe ends, and whether the search-overrun counter advances.
+
+    The offset is in core cycles from the cycle in which the last active lane of the bin's last pass presents its
+    result to the cycle in which the strobe reaches the sequencer. An offset of 0 or more keeps the bin, and for the
+    last bin means that the search has finished. Offsets must lie within the bin's own span of the schedule.
+    """
+    if not 0 <= bin_number < search.bin_count:
+        raise ValueError(f"bin {bin_number} is not searched, the search has {search.bin_count} bins")
+    last = bin_number == search.bin_count - 1
+    if offset <= -bin_cycles(lanes) or (offset >= bin_cycles(lanes) and not last):
+        raise ValueError(f"offset {offset} reaches beyond bin {bin_number}")
+    finished = bin_number + 1 if offset >= 0 else bin_number
+    aborted = finished < search.bin_count
+    kept = SearchResult(search.number, search.window_start, search.config, search.link_cycle,
+                        search.bins[:finished])
+    return kept.words(incomplete=aborted, overrun=overrun), aborted
 
 
 def buffer_bytes(words):

@@ -197,3 +197,9 @@ to_ns = "search_end_ns"
 top = "gci_tb"
 files = ["tb/gci_tb.sv", "tests/bist_fault/gci_read_fault.sv"]
 plusargs = ["+test=bist_fault +fault_bank=5 +fault_address=677 +fault_bit=19"]
+
+# Sign tree unit bench at 8 lanes, against the model's records
+[[extra_bench]]
+top = "gci_sign_tree_tb"
+files = ["tests/unit/gci_sign_tree_tb.sv"]
+plusargs = ["+tree=tests/tree/lanes8"]

@@ -1,6 +1,6 @@
-# Memory BIST fault and mutant equivalence checks
+# Memory BIST fault, mutant equivalence and unit bench checks
 
-.PHONY: bist-fault-sim mutant-equiv mutant-equiv-bad mutant-equiv-mbist mutant-equiv-mbist-bad
+.PHONY: bist-fault-sim mutant-equiv mutant-equiv-bad mutant-equiv-mbist mutant-equiv-mbist-bad tree-sim strobe-sim
 
 # Read fault found through the TAP, which catches the BIST write mutant
 bist-fault-sim:
@@ -36,3 +36,11 @@ mutant-equiv-mbist-bad:
 	else \
 	  echo "mutant-equiv-mbist-bad: the run broke before the proof"; exit 1; \
 	fi
+
+# Sign tree unit bench at 8, 7 and 6 lanes, then one corrupted expected record that must fail it
+tree-sim:
+	scripts/gci_tree_sim.sh
+
+# Core with a strobe at every offset from -3 to 40 cycles from the end of a middle bin and of the last bin
+strobe-sim:
+	scripts/gci_strobe_sim.sh

@@ -8,7 +8,7 @@ import pytest
 import gci_model as model
 from gci_model import (BANKS, COUNT_MODULO, MAX_BINS, PHASE_MODULO, RING_ROWS, WINDOW, BinResult, Chip, Config,
                        SearchResult, bank_of, buffer_bytes, lane_schedule, passes, ring_row, sample_fields,
-                       search_bin, staging_row, sum_beats)
+                       search_bin, staging_row, strobe_outcome, sum_beats, tree_bin)
 
 F_STEP = 419430
 F_BASE = (-32 * F_STEP) % PHASE_MODULO
@@ -260,6 +260,75 @@ def test_lowest_pattern_wins_a_tie():
     assert best == (model.magnitude(300, -200), 0)
 
 
+def enumerated_best(bit_sums):
+    """Best magnitude and lowest pattern reaching it, over all eight patterns at once."""
+    values = []
+    for signs in model.PATTERN_SIGNS:
+        total_i = bit_sums[0][0] + sum(sign * part[0] for sign, part in zip(signs, bit_sums[1:]))
+        total_q = bit_sums[0][1] + sum(sign * part[1] for sign, part in zip(signs, bit_sums[1:]))
+        values.append(model.magnitude(total_i, total_q))
+    return max(values), values.index(max(values))
+
+
+def test_tree_forms_patterns_in_ascending_pairs():
+    assert model.pattern_pairs() == [(0, 1), (2, 3), (4, 5), (6, 7)]
+    assert model.pattern_pairs(2) == [(0, 4), (1, 5), (2, 6), (3, 7)]
+    sums = [(5, -7), (11, 13), (-17, 19), (23, -29)]
+    for lower, _ in model.pattern_pairs():
+        shared = [sums[0][n] + model.PATTERN_SIGNS[lower][1] * sums[2][n] + model.PATTERN_SIGNS[lower][2] * sums[3][n]
+                  for n in range(2)]
+        assert model.pattern_pair(sums, lower) == ((shared[0] + sums[1][0], shared[1] + sums[1][1]),
+                                                   (shared[0] - sums[1][0], shared[1] - sums[1][1]))
+
+
+# Pairing on bit 2 passes the patterns on as 0, 4, 1, 5, ..., gives pattern 4 and must fail
+@pytest.mark.parametrize("paired_bit", [0, pytest.param(2, id="bad_order", marks=pytest.mark.xfail(
+    strict=True, raises=AssertionError, reason="patterns 1 and 4 tie and 4 arrives first"))])
+def test_tied_patterns_across_cycles(paired_bit):
+    sums = [(3, 3), (3, -3), (3, 3), (-3, 3)]
+    assert enumerated_best(sums) == (12, 1)
+    assert model.best_pattern(sums, paired_bit) == (12, 1)
+
+
+def test_pair_schedule_equals_enumeration():
+    rng = random.Random(11)
+    ordered_differs = 0
+    for trial in range(4000):
+        # Small values give many ties, full-scale values the widest sums
+        limit = (3, 40, 32767)[trial % 3]
+        sums = [(rng.randint(-limit, limit), rng.randint(-limit, limit)) for _ in range(4)]
+        assert model.best_pattern(sums) == enumerated_best(sums), sums
+        ordered_differs += model.best_pattern(sums, 2) != enumerated_best(sums)
+    assert ordered_differs > 0
+
+
+def test_ties_between_frequencies():
+    one = [(300, 40), (0, 0), (0, 0), (0, 0)]
+    two = [(200, 40), (-100, 0), (0, 0), (0, 0)]
+    assert (model.best_pattern(one), model.best_pattern(two)) == ((315, 0), (315, 1))
+
+    # Equal peaks in one pass, across passes, and equal to the second place
+    sums = [[(1, 0), (0, 0), (0, 0), (0, 0)]] * 64
+    sums[3], sums[4], sums[11], sums[40] = one, two, one, two
+    result = tree_bin(7, sums)
+    assert (result.first, result.second) == ((315, 3, 0), (315, 4, 1))
+    assert result.noise == 4 * 315 + 60
+
+    # A larger peak later moves the first place down, and a tie with it does not displace the second
+    sums[50] = [(400, 0), (0, 0), (0, 0), (0, 0)]
+    sums[60] = [(400, 0), (0, 0), (0, 0), (0, 0)]
+    result = tree_bin(7, sums)
+    assert (result.first, result.second) == ((400, 50, 0), (400, 60, 0))
+    sums[60] = [(0, 0), (0, 0), (0, 0), (0, 0)]
+    result = tree_bin(7, sums)
+    assert (result.first, result.second) == ((400, 50, 0), (315, 3, 0))
+
+    # Zero magnitudes never enter the places
+    result = tree_bin(0, [[(0, 0)] * 4] * 64)
+    assert (result.first, result.second, result.noise) == ((0, 0, 0), (0, 0, 0), 0)
+    assert (result.record_a(), result.record_b()) == (0, 0)
+
+
 # Lane counts
 
 def test_lane_counts_give_the_same_records():
@@ -283,6 +352,46 @@ def test_idle_lanes_never_count(lanes):
     unmasked = search_bin(0, words, config, lanes, mask_idle_lanes=False)
     assert masked.record_a() == search_bin(0, words, config, 8).record_a()
     assert (unmasked.first, unmasked.noise) != (masked.first, masked.noise)
+
+
+# Strobe near the end of a bin
+
+def three_bin_search():
+    rng = random.Random(8)
+    config = Config(bin_count=3, f_base=F_BASE, f_step=F_STEP, search_enable=1)
+    bins = [search_bin(b, random_words(rng), config, 8) for b in range(3)]
+    return SearchResult(17, 25, config, 0, bins)
+
+
+def test_strobe_rule_keeps_a_bin_from_offset_zero():
+    search = three_bin_search()
+    complete = search.words()
+    for offset in range(-3, 41):
+        words, counted = strobe_outcome(search, 1, offset)
+        finished = 2 if offset >= 0 else 1
+        assert words[0] == search.header(incomplete=True) & ~(0xFF << 48) | finished << 48
+        assert words[1:] == complete[1:1 + 2 * finished]
+        assert counted
+
+        words, counted = strobe_outcome(search, 2, offset)
+        if offset >= 0:
+            assert (words, counted) == (complete, False)
+        else:
+            assert words[0] >> 40 & 1 and words[0] >> 48 & 0xFF == 2
+            assert words[1:] == complete[1:5]
+            assert counted
+
+
+def test_strobe_rule_limits():
+    search = three_bin_search()
+    words, counted = strobe_outcome(search, 0, -1)
+    assert words == [search.header(incomplete=True) & ~(0xFF << 48)] and counted
+    assert strobe_outcome(search, 2, 5000) == (search.words(), False)
+    assert strobe_outcome(search, 1, 0, overrun=True)[0][0] >> 39 & 1
+    for bin_number, offset, lanes in ((1, -321, 8), (1, 321, 8), (0, 441, 6), (3, 0, 8)):
+        with pytest.raises(ValueError):
+            strobe_outcome(search, bin_number, offset, lanes)
+    assert strobe_outcome(search, 1, 400, lanes=6)[0][0] >> 48 & 0xFF == 2
 
 
 # Link receiver
