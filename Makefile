@@ -1,6 +1,6 @@
 # GNSS coherent integrator build
 #
-# make test       checks that CI runs: model, vectors, reset simulation, bench, flow to placement, early sign-off
+# make test       checks that CI runs: model, vectors, reset simulation, unit benches, bench, flow to placement, early sign-off
 # make place      the flow through placement into build/gci_chip
 # make signoff    the level from a clean checkout to GDS, the sign-off command and every own check, outside CI
 
@@ -42,7 +42,7 @@ xcheck:
 floorplan-check: $(GCI_BUILD)/7_stitch.odb
 	$(PYTHON) scripts/gci_check_floorplan.py $(GCI_BUILD)/7_stitch.odb
 
-test: model vectors-check xcheck bench place place-gate floorplan-check early
+test: model vectors-check xcheck tree-sim strobe-sim bench place place-gate floorplan-check early
 
 # Cells of each unit, synthesized alone
 .PHONY: unit-cells
@@ -50,6 +50,16 @@ unit-cells:
 	mkdir -p $(GCI_BUILD)/logs
 	yosys -c scripts/gci_unit_cells.tcl > $(GCI_BUILD)/logs/unit_cells.log 2>&1 || (tail -20 $(GCI_BUILD)/logs/unit_cells.log; exit 1)
 	cat $(GCI_BUILD)/reports/unit_cells.txt
+
+# Placed cells of a finished build by cause, with the buffers and diodes that later stages made needless
+# The target names no database as a prerequisite, so that it can read a kept build without rebuilding or stamping it.
+BREAKDOWN_DIR ?= build/cell_breakdown
+BREAKDOWN_JOBS ?= 4
+SIGNOFF_REPORT ?= build/signoff_full/report.json
+.PHONY: cell-breakdown
+cell-breakdown:
+	$(PYTHON_EXE) scripts/gci_cell_breakdown.py $(GCI_BUILD)/6_final.odb --out $(BREAKDOWN_DIR) --jobs $(BREAKDOWN_JOBS) \
+	  $(if $(wildcard $(SIGNOFF_REPORT)),--signoff $(SIGNOFF_REPORT))
 
 # Core unit bench at 6, 7 and 8 lanes, outside CI
 .PHONY: lanes-sim
@@ -76,7 +86,7 @@ SIGNOFF_JOBS ?= 10
 .PHONY: signoff
 signoff:
 	status=0; \
-	for target in model vectors-check xcheck place-gate floorplan-check gds timing-report; do \
+	for target in model vectors-check xcheck tree-sim strobe-sim place-gate floorplan-check gds timing-report; do \
 	  echo "signoff: make $$target"; \
 	  $(MAKE) --no-print-directory $$target || { echo "signoff: $$target failed"; status=1; }; \
 	done; \

@@ -211,3 +211,11 @@ and 019), and later whole runs are compared with it.
      - 0
      - 0 router; 0 DRC; strict deck 0 markers
      - 1,000,297 (cells)
+   * - 025 placed cells by cause, read from run 024's databases
+     - analysis
+     -
+     -
+     -
+     -
+     -
+     - 1,000,297 (cells)
