@@ -736,7 +736,7 @@ Metal2 to Metal4 and never crosses a macro.
      - 2,605
    * - ``gci_sequencer``
      - 1,500
-     - 995
+     - 1,034
    * - ``gci_xbar``
      - 1,200
      - 1,736
@@ -745,7 +745,7 @@ Metal2 to Metal4 and never crosses a macro.
      - 8 x 2,678 = 21,424
    * - ``gci_sign_tree``
      - 3,500
-     - 8,847
+     - 3,253
    * - ``gci_result_buffer``
      - 400
      - 1,001
@@ -760,10 +760,10 @@ Metal2 to Metal4 and never crosses a macro.
      - 891
    * - glue in ``gci_core``
      -
-     - 681
+     - 1,165
    * - total
      - 33,200
-     - 38,921
+     - 33,850
 
 The planned size of about 33,000 placed cells was an estimate made before the
 RTL. Eight lanes are needed for the throughput of 330 cycles a bin, and six or

@@ -10,55 +10,214 @@ proc count_router_markers {drc_report} {
   return $markers
 }
 
-# Repair the antenna nets of a routed block in rounds, and return the number left
-# Diodes need free sites, so the fill around each pin of a failing net is taken out first, far enough to reach the
-# rows beyond an SRAM's halo. The holes left by the diodes get plain fill, because decap added after routing can
-# break Metal1 spacing to the wires.
-proc repair_wire_antennas {label antenna_report drc_report rounds} {
-  set block [ord::get_db_block]
-  set clearance [ord::microns_to_dbu $::antenna_clearance]
-  set violations [check_antennas -report_file $antenna_report]
-  puts "GCI: $violations antenna nets after $label"
-  for {set round 1} {$round <= $rounds && $violations > 0} {incr round} {
-    set start [clock seconds]
+# Fraction of the cumulative limit from which a pin gets a diode
+# OpenROAD's antenna check and the kit's deck, made stricter as the integration notes describe, count the same wire
+# about 1% apart: run 021's deck read 200.6 to 201.0 against 200 on three inputs that OpenROAD counted at 198.4 to
+# 199.6. Run 022 gave every pin within 5% of its cumulative limit a diode, and the strict deck then found none.
+set margin_diode_fraction 0.95
 
-    # Clear the fill around the failing pins
-    set handle [open $antenna_report]
-    set windows {}
-    foreach {line name} [regexp -all -inline -line {^\s*Pin:\s+(\S+)} [read $handle]] {
-      set box [[$block findITerm $name] getBBox]
-      lappend windows [list [expr {[$box xMin] - $clearance}] [expr {[$box yMin] - $clearance}] \
+# Return the pins whose cumulative antenna ratio lies at or above the fraction of their limit, as a dict of pin name
+# to {net layer ratio limit}, from check_antennas -verbose
+proc near_antenna_pins {report fraction} {
+  check_antennas -verbose -report_file $report
+  set handle [open $report]
+  set near [dict create]
+  set pin ""
+  set net ""
+  set layer ""
+  set ratio ""
+  set lines 0
+  while {[gets $handle line] >= 0} {
+    incr lines
+    if {[regexp {^Net:\s+(\S+)} $line -> net]} {
+      continue
+    }
+    if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} {
+      continue
+    }
+    if {[regexp {^\s*Layer:\s+(\S+)} $line -> layer]} {
+      set ratio ""
+      continue
+    }
+    if {[regexp {Cumulative area ratio:\s+(\S+)} $line -> value]} {
+      set ratio $value
+      continue
+    }
+    if {$ratio ne "" && [regexp {Required ratio:\s+(\S+) \(Cumulative area\)} $line -> limit]} {
+      if {$limit > 0 && $ratio >= $fraction * $limit} {
+        dict set near $pin [list $net $layer $ratio $limit]
+      }
+      set ratio ""
+    }
+  }
+  close $handle
+  # The verbose report holds every pin of the block and runs to about 170 MB
+  file delete $report
+  if {$lines == 0} {
+    error "GCI: the verbose antenna report is empty"
+  }
+  return $near
+}
+
+# Index the filler cells wide enough for a diode by row, as lists of {x instance}
+proc diode_sites {width} {
+  set rows [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE_SPACER" || [$master getWidth] < $width} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    dict lappend rows $y [list $x $inst]
+  }
+  return $rows
+}
+
+# Give every gate of each net with a pin over or near its limit a diode, then route those nets again, in one round
+# Routing a net again moves its long run to another of its gates, so every gate gets a diode, as the closing stage of
+# run 023 found. A diode takes the place of the nearest decap or fill cell within reach of its pin, so nothing else
+# moves and the router sees only the changed nets. A pin with no such cell near gets the fill cleared around it and
+# its diode legalised with every other cell locked. Returns the number of nets left over the limit.
+proc repair_routed_antennas {label tag antenna_report drc_report} {
+  set block [ord::get_db_block]
+  set start [clock seconds]
+  set violations [check_antennas -report_file ${antenna_report}.before]
+  set near [near_antenna_pins ${antenna_report}.verbose $::margin_diode_fraction]
+  puts "GCI: $violations antenna nets and [dict size $near] pins within\
+    [expr {round((1 - $::margin_diode_fraction) * 100)}]% of their cumulative limit or over it after $label"
+  dict for {pin fields} $near {
+    puts "GCI: near $pin $fields"
+  }
+  set ::antenna_near_pins [dict size $near]
+  if {[dict size $near] == 0} {
+    return $violations
+  }
+
+  # Every gate of those nets
+  set nets [dict create]
+  dict for {pin fields} $near {
+    set net [[$block findITerm $pin] getNet]
+    dict set nets [$net getName] $net
+  }
+  set gates {}
+  foreach net [dict values $nets] {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne $::antenna_cell} {
+        lappend gates $iterm
+      }
+    }
+  }
+
+  # Open the incremental route ahead of the edits, so the global router sees the changed nets
+  set_routing_layers -signal $::signal_layers
+  global_route -start_incremental
+  set diode_master [[ord::get_db] findMaster $::antenna_cell]
+  set diode_width [$diode_master getWidth]
+  set row_height [ord::microns_to_dbu $::row_height]
+  set reach [ord::microns_to_dbu $::antenna_swap_reach]
+  set clearance [ord::microns_to_dbu $::antenna_clearance]
+  set sites [diode_sites $diode_width]
+  set swapped 0
+  set windows {}
+  set index 0
+  foreach iterm $gates {
+    set box [$iterm getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+
+    # Nearest filler cell in this row or the two rows on either side
+    set best ""
+    set best_distance $reach
+    dict for {y row_sites} $sites {
+      if {abs($y + $row_height / 2 - $pin_y) > 2 * $row_height + $row_height / 2} {
+        continue
+      }
+      foreach site $row_sites {
+        lassign $site x inst
+        set distance [expr {abs($x + $diode_width / 2 - $pin_x) + abs($y + $row_height / 2 - $pin_y)}]
+        if {$distance < $best_distance} {
+          set best [list $x $y $inst]
+          set best_distance $distance
+        }
+      }
+    }
+
+    set diode [odb::dbInst_create $block $diode_master ${tag}_$index]
+    incr index
+    [$diode findITerm A] connect [$iterm getNet]
+    if {$best ne ""} {
+      lassign $best x y inst
+      set orient [$inst getOrient]
+      odb::dbInst_destroy $inst
+      $diode setOrient $orient
+      $diode setLocation $x $y
+      $diode setPlacementStatus PLACED
+      incr swapped
+      # Drop the used cell from the index, so no second diode lands on it
+      set kept {}
+      foreach site [dict get $sites $y] {
+        if {[lindex $site 1] ne $inst} {
+          lappend kept $site
+        }
+      }
+      dict set sites $y $kept
+    } else {
+      $diode setLocation $pin_x $pin_y
+      $diode setPlacementStatus PLACED
+      lappend windows [list $diode [expr {[$box xMin] - $clearance}] [expr {[$box yMin] - $clearance}] \
         [expr {[$box xMax] + $clearance}] [expr {[$box yMax] + $clearance}]]
     }
-    close $handle
-    set removed 0
+  }
+
+  # Clear the fill around the diodes that found no cell, and legalise them alone
+  set cleared 0
+  if {[llength $windows] > 0} {
     foreach inst [$block getInsts] {
       if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
         continue
       }
       set box [$inst getBBox]
       foreach window $windows {
-        lassign $window left bottom right top
+        lassign $window diode left bottom right top
         if {[$box xMax] > $left && [$box xMin] < $right && [$box yMax] > $bottom && [$box yMin] < $top} {
           odb::dbInst_destroy $inst
-          incr removed
+          incr cleared
           break
         }
       }
     }
-
-    # Add diodes, route again and refill
-    repair_antennas $::antenna_cell -iterations 1 -ratio_margin $::antenna_ratio_margin
-    detailed_route \
-      -droute_end_iter $::droute_end_iteration \
-      -output_drc $drc_report \
-      -verbose 1
-    filler_placement $::fill_cells
-    check_placement
-    global_connect
-    set violations [check_antennas -report_file $antenna_report]
-    puts "GCI: antenna round $round after $label [expr {[clock seconds] - $start}] s, $removed fill cells cleared,\
-      $violations nets left, [count_router_markers $drc_report] router violations"
+    set moving [lmap window $windows {lindex $window 0}]
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $moving $inst] < 0} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
   }
+
+  # Route the changed nets again
+  foreach net [dict values $nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  filler_placement $::fill_cells
+  check_placement
+  global_connect
+  global_route -end_incremental -allow_congestion
+  detailed_route \
+    -droute_end_iter $::droute_end_iteration \
+    -output_drc $drc_report \
+    -verbose 1
+  set violations [check_antennas -report_file $antenna_report]
+  puts "GCI: antenna round after $label [expr {[clock seconds] - $start}] s, [dict size $nets] nets routed again,\
+    [llength $gates] diodes ($swapped in place of a filler cell, [llength $windows] legalised with $cleared fill cells\
+    cleared), $violations nets left, [count_router_markers $drc_report] router violations"
   return $violations
 }

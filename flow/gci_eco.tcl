@@ -2,13 +2,12 @@
 # Split tie nets are tied pin by pin, clock buffers over the fanout limit are split, flip-flops on upper tree nets get
 # a clock buffer of their own where the edge there is slow, and slew, capacitance, fanout, setup and hold are repaired
 # on the extracted parasitics.
-# The changed nets are routed again, with rounds of antenna repair, and pins near their antenna limit get a diode.
+# The changed nets are routed again, and one round of antenna repair gives every gate of a net near its limit a diode.
 
 source [file join [file dirname [info script]] gci_load.tcl]
 source [file join [file dirname [info script]] gci_names.tcl]
 source [file join [file dirname [info script]] gci_antennas.tcl]
 source [file join [file dirname [info script]] gci_unrouted.tcl]
-source [file join [file dirname [info script]] gci_margin_diodes.tcl]
 load_stage 10_droute.odb
 rename_clashing_nets
 load_constraints
@@ -312,25 +311,8 @@ detailed_route \
   -verbose 1
 puts "GCI: detailed route [expr {[clock seconds] - $start}] s, [count_router_markers $drc_report] violations"
 
-# Repair antennas on the new wires
-# Run 014's one round left 2 of 21 nets, and run 018's two rounds left 2 of 54 (6 after the first). A third round,
-# run on a copy of run 018's database, closed one of the two, so up to four rounds run here; each ends the loop once
-# no net is left.
-repair_wire_antennas "the repair's route" $build_dir/reports/10_eco_antennas.rpt $drc_report 4
-
-# Put a diode beside every pin within 5% of its antenna limit, and repair what the new wires break
-# Rerouting a whole net to its new diode can break the rule on another of its pins, as it did once in run 022, so up
-# to two more rounds follow.
-set near [near_antenna_pins $build_dir/reports/10_eco_antennas_verbose.rpt $margin_diode_fraction]
-puts "GCI: [dict size $near] pins within [expr {round((1 - $margin_diode_fraction) * 100)}]% of their cumulative\
-  antenna limit"
-dict for {pin fields} $near {
-  puts "GCI: near $pin $fields"
-}
-if {[dict size $near] > 0} {
-  add_margin_diodes $near $drc_report
-  repair_wire_antennas "the margin diodes" $build_dir/reports/10_eco_antennas.rpt $drc_report 2
-}
+# Repair antennas on the new wires, in one round
+repair_routed_antennas "the repair's route" eco_antenna $build_dir/reports/10_eco_antennas.rpt $drc_report
 
 # Stop on a net that has pins to join and no wire
 check_unrouted_nets $block

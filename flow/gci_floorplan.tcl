@@ -33,11 +33,6 @@ set bank_row_width [expr {4.0 * [ord::dbu_to_microns [$bank getWidth]] + 3.0 * $
 set utilization_side [expr {sqrt(($cell_area + $macro_area) / $utilization)}]
 set core_side [expr {ceil(max($utilization_side, $bank_row_width) / $row_height) * $row_height}]
 
-# Hold the outline of RTL freeze
-# Later RTL changes shift the cell area a little, and the die must stay the outline that the limits hold.
-if {[info exists frozen_core_rows]} {
-  set core_side [expr {$frozen_core_rows * $row_height}]
-}
 set core_width [expr {round($core_side / $site_width) * $site_width}]
 set io_depth [expr {$core_ring_margin + $io_row_depth + $bondpad_size + $seal_ring_offset}]
 set die_side [expr {ceil($core_side + 2.0 * $io_depth)}]

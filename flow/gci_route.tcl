@@ -124,7 +124,10 @@ detailed_route \
   -verbose 1
 puts "GCI: detailed route [expr {[clock seconds] - $start}] s, [count_router_markers $drc_report] violations"
 
-# Repair antennas left on the detailed wires
-repair_wire_antennas "detailed route" $build_dir/reports/10_antennas.rpt $drc_report 2
+# Keep the routed database ahead of the antenna round, for reading the nets that the global route's repair missed
+save_stage 10_droute_unrepaired.odb
+
+# Repair antennas left on the detailed wires, in one round
+repair_routed_antennas "detailed route" route_antenna $build_dir/reports/10_antennas.rpt $drc_report
 
 save_stage 10_droute.odb

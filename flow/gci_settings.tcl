@@ -50,8 +50,6 @@ set abc_load_ff 6.0
 
 # Floorplan
 set utilization 0.54
-# Core height at RTL freeze, 1976.94 um in rows of 3.78 um
-set frozen_core_rows 523
 set site CoreSite
 set row_height 3.78
 set site_width 0.48
@@ -181,6 +179,7 @@ set antenna_cell sg13g2_antennanp
 set antenna_iterations 3
 set antenna_ratio_margin 30
 set antenna_clearance 30.0
+set antenna_swap_reach 15.0
 set macro_diode_pin_pattern {*CLK*}
 set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
 set fill_cells {sg13g2_fill_2 sg13g2_fill_1}

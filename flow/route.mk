@@ -18,14 +18,14 @@ $(GCI_BUILD)/10_droute.odb: $(STAMPS)/route.sha $(STAMPS)/antennas.sha $(GCI_BUI
 	grep "GCI:" $(GCI_BUILD)/logs/10_route.log
 
 # Repair the routed database on its extracted parasitics and route the changed nets again
-$(GCI_BUILD)/10_eco.odb: $(STAMPS)/eco.sha $(STAMPS)/margin_diodes.sha $(STAMPS)/antennas.sha $(STAMPS)/unrouted.sha $(STAMPS)/extract.sha $(STAMPS)/names.sha $(GCI_BUILD)/10_droute.odb $(STAMPS)/sdc.sha
+$(GCI_BUILD)/10_eco.odb: $(STAMPS)/eco.sha $(STAMPS)/antennas.sha $(STAMPS)/unrouted.sha $(STAMPS)/extract.sha $(STAMPS)/names.sha $(GCI_BUILD)/10_droute.odb $(STAMPS)/sdc.sha
 	GCI_EXTRACT_STAGE=10_droute $(OPENROAD) flow/gci_extract.tcl > $(GCI_BUILD)/logs/10_extract.log 2>&1 \
 	  || (tail -20 $(GCI_BUILD)/logs/10_extract.log; exit 1)
 	$(OPENROAD) flow/gci_eco.tcl > $(GCI_BUILD)/logs/10_eco.log 2>&1 || (tail -20 $(GCI_BUILD)/logs/10_eco.log; exit 1)
 	grep "GCI:" $(GCI_BUILD)/logs/10_eco.log
 
 # Give every pin over or near its antenna limit a diode of its own
-$(GCI_BUILD)/10_antenna.odb: $(STAMPS)/antenna_close.sha $(STAMPS)/margin_diodes.sha $(STAMPS)/antennas.sha $(STAMPS)/unrouted.sha $(GCI_BUILD)/10_eco.odb
+$(GCI_BUILD)/10_antenna.odb: $(STAMPS)/antenna_close.sha $(STAMPS)/antennas.sha $(STAMPS)/unrouted.sha $(GCI_BUILD)/10_eco.odb
 	$(OPENROAD) flow/gci_antenna_close.tcl > $(GCI_BUILD)/logs/10_antenna.log 2>&1 || (tail -20 $(GCI_BUILD)/logs/10_antenna.log; exit 1)
 	grep "GCI:" $(GCI_BUILD)/logs/10_antenna.log
 
