@@ -219,3 +219,19 @@ and 019), and later whole runs are compared with it.
      -
      -
      - 1,000,297 (cells)
+   * - 026 antenna misses read on run 024's database, one round
+     - detailed route
+     -
+     -
+     -
+     - 0
+     - 0 router; 2 antenna nets left
+     -
+   * - 027 first build of release 2.0 (new sign tree, new outline)
+     - repair stage (in progress)
+     - +0.060 (repair estimate)
+     - 0
+     - +0.050 (repair estimate)
+     - 0
+     - 0 router
+     - 908,089 (cells, 10_droute)

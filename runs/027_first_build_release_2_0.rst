@@ -1,0 +1,92 @@
+Run 027: first build of release 2.0
+====================================
+
+The first build of the new sign tree (commit ``f91bec6``) with the flow of
+commit ``c31ebfb``: the core derived again at 54% and one antenna round
+after each detailed route. It ran in the development build folder, stage by
+stage: to the tree stage at ``NUM_CORES=4``, the route stage at 8, and from
+the repair stage on at 14, beside other runs, so its stage times are not
+those of a clean ``make signoff`` and are not compared with run 024's below.
+It is not a release run.
+
+Outline and placement
+---------------------
+
+.. code-block:: text
+
+   GCI: cell_area_um2 624022.9632
+   GCI: utilization_side_um 1946.3591
+   GCI: core_side_um 1946.7000
+   GCI: die_side_um 2667.0000
+   GCI: start_utilization 0.5398
+
+The synthesized cell area fell from 691,970 um2 to 624,023 um2, and the core
+from 1,976.9 um to 1,946.7 um. The die is 2,667 um square (7,112,889 um2,
+against the limit of 7,274,000). The two bank rows need 1,846.6 um and have
+100 um to spare. ``scripts/gci_check_floorplan.py`` passes on
+``7_stitch.odb`` (utilization 0.5398 against the target of 0.54).
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - run 024 (release 1.1)
+     - run 027
+   * - placed standard cells after placement
+     - 43,862
+     - 37,890
+   * - placement repair buffers
+     - 4,646 in 1,255 nets
+     - 4,365 in 1,206 nets
+   * - setup at placement
+     - +0.352 ns
+     - +0.170 ns
+   * - hold buffers of the tree stage
+     - 1,810
+     - 1,636
+   * - tree stage, after repair
+     - setup +0.033 ns, hold +0.039 ns
+     - setup -0.034 ns, hold +0.041 ns
+   * - global route
+     - setup -0.713 ns, hold -0.221 ns
+     - setup -0.242 ns, hold -0.168 ns
+   * - antenna nets after the first detailed route
+     - 53
+     - 43
+   * - antenna rounds after it
+     - 2 (19,926 and 4,301 fill cells cleared)
+     - 1 (195 diodes, 183 in place of a filler cell, 1,271 fill cells cleared)
+   * - nets left after the route stage's rounds
+     - 0
+     - 2
+   * - placed standard cells in ``10_droute.odb``
+     - 50,993
+     - 44,603
+   * - cell area in ``10_droute.odb``
+     - 993,520 um2
+     - 908,089 um2
+
+Run 024's placement count is read from its own ``6_place.odb`` in the same
+way (every instance of type CORE or CORE_ANTENNACELL, fill, decap, pads and
+macros left out).
+
+Repair stage
+------------
+
+.. code-block:: text
+
+   GCI: design repaired setup WNS -0.537 ns, TNS -1.590 ns, hold WNS -0.183 ns, TNS -1.660 ns
+   GCI: repaired setup WNS 0.060 ns, TNS 0.000 ns, hold WNS 0.050 ns, TNS 0.000 ns
+   GCI: 1369 cells changed or moved, 2177 nets to route again
+
+Not reached or not checked yet
+------------------------------
+
+At the time of this record the repair stage was routing its changed nets.
+The antenna closing stage, the final database, the GDS, the sign-off
+command, the own checks, the hand-off and the netlist simulations have not
+run on this build, and the kit's DRC deck with its extra rules has not run on
+any GDS of release 2.0.

@@ -11,40 +11,71 @@ ring and tested through scan and a memory BIST behind an IEEE 1149.1 TAP.
 
 ![Routed chip](runs/gci_final.png)
 
-Release 1.1 is commit `c83f37d` (tag `v1.1`). Run 024 ran `make signoff
-NUM_CORES=14` once, from start to end without a stop, in a clean clone of
-commit `0a7e193`, whose files differ from the release's in this README alone.
-It built the chip from an empty build folder to the GDS with the kit's seal
-ring and density fill, ran every own check and the hand-off, and ran the
-sign-off command, in 5 h 13 min on this machine. Its verdict is
-`SIGNOFF OPEN gci_chip (not signed off): 29 passed; open: routing`, with
-every own check passing. The chip is **not signed off**. The one open item
-is the routing check's top layer, a `tool:` row in `tb/pending`. The
-command counts the 44 signal ports, which are the bond pads on TopMetal2, as
-nets above Metal5, and `make top-layer` finds no signal wire or via above
-Metal5. Run 023 had built the same release, but was stopped and started
-again twice in its folder; run 024 gave the same figures and the same layout
-picture.
+## Releases
 
-Setup and hold are met in every mode at every corner. DRC, LVS, IR drop,
-power, antennas, parasitics, electrical limits, clocks, the bench on the RTL
-and both netlists, equivalence, crossings, coverage and mutants all pass, and
-so does every own check, the kit's antenna deck made stricter among them.
+Releases are named by commit. The repository carries no release tags.
 
-The RTL was frozen at commit `8cad06a` (run 010). One change followed, with
-its reason in run 012's sign-off: the sign tree registers the selected lane
-result ahead of its pair sums (commit `47bbf58`), which adds one cycle of
-latency and nothing to the bin time. The die keeps the outline of RTL freeze,
-2,697 um square around a 1,977 um core.
+| release | commit | run | verdict |
+|---|---|---|---|
+| 1.0 | `179b9f3` | 021 | `SIGNOFF OPEN`, open: routing (`tool:` row) |
+| 1.1 | `c83f37d` | 023, and run 024 uninterrupted from a clean clone of `0a7e193` | `SIGNOFF OPEN gci_chip (not signed off): 29 passed; open: routing` |
+| 2.0 | not yet released | first build in progress (run 027) | none yet |
+
+The chip is **not signed off**. The one open item of release 1.1 is the
+routing check's top layer, a `tool:` row in `tb/pending`. The command counts
+the 44 signal ports, which are the bond pads on TopMetal2, as nets above
+Metal5, and `make top-layer` finds no signal wire or via above Metal5.
+
+Release 1.1 was built by run 024 with `make signoff NUM_CORES=14` once, from
+start to end without a stop, in a clean clone of commit `0a7e193`, whose
+files differ from the release's in this README alone. It built the chip from
+an empty build folder to the GDS with the kit's seal ring and density fill,
+ran every own check and the hand-off, and ran the sign-off command, in 5 h 13
+min on this machine. Setup and hold are met in every mode at every corner.
+DRC, LVS, IR drop, power, antennas, parasitics, electrical limits, clocks, the
+bench on the RTL and both netlists, equivalence, crossings, coverage and
+mutants all pass, and so does every own check, the kit's antenna deck made
+stricter among them. The figures under *Targets and results* and *Margins*
+are release 1.1's, from run 024.
+
+## Release 2.0, in progress
+
+The main branch holds the work towards release 2.0, which recovers area and
+turnaround and keeps the function, the pinout, the clocks, the modes and the
+locked limits. The testbench and its cases are locked as they are at release
+1.1, so one bench judges both releases.
+
+- The sign tree takes two sign patterns a cycle (commit `f91bec6`), as the
+  specification's section *Sign tree and magnitude* now gives it. It
+  synthesizes to 3,253 cells alone against 8,847, and the core to 33,850
+  against 38,921 (`make unit-cells`). A bin is finished when its lanes end
+  its last pass, and a strobe lets the tree complete its pass (section *Abort
+  and overrun*). On the RTL the locked bench passes 12 of 12 runs with
+  `bench_bin_cycles` at 326.33 (325.33 before), coverage is 98.7% of lines
+  and 97.3% of branches, and mutants pass (control 100%).
+- `make tree-sim` runs the tree alone at 8, 7 and 6 lanes against the
+  model's records, the tied-pattern case of design review row D1 among them,
+  and `make strobe-sim` sweeps a strobe from 3 cycles before to 40 after the
+  end of a middle bin and of the last bin (row D2). Both run in `make test`.
+- `make cell-breakdown` counts the placed cells of a build by stage and cause
+  (run 025 reads run 024).
+- The flow repairs antennas in one round after each detailed route (run 026
+  gives the cause of the misses), and the core is derived again at 54% of
+  the synthesized area: 1,946.7 um square in a die of 2,667 um, against
+  1,977 um and 2,697 um at release 1.1.
+
+The first build of the new RTL (run 027) has not reached the sign-off
+command yet; `runs/027_first_build_release_2_0.rst` gives how far it got.
+No figure of this README comes from it.
 
 ## Release 1.1
 
-Release 1.1 is commit `c83f37d`, tagged `v1.1`. Run 023 built it from
+Release 1.1 is commit `c83f37d`. Run 023 built it from
 commit `ea25ef9`, and the release commit adds only `README.md`, `runs/` and
 the removal of the project's own `antenna_strict` row from
 the pending list (then `signoff/pending`), which the sign-off command does not judge. This README
 names the release commit from a later commit that changes only this file.
-Release 1.0 (commit `179b9f3`, tag `v1.0`) has the same RTL and constraints,
+Release 1.0 (commit `179b9f3`) has the same RTL and constraints,
 and the same flow up to the repair stage's antenna rounds.
 
 What changed since release 1.0:
@@ -168,7 +199,7 @@ outside the checkout.
 
 | command | what it does |
 |---|---|
-| `make test` | the checks that CI runs: model tests, vector freshness, four-state reset simulation, bench with coverage and mutants, flow through scan stitching, the placement gate, floorplan check, early sign-off (about 16 minutes at `NUM_CORES=8`) |
+| `make test` | the checks that CI runs: model tests, vector freshness, four-state reset simulation, the sign tree and strobe benches, bench with coverage and mutants, flow through scan stitching, the placement gate, floorplan check, early sign-off (about 16 minutes at `NUM_CORES=8`) |
 | `make place` | synthesis, floorplan, macros, scan replacement, power grid and placement into `build/gci_chip/` |
 | `make cts` | scan stitching and the clock tree |
 | `make route eco antenna-close final gds` | routing, timing repair on the routed parasitics with diodes at pins near their antenna limit, the antenna closing rounds, the final database, and the GDS with seal ring and fill |
@@ -181,6 +212,9 @@ outside the checkout.
 | `make mutant-equiv`, `make mutant-equiv-bad` | the proof that the surviving sequencer mutant is equivalent, and its failure on a mutant that is not |
 | `make mutant-equiv-mbist`, `make mutant-equiv-mbist-bad` | the proof that the surviving BIST data mutant changes nothing that a macro can take, and its failure on a mutant that changes the written data |
 | `make unit-cells` | the cells of each unit, synthesized alone |
+| `make tree-sim` | the sign tree alone at 8, 7 and 6 lanes against the model's records, then a corrupted record that must fail |
+| `make strobe-sim` | the core with a strobe at every offset from -3 to 40 cycles from the end of a middle bin and of the last bin |
+| `make cell-breakdown` | the placed cells of a finished build by stage and cause, with the buffers and diodes that later stages made needless |
 | `make handoff`, `make pad-map` | the hand-off views with their read-back, and the pad table of the integration notes |
 | `make signoff` | the whole level from a clean checkout: model, vectors, reset simulation, flow to GDS and the timing report one after another, then every own check and the hand-off in one `make -k -j 4` beside `signoff run` (outside CI; 5 h 13 min at `NUM_CORES=14` in run 024, with a CI run beside it for 17 minutes; the repair stage took 138 minutes and the antenna closing stage 21 there, against 90 and 12 in run 023 on an earlier machine) |
 | `make lanes-sim` | the core's unit bench at 6, 7 and 8 lanes |
@@ -208,6 +242,30 @@ CI runs `.ci/run`, which installs pytest and calls `make test`.
 
 The sign-off command's open checks are listed with their figures in
 `tb/pending`. Also open:
+
+- Release 2.0 is not built to the end yet: its first build (run 027) has not
+  reached the sign-off command, and no uninterrupted clean `make signoff` of
+  it has run.
+- Mutant 20 of the sign-off draw survives on the new RTL: the hypothesis-63
+  test in the core's end-of-bin flag stuck at 1. The sequencer reads the flag
+  only once its schedule has ended, and by then the last lane's only result
+  still to come is that of hypothesis 63, so no bench can tell the mutant
+  apart. This rests on reasoning alone; no proof has been written.
+- A lane flushed by an abort while its last word is in the multiplier keeps
+  a stale word count and presents an early result with the next search's
+  first word. The new sign tree drops such a result from every lane but
+  lane 0, and ranks lane 0's as frequency 0, which the full pass redoes 40
+  cycles later. The lane itself is unchanged.
+- Hold buffers are not yet held to their cause: on run 024's final
+  parasitics 725 of the 1,810 that the tree stage added can go with 0.05 ns
+  of hold kept in all nine mode and corner sets (run 025), and the flow does
+  not yet remove them. Diodes on 345 nets under 95% of their limit without
+  them are not removed either, and the new antenna round gives every gate of
+  a near net a diode.
+- One antenna round after a detailed route leaves a few nets that the router
+  moved while clearing the rerouted ones (2 of 53 in run 026, 2 of 43 in run
+  027's route stage). They go to the next stage's round, and the closing
+  stage remains as the guard.
 
 - The sign-off command's routing check fails its top layer on the 44 signal
   bond pads, which the kit draws on TopMetal2. The `tool:` row stays in
