@@ -768,15 +768,47 @@ Metal2 to Metal4 and never crosses a macro.
 The planned size of about 33,000 placed cells was an estimate made before the
 RTL. Eight lanes are needed for the throughput of 330 cycles a bin, and six or
 seven break it, so the lane count cannot bring the size down. The sign tree
-is the main excess, because it forms all eight sign patterns of a frequency in
-one cycle. Flat synthesis of the chip gives 39,817 cells with the 72 pads and
-ten macros. Placement, scan, the clock and reset trees, timing repair and
-antenna repair add about 5,200 repair buffers, 2,000 hold buffers, 2,200
-tree cells, 870 tie cells, 1,440 antenna diodes and 180 spare cells, so the
-routed chip has 51,323 placed cells (run 014). The ceiling of 66,000 cells in the limits
-still holds.
+formed all eight sign patterns of a frequency in one cycle until release 1.1,
+and synthesized to 8,847 cells; it now takes two patterns a cycle and comes
+to 3,253.
 
-.. list-table:: Main sizes (first placement run, ``runs/``)
+The placed count breaks down by cause with ``make cell-breakdown``. Release
+1.1 (run 025, reading run 024's databases) placed 51,561 cells:
+
+.. list-table:: Placed cells of release 1.1 by cause
+   :header-rows: 1
+
+   * - group
+     - cells
+   * - synthesis logic and flip-flops
+     - 38,165
+   * - repair buffers for fanout, slew and capacitance
+     - 5,301
+   * - clock tree, clock gates included
+     - 2,508
+   * - reset tree
+     - 1,171
+   * - hold buffers
+     - 1,967
+   * - setup buffers
+     - 13
+   * - tie cells
+     - 881
+   * - antenna diodes (1,052 of them beside macro and pad inputs)
+     - 1,580
+   * - spare cells
+     - 180
+   * - scan lockup latches and their tie cells
+     - 4
+
+Of the repair buffers, 3,025 are fanout buffers of the placement stage, since
+the cells' Liberty allows a fanout of 8. On the final parasitics 725 of the
+hold buffers and 345 of the diodes were found needless. The first build of
+release 2.0 placed 37,890 cells after placement and 44,603 after the route
+stage, against 43,862 and 50,993 for release 1.1 (run 027). The ceiling of
+66,000 cells in the limits holds.
+
+.. list-table:: Main sizes (release 2.0 synthesis, run 027)
    :header-rows: 1
 
    * - quantity
@@ -784,23 +816,23 @@ still holds.
      - value
    * - standard-cell area
      - synthesized netlist
-     - 0.652 mm2
+     - 0.624 mm2
    * - macro area
      - 8 x 416.64 x 336.46 + 2 x 784.48 x 191.34 um2
      - 1.422 mm2
    * - core side
      - square root of (cells + macros) / 0.54, on the row grid
-     - 1961.8 um
+     - 1946.7 um
    * - die side
      - core + 2 x (40 um ring margin + 180 um I/O row + 140 um bond pad and
        seal ring)
-     - 2682 um
+     - 2667 um
    * - bank row width
      - 4 x 416.64 um + 3 gaps of at least 60 um
-     - 1846.6 um of 1961.8 um
+     - 1846.6 um of 1946.7 um
    * - middle band height
      - core side - 2 x 336.46 um
-     - 1288.9 um
+     - 1273.8 um
 
 Signal routing uses Metal1 to Metal5. Macros block Metal1 to Metal4, so only
 Metal5 passes over them. The power grid uses Metal1 rails, Metal5 straps
