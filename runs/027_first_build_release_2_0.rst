@@ -81,12 +81,22 @@ Repair stage
    GCI: design repaired setup WNS -0.537 ns, TNS -1.590 ns, hold WNS -0.183 ns, TNS -1.660 ns
    GCI: repaired setup WNS 0.060 ns, TNS 0.000 ns, hold WNS 0.050 ns, TNS 0.000 ns
    GCI: 1369 cells changed or moved, 2177 nets to route again
+   GCI: detailed route 1417 s, 0 violations
+   GCI: 75 antenna nets and 100 pins within 5% of their cumulative limit or over it after the repair's route
+   GCI: antenna round after the repair's route 1208 s, 82 nets routed again, 297 diodes (239 in place of a filler
+        cell, 58 legalised with 2967 fill cells cleared), 5 nets left, 0 router violations
+   GCI: timing repair stage 2750 s
+
+The repair stage routed its changed nets once and ran one antenna round, in
+2,750 s at ``NUM_CORES=14``, against run 024's 8,282 s with one route, three
+antenna rounds, the margin diodes and two more rounds (seven detailed routes
+against two). The round left 5 of 75 nets, which go to the closing stage.
 
 Not reached or not checked yet
 ------------------------------
 
-At the time of this record the repair stage was routing its changed nets.
-The antenna closing stage, the final database, the GDS, the sign-off
+At the time of this record the antenna closing stage was running. The final
+database, the GDS, the sign-off
 command, the own checks, the hand-off and the netlist simulations have not
 run on this build, and the kit's DRC deck with its extra rules has not run on
 any GDS of release 2.0.
