@@ -92,11 +92,52 @@ The repair stage routed its changed nets once and ran one antenna round, in
 antenna rounds, the margin diodes and two more rounds (seven detailed routes
 against two). The round left 5 of 75 nets, which go to the closing stage.
 
+Antenna closing and GDS
+-----------------------
+
+.. code-block:: text
+
+   GCI: 5 antenna nets and 7 pins within 5% of their cumulative limit or over it after closing round 1
+   GCI: antenna round after closing round 1 1050 s, 6 nets routed again, 19 diodes (17 in place of a filler cell,
+        2 legalised with 419 fill cells cleared), 0 nets left, 0 router violations
+   GCI: 0 antenna nets and 0 pins within 5% of their cumulative limit or over it after closing round 2
+   GCI: antenna closing stage 1143 s
+
+The closing stage was not the idle guard it is meant to be: it took the 5
+nets that the repair stage's round left, in one round. The build ran five
+detailed routes in all (the full route, its round, the repair stage's route,
+its round, one closing round), against thirteen in run 024.
+
+.. list-table:: Final database against release 1.1
+   :header-rows: 1
+
+   * - figure
+     - run 024 (release 1.1)
+     - run 027
+   * - placed standard cells
+     - 51,561
+     - 45,352
+   * - cell area
+     - 1,000,297 um2
+     - 916,648 um2
+   * - antenna diodes
+     - 1,580
+     - 1,794
+   * - core side, die side
+     - 1,976.9 um, 2,697 um
+     - 1,946.7 um, 2,667 um
+   * - detailed routes
+     - 13
+     - 5
+
+The layout picture of the final GDS is ``runs/gci_027_first_build.png``.
+Diodes rose by 214, because each antenna round gives every gate of a net
+near its limit a diode.
+
 Not reached or not checked yet
 ------------------------------
 
-At the time of this record the antenna closing stage was running. The final
-database, the GDS, the sign-off
-command, the own checks, the hand-off and the netlist simulations have not
-run on this build, and the kit's DRC deck with its extra rules has not run on
+At the time of this record the timing report and the first own checks were
+running on the final database. The sign-off command, the remaining own
+checks, the hand-off and the netlist simulations have not run on this build, and the kit's DRC deck with its extra rules has not run on
 any GDS of release 2.0.

@@ -228,10 +228,10 @@ and 019), and later whole runs are compared with it.
      - 0 router; 2 antenna nets left
      -
    * - 027 first build of release 2.0 (new sign tree, new outline)
-     - repair stage (in progress)
+     - GDS
      - +0.060 (repair estimate)
      - 0
      - +0.050 (repair estimate)
      - 0
      - 0 router
-     - 908,089 (cells, 10_droute)
+     - 916,648 (cells)

@@ -19,7 +19,7 @@ Releases are named by commit. The repository carries no release tags.
 |---|---|---|---|
 | 1.0 | `179b9f3` | 021 | `SIGNOFF OPEN`, open: routing (`tool:` row) |
 | 1.1 | `c83f37d` | 023, and run 024 uninterrupted from a clean clone of `0a7e193` | `SIGNOFF OPEN gci_chip (not signed off): 29 passed; open: routing` |
-| 2.0 | not yet released | first build in progress (run 027) | none yet |
+| 2.0 | not yet released | first build to the GDS (run 027) | none yet |
 
 The chip is **not signed off**. The one open item of release 1.1 is the
 routing check's top layer, a `tool:` row in `tb/pending`. The command counts
@@ -64,9 +64,12 @@ locked limits. The testbench and its cases are locked as they are at release
   the synthesized area: 1,946.7 um square in a die of 2,667 um, against
   1,977 um and 2,697 um at release 1.1.
 
-The first build of the new RTL (run 027) has not reached the sign-off
-command yet; `runs/027_first_build_release_2_0.rst` gives how far it got.
-No figure of this README comes from it.
+The first build of the new RTL (run 027, in a development build folder, not
+a release run) reached the final GDS with 45,352 placed cells against
+51,561, 916,648 um2 of cell area against 1,000,297, and five detailed routes
+against thirteen. It has not been through the sign-off command or the own
+checks yet; `runs/027_first_build_release_2_0.rst` gives how far it got. No
+figure under *Targets and results* comes from it.
 
 ## Release 1.1
 
