@@ -134,10 +134,31 @@ The layout picture of the final GDS is ``runs/gci_027_first_build.png``.
 Diodes rose by 214, because each antenna round gives every gate of a net
 near its limit a diode.
 
+Final timing and first own checks
+---------------------------------
+
+``make timing-report`` times each mode at each corner in a session of its
+own on the final extraction:
+
+.. code-block:: text
+
+   GCI: timing func slow setup WNS -0.004 ns, TNS -0.004 ns, hold WNS -0.054 ns, TNS -0.054 ns
+   GCI: timing func fast setup WNS 3.266 ns, TNS 0.000 ns, hold WNS -0.061 ns, TNS -0.107 ns
+   GCI: timing shift slow setup WNS 5.197 ns, TNS 0.000 ns, hold WNS -0.054 ns, TNS -0.054 ns
+   GCI: timing mbist slow setup WNS -0.004 ns, TNS -0.004 ns, hold WNS -0.054 ns, TNS -0.054 ns
+
+The build misses setup by 4 ps at the slow corner and hold by up to 61 ps,
+on at most two endpoints. The repair stage had ended at +0.060 ns setup and
++0.050 ns hold on its estimates, before its antenna round and the closing
+round added 316 diodes and routed 88 nets again. The failing paths have not
+been read yet. ``make capture-timing`` fails on the same hold miss (setup
++5.197 ns, hold -0.061 ns fast and -0.054 ns slow). ``make clock-report``
+passes (insertion 2.731 ns, skew 0.554 ns), and so do ``make fill-check``
+and ``make top-layer``.
+
 Not reached or not checked yet
 ------------------------------
 
-At the time of this record the timing report and the first own checks were
-running on the final database. The sign-off command, the remaining own
-checks, the hand-off and the netlist simulations have not run on this build, and the kit's DRC deck with its extra rules has not run on
+At the time of this record the strict antenna deck and the sign-off command
+were running on the final database. The remaining own checks, the hand-off and the netlist simulations have not run on this build, and the kit's DRC deck with its extra rules has not run on
 any GDS of release 2.0.

@@ -229,9 +229,9 @@ and 019), and later whole runs are compared with it.
      -
    * - 027 first build of release 2.0 (new sign tree, new outline)
      - GDS
-     - +0.060 (repair estimate)
-     - 0
-     - +0.050 (repair estimate)
+     - -0.004
+     - -0.004
+     - -0.061
      - 0
      - 0 router
      - 916,648 (cells)

@@ -67,8 +67,10 @@ locked limits. The testbench and its cases are locked as they are at release
 The first build of the new RTL (run 027, in a development build folder, not
 a release run) reached the final GDS with 45,352 placed cells against
 51,561, 916,648 um2 of cell area against 1,000,297, and five detailed routes
-against thirteen. It has not been through the sign-off command or the own
-checks yet; `runs/027_first_build_release_2_0.rst` gives how far it got. No
+against thirteen. It misses setup by 4 ps and hold by up to 61 ps on at
+most two endpoints, after the antenna rounds that followed the repair, and
+`make capture-timing` fails on the same hold miss. It has not been through
+the sign-off command or most own checks yet; `runs/027_first_build_release_2_0.rst` gives how far it got. No
 figure under *Targets and results* comes from it.
 
 ## Release 1.1
@@ -249,6 +251,10 @@ The sign-off command's open checks are listed with their figures in
 - Release 2.0 is not built to the end yet: its first build (run 027) has not
   reached the sign-off command, and no uninterrupted clean `make signoff` of
   it has run.
+- Run 027's final database misses setup by 4 ps (slow) and hold by up to
+  61 ps (fast) on at most two endpoints. The repair stage times only the
+  functional constraints and ends before the antenna rounds that add diodes
+  and route nets again, so the final repair must follow them.
 - Mutant 20 of the sign-off draw survives on the new RTL: the hypothesis-63
   test in the core's end-of-bin flag stuck at 1. The sequencer reads the flag
   only once its schedule has ended, and by then the last lane's only result
