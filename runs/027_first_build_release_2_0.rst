@@ -150,8 +150,19 @@ own on the final extraction:
 The build misses setup by 4 ps at the slow corner and hold by up to 61 ps,
 on at most two endpoints. The repair stage had ended at +0.060 ns setup and
 +0.050 ns hold on its estimates, before its antenna round and the closing
-round added 316 diodes and routed 88 nets again. The failing paths have not
-been read yet. ``make capture-timing`` fails on the same hold miss (setup
+round added 316 diodes and routed 88 nets again. The worst paths read from
+the timing reports:
+
+- Hold, fast corner: ``u_result_ram.din[60]_reg`` of result memory A to the
+  macro's data pin, through ``wire2580``, 1.40 ns against 1.46 ns required
+  (0.34 ns of the macro's hold time at its -55 C view). A net on this path
+  was routed again after the repair's hold fix, so the fix must follow the
+  antenna rounds.
+- Setup, slow corner: the new tree's pair select ``select_pair[0]_reg``
+  through two fanout buffers and the 19-bit three-term sum into
+  ``three_i[16]_reg``, 4 ps short. The select drives the sign of both terms
+  in every bit, so this stage is the tree's critical one with wires, against
+  4.76 ns of logic alone. ``make capture-timing`` fails on the same hold miss (setup
 +5.197 ns, hold -0.061 ns fast and -0.054 ns slow). ``make clock-report``
 passes (insertion 2.731 ns, skew 0.554 ns), and so do ``make fill-check``
 and ``make top-layer``.
