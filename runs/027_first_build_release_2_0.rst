@@ -173,3 +173,22 @@ Not reached or not checked yet
 At the time of this record the strict antenna deck and the sign-off command
 were running on the final database. The remaining own checks, the hand-off and the netlist simulations have not run on this build, and the kit's DRC deck with its extra rules has not run on
 any GDS of release 2.0.
+
+Sign-off run
+------------
+
+The sign-off command ran on this build afterwards (signoff 1.6d):
+
+.. code-block:: text
+
+   FAIL  electrical   25 of 28 items passed
+   FAIL  slack        52 of 63 items passed
+   OPEN  routing      4 of 5 items passed
+   FAIL  record       11 of 19 items passed
+   SIGNOFF FAIL gci_chip (not signed off): 26 passed; failed: slack, electrical, record; open: routing; not applicable: frozen, rebuilt, levels, faults
+
+DRC, LVS, IR drop, power, antennas, gatesim on both netlists, equivalence,
+coverage and mutants pass. Slack fails on the misses above, and record on
+the figures that differ from ``runs/signoff.csv``, which has not been
+recorded again. The three electrical items have not been read yet. The
+strict antenna deck finds 0 markers on this GDS (``make antenna-strict``).
