@@ -2,13 +2,44 @@
 # Split tie nets are tied pin by pin, clock buffers over the fanout limit are split, flip-flops on upper tree nets get
 # a clock buffer of their own where the edge there is slow, and slew, capacitance, fanout, setup and hold are repaired
 # on the extracted parasitics.
-# The changed nets are routed again, and one round of antenna repair gives every gate of a net near its limit a diode.
+# The changed nets are routed again, and a round of antenna repair gives every gate of a net near its limit a diode.
+#
+# GCI_ECO_PASS names the pass:
+# - repair (the default): the repair stage, on the first detailed route, with one antenna round; what that round
+#   leaves goes to the antenna closing stage.
+# - close: the closing repair, on the database after the antenna closing rounds, with up to four antenna rounds, and
+#   it fails if a pin is still near its limit. Run 027's antenna rounds after the repair stage routed 88 nets again
+#   and left the final database 4 ps short of setup and 61 ps short of hold on a result memory data pin whose net the
+#   rounds had rerouted, so timing is repaired once more after the last round. Where nothing misses its margin, no
+#   cell changes and nothing is routed.
 
 source [file join [file dirname [info script]] gci_load.tcl]
 source [file join [file dirname [info script]] gci_names.tcl]
 source [file join [file dirname [info script]] gci_antennas.tcl]
 source [file join [file dirname [info script]] gci_unrouted.tcl]
-load_stage 10_droute.odb
+set eco_pass [expr {[info exists ::env(GCI_ECO_PASS)] ? $::env(GCI_ECO_PASS) : "repair"}]
+switch -- $eco_pass {
+  repair {
+    set eco_from 10_droute
+    set eco_to 10_eco
+    set eco_label "the repair's route"
+    set eco_tag eco_antenna
+    set eco_antenna_rounds 1
+    set eco_stage_name "timing repair stage"
+  }
+  close {
+    set eco_from 10_antenna
+    set eco_to 10_close
+    set eco_label "the closing repair's route"
+    set eco_tag close_antenna
+    set eco_antenna_rounds 4
+    set eco_stage_name "closing repair stage"
+  }
+  default {
+    error "GCI_ECO_PASS is $eco_pass, not repair or close"
+  }
+}
+load_stage $eco_from.odb
 rename_clashing_nets
 load_constraints
 set_propagated_clock [all_clocks]
@@ -21,7 +52,7 @@ proc report_slack {label} {
 
 # Time on the routed parasitics of each corner
 foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/10_droute.$corner.spef
+  read_spef -corner $corner $build_dir/$eco_from.$corner.spef
 }
 report_slack routed
 
@@ -253,7 +284,7 @@ set eco_design_margin 15
 set eco_cap_margin 35
 estimate_parasitics -placement
 foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/10_droute.$corner.spef
+  read_spef -corner $corner $build_dir/$eco_from.$corner.spef
 }
 report_slack "edited"
 set start [clock seconds]
@@ -301,21 +332,38 @@ global_connect
 
 # Route the changed nets
 # The incremental route is allowed to end congested, since the detailed router then clears what it can and reports
-# the rest.
+# the rest. With no net changed, the detailed router is not run, since each run repeats its first passes over the
+# whole die.
 global_route -end_incremental -allow_congestion
-set start [clock seconds]
-set drc_report $build_dir/reports/10_eco_drc.rpt
-detailed_route \
-  -droute_end_iter $droute_end_iteration \
-  -output_drc $drc_report \
-  -verbose 1
-puts "GCI: detailed route [expr {[clock seconds] - $start}] s, [count_router_markers $drc_report] violations"
+set drc_report $build_dir/reports/${eco_to}_drc.rpt
+if {[dict size $touched] > 0} {
+  set start [clock seconds]
+  detailed_route \
+    -droute_end_iter $droute_end_iteration \
+    -output_drc $drc_report \
+    -verbose 1
+  puts "GCI: detailed route [expr {[clock seconds] - $start}] s, [count_router_markers $drc_report] violations"
+} else {
+  file delete $drc_report
+  puts "GCI: no net changed, detailed route not run"
+}
 
-# Repair antennas on the new wires, in one round
-repair_routed_antennas "the repair's route" eco_antenna $build_dir/reports/10_eco_antennas.rpt $drc_report
+# Repair antennas on the new wires, in as many rounds as the pass allows
+for {set round 1} {$round <= $eco_antenna_rounds} {incr round} {
+  set round_label [expr {$eco_antenna_rounds > 1 ? "$eco_label, round $round" : $eco_label}]
+  set round_tag [expr {$eco_antenna_rounds > 1 ? "${eco_tag}_$round" : $eco_tag}]
+  repair_routed_antennas $round_label $round_tag $build_dir/reports/${eco_to}_antennas.rpt $drc_report
+  if {$::antenna_near_pins == 0} {
+    break
+  }
+}
+if {$eco_antenna_rounds > 1 && $::antenna_near_pins > 0} {
+  puts "GCI: FAIL $::antenna_near_pins pins still over or near their antenna limit after $eco_antenna_rounds rounds"
+  exit 1
+}
 
 # Stop on a net that has pins to join and no wire
 check_unrouted_nets $block
 
-puts "GCI: timing repair stage [expr {[clock seconds] - $stage_start}] s"
-save_stage 10_eco.odb
+puts "GCI: $eco_stage_name [expr {[clock seconds] - $stage_start}] s"
+save_stage $eco_to.odb

@@ -4,11 +4,12 @@ KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KLAYOUT_KIT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz
 DRC_THREADS ?= $(NUM_CORES)
 
-.PHONY: route eco antenna-close final gds drc-klayout fill-check extract timing-report
+.PHONY: route eco antenna-close close final gds drc-klayout fill-check extract timing-report
 
 route: $(GCI_BUILD)/10_droute.odb
 eco: $(GCI_BUILD)/10_eco.odb
 antenna-close: $(GCI_BUILD)/10_antenna.odb
+close: $(GCI_BUILD)/10_close.odb
 final: $(GCI_BUILD)/6_final.odb
 gds: $(GCI_BUILD)/6_final.gds $(GCI_BUILD)/6_final.png
 drc-klayout: $(GCI_BUILD)/drc_klayout/summary.txt
@@ -29,7 +30,14 @@ $(GCI_BUILD)/10_antenna.odb: $(STAMPS)/antenna_close.sha $(STAMPS)/antennas.sha 
 	$(OPENROAD) flow/gci_antenna_close.tcl > $(GCI_BUILD)/logs/10_antenna.log 2>&1 || (tail -20 $(GCI_BUILD)/logs/10_antenna.log; exit 1)
 	grep "GCI:" $(GCI_BUILD)/logs/10_antenna.log
 
-$(GCI_BUILD)/6_final.odb: $(STAMPS)/final.sha $(STAMPS)/names.sha $(GCI_BUILD)/10_antenna.odb $(STAMPS)/sdc.sha
+# Repair timing once more on the extracted parasitics after the last antenna round, with its own antenna rounds
+$(GCI_BUILD)/10_close.odb: $(STAMPS)/eco.sha $(STAMPS)/antennas.sha $(STAMPS)/unrouted.sha $(STAMPS)/extract.sha $(STAMPS)/names.sha $(GCI_BUILD)/10_antenna.odb $(STAMPS)/sdc.sha
+	GCI_EXTRACT_STAGE=10_antenna $(OPENROAD) flow/gci_extract.tcl > $(GCI_BUILD)/logs/10_close_extract.log 2>&1 \
+	  || (tail -20 $(GCI_BUILD)/logs/10_close_extract.log; exit 1)
+	GCI_ECO_PASS=close $(OPENROAD) flow/gci_eco.tcl > $(GCI_BUILD)/logs/10_close.log 2>&1 || (tail -20 $(GCI_BUILD)/logs/10_close.log; exit 1)
+	grep "GCI:" $(GCI_BUILD)/logs/10_close.log
+
+$(GCI_BUILD)/6_final.odb: $(STAMPS)/final.sha $(STAMPS)/names.sha $(GCI_BUILD)/10_close.odb $(STAMPS)/sdc.sha
 	$(OPENROAD) flow/gci_final.tcl > $(GCI_BUILD)/logs/11_final.log 2>&1 || (tail -20 $(GCI_BUILD)/logs/11_final.log; exit 1)
 	grep "GCI:" $(GCI_BUILD)/logs/11_final.log
 
