@@ -74,6 +74,16 @@ scan-sim: $(GCI_BUILD)/6_final.odb
 bist-sim: $(GCI_BUILD)/6_final.odb
 	scripts/gci_bist_netlist_sim.sh $(GCI_BUILD)/6_final.v
 
+# The kit's DRC deck with its extra rule tables, on the final GDS
+# A release run leaves the extra tables out above 10,000 cells, so this runs the drc check alone with them, in a
+# configuration and a report folder of its own. DRC_EXTRA_BUILD names another build folder of the level.
+DRC_EXTRA_BUILD ?= $(GCI_BUILD)
+DRC_EXTRA_OUT ?= build/signoff_drc_extra
+.PHONY: drc-extra
+drc-extra:
+	@test -f $(DRC_EXTRA_BUILD)/6_final.gds || { echo "drc-extra: no $(DRC_EXTRA_BUILD)/6_final.gds, make gds first"; exit 1; }
+	signoff run signoff/gci_chip_extra_drc.toml --only drc -D build=$(DRC_EXTRA_BUILD) -j 1 --out $(DRC_EXTRA_OUT)
+
 # Whole sign-off run
 # The flow runs to GDS first. The own checks and the hand-off views then build in one make of their own beside the
 # sign-off command, which runs the bench, coverage and mutants too. Every step runs even after a failure, and the
