@@ -69,7 +69,7 @@ SETUP_BUFFER = r"(rebuffer|split|clone_?|gain)\d+$"
 HOLD_BUFFER = r"hold\d+$"
 ROUTER_DIODE = r"ANTENNA_\d+$"
 MARGIN_DIODE = r"(closing_\d+_)?margin_antenna_\d+$"
-ROUND_DIODE = r"(route|eco|closing_\d+)_antenna_\d+$"
+ROUND_DIODE = r"(route|eco|closing_\d+|close)_antenna(_\d+)?_\d+$"
 
 SECTIONS = [
     ("logic", "synthesis logic, by unit"),
@@ -127,7 +127,24 @@ RULES = [
     ("10_eco", ROUND_DIODE, "antenna", "repair-stage round, every gate of a near net"),
     ("10_antenna", MARGIN_DIODE, "antenna", "closing rounds, antenna closing stage"),
     ("10_antenna", ROUND_DIODE, "antenna", "closing rounds, antenna closing stage"),
+    ("10_close", r".+_pin_tie_\d+$", "tie", "split tie nets, closing repair"),
+    ("10_close", r".+_split$", "clock", "split clock buffers, closing repair"),
+    ("10_close", r".+_clkbuf$", "clock", "buffers at flip-flops on upper tree nets, closing repair"),
+    ("10_close", HOLD_BUFFER, "hold", "closing repair"),
+    ("10_close", SETUP_BUFFER, "setup", "closing repair"),
+    ("10_close", DESIGN_BUFFER, "design", "closing repair"),
+    ("10_close", ROUND_DIODE, "antenna", "closing repair's rounds, every gate of a near net"),
 ]
+
+# The closing repair after the antenna rounds came with release 2.0's flow; release 1.1's builds have no such stage.
+CLOSING_REPAIR = ("10_close", "closing repair")
+
+
+def add_closing_repair(folder):
+    """Read the closing repair stage too where the build has one."""
+    if os.path.isfile(os.path.join(folder, "10_close.odb")) and CLOSING_REPAIR not in STAGES:
+        STAGES.insert([stage for stage, _ in STAGES].index("6_final"), CLOSING_REPAIR)
+        STAGE_NAMES[CLOSING_REPAIR[0]] = CLOSING_REPAIR[1]
 
 HOLD_SESSION = r"""
 source flow/gci_settings.tcl
@@ -647,6 +664,8 @@ def read_logs(folder):
     pieces = [("6_place", "6_place.log", None), ("7_stitch", "7_stitch.log", None), ("8_cts", "8_cts.log", None),
               ("9_groute", "10_route.log", "before"), ("10_droute", "10_route.log", "after"),
               ("10_eco", "10_eco.log", None), ("10_antenna", "10_antenna.log", None)]
+    if CLOSING_REPAIR in STAGES:
+        pieces.append(("10_close", "10_close.log", None))
     texts = {}
     for stage, log, part in pieces:
         path = os.path.join(folder, "logs", log)
@@ -996,6 +1015,7 @@ def main():
     if not os.path.isfile(netlist_path):
         fail(f"missing netlist {netlist_path}")
     os.makedirs(out, exist_ok=True)
+    add_closing_repair(folder)
     settings = read_settings(os.path.join(REPO, "flow", "gci_settings.tcl"))
     environment = dict(os.environ, GCI_BUILD=folder, NUM_CORES="1")
 

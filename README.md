@@ -207,7 +207,8 @@ outside the checkout.
 | `make test` | the checks that CI runs: model tests, vector freshness, four-state reset simulation, the sign tree and strobe benches, bench with coverage and mutants, flow through scan stitching, the placement gate, floorplan check, early sign-off (about 16 minutes at `NUM_CORES=8`) |
 | `make place` | synthesis, floorplan, macros, scan replacement, power grid and placement into `build/gci_chip/` |
 | `make cts` | scan stitching and the clock tree |
-| `make route eco antenna-close final gds` | routing, timing repair on the routed parasitics with diodes at pins near their antenna limit, the antenna closing rounds, the final database, and the GDS with seal ring and fill |
+| `make route eco antenna-close close final gds` | routing, timing repair on the routed parasitics with diodes at pins near their antenna limit, the antenna closing rounds, the closing repair of timing after them, the final database, and the GDS with seal ring and fill |
+| `make drc-extra` | the kit's DRC deck with its extra rule tables on the final GDS, as the drc check alone in a configuration and report folder of its own (`DRC_EXTRA_BUILD` names another build folder) |
 | `make timing-report` | each mode at each corner on the final database with its extracted parasitics |
 | `make clock-report`, `make capture-timing` | insertion and skew from the clock pad, and scan capture timing, on the routed chip |
 | `make fill-check`, `make top-layer`, `make antenna-strict` | row-gap fill and spare reach, no signal wiring above Metal5, and the kit's antenna deck made stricter, on the final database and GDS |
