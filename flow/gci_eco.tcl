@@ -167,7 +167,13 @@ foreach net [$block getNets] {
       set driver $iterm
     }
   }
-  set loads [input_loads $net]
+  # Leave diodes out of the count, as the fanout limit does
+  set loads {}
+  foreach iterm [input_loads $net] {
+    if {[[[$iterm getInst] getMaster] getName] ne $antenna_cell} {
+      lappend loads $iterm
+    }
+  }
   if {$driver eq "" || [llength $loads] <= $clock_fanout_limit} {
     continue
   }
@@ -299,6 +305,51 @@ puts "GCI: setup repair [expr {[clock seconds] - $start}] s"
 set start [clock seconds]
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_hold_buffer_percent
 puts "GCI: hold repair [expr {[clock seconds] - $start}] s"
+
+# Mend hold on the routed parasitics
+# repair_timing estimates every net from its placement again, so it can end over its hold margin where the routed
+# wires still miss it. Run 028's closing repair read +0.050 ns, and the routed wires gave -0.061 ns on a result memory
+# data pin. Each endpoint under the margin on the extracted parasitics gets a delay cell at its pin, the smallest
+# that lifts it over the margin. The new cell's nets have no wire yet, so their estimate only adds to the delay.
+set hold_delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set hold_mend_setup_room 1.0
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/$eco_from.$corner.spef
+}
+set short_endpoints {}
+foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max $eco_hold_margin] {
+  lappend short_endpoints [list [get_full_name [$path_end pin]] [$path_end slack]]
+}
+puts "GCI: [llength $short_endpoints] endpoints under the hold margin on the routed parasitics"
+set hold_mends 0
+foreach endpoint $short_endpoints {
+  lassign $endpoint name slack
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    puts "GCI: hold at port $name left at [sta::format_time $slack 3] ns"
+    continue
+  }
+  if {[get_property $pin slack_max] < $hold_mend_setup_room} {
+    puts "GCI: hold at $name left at [sta::format_time $slack 3] ns, setup slack [get_property $pin slack_max] ns"
+    continue
+  }
+  lassign [iterm_centre [sta::sta_to_db_pin $pin]] x y
+  insert_buffer -buffer_cell [lindex $hold_delay_cells 0] -net [get_nets -of_objects $pin] -load_pins $pin \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name hold_mend_$hold_mends \
+    -net_name hold_mend_net_$hold_mends
+  set delay_cell [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]]
+  foreach master [lrange $hold_delay_cells 1 end] {
+    if {[get_property $pin slack_min] >= $eco_hold_margin} {
+      break
+    }
+    replace_cell $delay_cell $master
+  }
+  puts "GCI: hold at $name mended from [sta::format_time $slack 3] ns to [format %.3f [get_property $pin slack_min]] ns by\
+    [get_full_name $delay_cell] ([get_property $delay_cell ref_name]), setup slack [format %.3f [get_property $pin slack_max]] ns"
+  incr hold_mends
+}
+puts "GCI: $hold_mends delay cells at endpoints under the hold margin"
 detailed_placement
 report_slack repaired
 

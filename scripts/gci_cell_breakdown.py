@@ -67,6 +67,7 @@ DESIGN_REASONS = {
 DESIGN_BUFFER = r"(fanout|wire|load_slew|max_cap|max_length)\d+$"
 SETUP_BUFFER = r"(rebuffer|split|clone_?|gain)\d+$"
 HOLD_BUFFER = r"hold\d+$"
+HOLD_MEND = r"hold_mend_\d+$"
 ROUTER_DIODE = r"ANTENNA_\d+$"
 MARGIN_DIODE = r"(closing_\d+_)?margin_antenna_\d+$"
 ROUND_DIODE = r"(route|eco|closing_\d+|close)_antenna(_\d+)?_\d+$"
@@ -119,6 +120,7 @@ RULES = [
     ("10_eco", r".+_pin_tie_\d+$", "tie", "split tie nets, repair stage"),
     ("10_eco", r".+_split$", "clock", "split clock buffers, repair stage"),
     ("10_eco", r".+_clkbuf$", "clock", "buffers at flip-flops on upper tree nets, repair stage"),
+    ("10_eco", HOLD_MEND, "hold", "delay cells on the routed parasitics, repair stage"),
     ("10_eco", HOLD_BUFFER, "hold", "repair stage"),
     ("10_eco", SETUP_BUFFER, "setup", "repair stage"),
     ("10_eco", DESIGN_BUFFER, "design", "repair stage"),
@@ -130,6 +132,7 @@ RULES = [
     ("10_close", r".+_pin_tie_\d+$", "tie", "split tie nets, closing repair"),
     ("10_close", r".+_split$", "clock", "split clock buffers, closing repair"),
     ("10_close", r".+_clkbuf$", "clock", "buffers at flip-flops on upper tree nets, closing repair"),
+    ("10_close", HOLD_MEND, "hold", "delay cells on the routed parasitics, closing repair"),
     ("10_close", HOLD_BUFFER, "hold", "closing repair"),
     ("10_close", SETUP_BUFFER, "setup", "closing repair"),
     ("10_close", DESIGN_BUFFER, "design", "closing repair"),
@@ -648,6 +651,7 @@ LOG_INSERTIONS = {
     "router diodes": r"GRT-0015\] Inserted (\d+) diodes",
     "macro and pad diodes": r"GCI: (\d+) diodes beside macro and pad inputs",
     "margin diodes": r"GCI: (\d+) margin diodes",
+    "hold delay cells": r"GCI: (\d+) delay cells at endpoints under the hold margin",
 }
 LOG_FINDINGS = {
     "slew": r"RSZ-0034\] Found (\d+) slew",
@@ -694,6 +698,8 @@ def added_counts(added_rows):
             key = "repair_design buffers"
         elif section == "clock" and "repair_clock_nets" in label:
             key = "clock net buffers"
+        elif section == "hold" and label.startswith("delay cells"):
+            key = "hold delay cells"
         elif section in ("setup", "hold"):
             key = f"{section} buffers"
         elif section == "tie" and "repair_tie_fanout" in label:
