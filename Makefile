@@ -90,7 +90,7 @@ drc-extra:
 # target fails if any step did.
 OWN_CHECKS := clock-report capture-timing fill-check top-layer antenna-strict scan-sim bist-sim bist-fault-sim \
   bist-fault-sim-netlist bist-fault-sim-netlist-bad mutant-equiv mutant-equiv-bad mutant-equiv-mbist \
-  mutant-equiv-mbist-bad bist-sim-sdf scan-sim-sdf handoff pad-map
+  mutant-equiv-mbist-bad mutant-equiv-core mutant-equiv-core-bad bist-sim-sdf scan-sim-sdf handoff pad-map
 OWN_CHECK_JOBS ?= 4
 SIGNOFF_JOBS ?= 10
 .PHONY: signoff

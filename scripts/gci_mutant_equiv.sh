@@ -3,7 +3,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-usage="usage: scripts/gci_mutant_equiv.sh [--mutant index2|pass0|din_decode|data_zero]"
+usage="usage: scripts/gci_mutant_equiv.sh [--mutant index2|pass0|din_decode|data_zero|bin_end|bin_end62]"
 mutant=index2
 while [ $# -gt 0 ]; do
   case "$1" in
@@ -61,6 +61,16 @@ case "$mutant" in
       $'            state <= EXIT_IDLE;\n            din_value <= operation_value;\n          end else begin\n            state     <= MARCH;'
       $'            bist_addr <= address;\n            din_value <= operation_value;\n'
       $'            bist_addr <= address;\n')
+    ;;
+  bin_end)
+    unit=gci_core
+    edits=("assign bin_ended = result_valid[LAST_LANE] && result_hypothesis[6*LAST_LANE +: 6] == 6'd63;"
+      "assign bin_ended = result_valid[LAST_LANE];")
+    ;;
+  bin_end62)
+    unit=gci_core
+    edits=("assign bin_ended = result_valid[LAST_LANE] && result_hypothesis[6*LAST_LANE +: 6] == 6'd63;"
+      "assign bin_ended = result_valid[LAST_LANE] && result_hypothesis[6*LAST_LANE +: 6] == 6'd62;")
     ;;
   *)
     echo "$usage"
@@ -176,6 +186,175 @@ hierarchy -top equiv
 async2sync
 equiv_simple -seq 5
 equiv_induct -seq 5
+tee -o $out/status.txt equiv_status
+equiv_status -assert
+EOF
+
+elif [ "$unit" = gci_core ]; then
+  top=gci_core
+  bounded=5
+  start="a reset"
+  points="cut points and ports"
+
+  # The sequencer, the crossbar and the lanes are kept, every other unit is cut out as above
+  cut=""
+  for cut_unit in gci_reset_sync gci_clock_mux gci_link_clock gci_cfg_ring gci_link_rx gci_sample_buffer \
+    gci_sign_tree gci_result_buffer gci_out_port gci_tap gci_mbist; do
+    cut="$cut --blackboxed-module $cut_unit"
+  done
+  gold_files=""
+  gate_files=""
+  for file in $files; do
+    gold_files="$gold_files $out/gold/$(basename "$file")"
+    gate_files="$gate_files $out/gate/$(basename "$file")"
+  done
+
+  # Take the gate's flag as an expression of the gold core
+  command -v sby > /dev/null || give_up "sby is not on PATH"
+  gate_flag=$(sed -n 's/^ *assign bin_ended = \(.*\);$/\1/p' "$out/gate/gci_core.sv")
+  [ -n "$gate_flag" ] && [ "$(printf '%s\n' "$gate_flag" | wc -l)" -eq 1 ] ||
+    give_up "the gate does not assign bin_ended exactly once"
+  grep -qF "FINISH = 3'd5," "$out/gold/gci_sequencer.sv" || give_up "the sequencer no longer encodes FINISH as 3'd5"
+
+  # The sequencer reads bin_ended only through search_ending, and that only in FINISH. Outside FINISH the two
+  # flags may differ, so the proof needs only that the two versions of search_ending agree there.
+  cat > "$out/agreement.sv" <<EOF
+// Bin end agreement in FINISH
+module gci_bin_end_agreement (
+  input logic       clk,
+  input logic       rst_n,
+  input logic       finishing,
+  input logic [7:0] search_bins,
+  input logic [7:0] ended_bin,
+  input logic       bin_ended,
+  input logic       gate_bin_ended
+);
+
+  logic started = 1'b0;
+  logic last_bin;
+
+  always_ff @(posedge clk) begin
+    started <= 1'b1;
+  end
+
+  assign last_bin = ended_bin + 8'd1 == search_bins;
+
+  always_comb begin
+    if (!started) reset_first: assume (!rst_n);
+    if (finishing) flags_agree: assert ((bin_ended && last_bin) == (gate_bin_ended && last_bin));
+  end
+
+endmodule
+
+bind gci_core gci_bin_end_agreement u_agreement (
+  .clk            (clk),
+  .rst_n          (core_rst_n),
+  .finishing      (u_sequencer.state == 3'd5),
+  .search_bins    (search_bins),
+  .ended_bin      (ended_bin),
+  .bin_ended      (bin_ended),
+  .gate_bin_ended ($gate_flag)
+);
+EOF
+
+  # Prove the agreement on the gold core from a reset
+  # Only the logic that reaches the assertion is kept, and PDR finds the invariant that links the last lane to the
+  # sequencer's schedule.
+  proof_limit=${GCI_EQUIV_PDR_TIMEOUT:-1800}
+  cat > "$out/agreement.sby" <<EOF
+[options]
+mode prove
+
+[engines]
+abc pdr
+
+[script]
+read_verilog -lib $out/cells.v
+read_slang --top gci_core $cut $gold_files $out/agreement.sv
+hierarchy -top gci_core
+proc
+chformal -remove gci_core/t:\$check gci_core/c:u_agreement.* %d
+select -assert-count 2 gci_core/t:\$check
+expose -evert gci_core/t:gci_*
+select -assert-none gci_core/t:gci_*
+delete -output gci_core/o:*
+opt_clean
+EOF
+  say "proving the flag agreement in FINISH with sby and abc pdr, time limit $proof_limit s"
+  timeout "$proof_limit" sby -f -d "$out/agreement" "$out/agreement.sby" > "$out/agreement.log" 2>&1
+  agreement=$?
+  [ $agreement -ne 124 ] || give_up "time-out after $proof_limit s, so the agreement is undecided"
+  grep -o "summary: Elapsed clock time.*" "$out/agreement.log" | sed 's/^summary: /agreement: /' | while read -r line; do
+    say "$line"
+  done
+  if grep -q "DONE (FAIL" "$out/agreement.log"; then
+    step=$(sed -n 's/.*failed assertion .* step \([0-9]*\)$/\1/p' "$out/agreement.log" | head -1)
+    give_up "the two flags differ in FINISH at step ${step:-?} from reset, see $out/agreement/engine_0/trace.vcd"
+  fi
+  grep -q "DONE (PASS, rc=0)" "$out/agreement.log" || give_up "sby gave no verdict, see $out/agreement.log"
+  say "the flags agree in FINISH in every state reached from reset"
+
+  # Give the gold side the agreement as an assumption and compare the two cores
+  # The flag, the sequencer's copy and search_ending are the mutated signal, so they are left unmatched.
+  cat > "$out/unmatched.txt" <<'EOF'
+bin_ended
+u_sequencer.bin_ended
+u_sequencer.search_ending
+EOF
+
+  for side in gold gate; do
+    if [ $side = gold ]; then
+      side_files="$gold_files $out/agreement.sv"
+      formal="chformal -remove gci_core/t:\$check gci_core/c:u_agreement.flags_agree %d
+chformal -lower
+chformal -assert2assume
+select -assert-count 1 gci_core/t:\$assume"
+    else
+      side_files=$gate_files
+      formal="chformal -remove"
+    fi
+    cat >> "$out/equiv.ys" <<EOF
+# Read the $side core with the other units as black boxes
+read_verilog -lib $out/cells.v
+read_slang --top gci_core $cut $side_files
+hierarchy -top gci_core
+proc
+memory
+$formal
+opt_clean
+expose -evert gci_core/t:gci_*
+opt_clean
+select -assert-none gci_core/t:gci_*
+tee -q -o $out/$side.ports select -list gci_core/x:*
+tee -q -o $out/$side.clocks select -list gci_core/t:*dff* %ci1:+[CLK] gci_core/w:* %i
+rename gci_core $side
+design -stash $side
+
+EOF
+  done
+
+  cat >> "$out/equiv.ys" <<EOF
+# Check the first five cycles after a reset from any state, registers included
+design -copy-from gold -as gold gold
+design -copy-from gate -as gate gate
+expose -dff -shared gold/w:* gate/w:* %u
+miter -equiv -flatten -make_assert -ignore_gold_x gold gate miter
+hierarchy -top miter
+async2sync
+opt_merge -share_all
+opt -fast
+sat -verify -prove-asserts -set-assumes -set-at 1 in_u_core_reset.rst_n_sync 0 -seq 5 -timeout 300 miter
+design -reset
+
+# Prove by induction that the matched signals never part while the agreement holds
+design -copy-from gold -as gold gold
+design -copy-from gate -as gate gate
+equiv_make -blacklist $out/unmatched.txt gold gate equiv
+hierarchy -top equiv
+select -assert-count 1 equiv/t:\$assume
+async2sync
+equiv_simple -set-assumes -seq 5
+equiv_induct -set-assumes -seq 5
 tee -o $out/status.txt equiv_status
 equiv_status -assert
 EOF

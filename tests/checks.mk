@@ -1,6 +1,7 @@
 # Memory BIST fault, mutant equivalence and unit bench checks
 
-.PHONY: bist-fault-sim mutant-equiv mutant-equiv-bad mutant-equiv-mbist mutant-equiv-mbist-bad tree-sim strobe-sim
+.PHONY: bist-fault-sim mutant-equiv mutant-equiv-bad mutant-equiv-mbist mutant-equiv-mbist-bad mutant-equiv-core \
+  mutant-equiv-core-bad tree-sim strobe-sim
 
 # Read fault found through the TAP, which catches the BIST write mutant
 bist-fault-sim:
@@ -35,6 +36,23 @@ mutant-equiv-mbist-bad:
 	  echo "mutant-equiv-mbist-bad: the proof failed as it must"; \
 	else \
 	  echo "mutant-equiv-mbist-bad: the run broke before the proof"; exit 1; \
+	fi
+
+# Bin end mutant (the hypothesis match of bin_ended stuck at 1) proved equivalent to the RTL, on the core with the
+# units other than the sequencer, the crossbar and the lanes cut out
+mutant-equiv-core:
+	scripts/gci_mutant_equiv.sh --mutant bin_end
+
+# The bin end matched at hypothesis 62 instead of 63 must fail the same proof
+mutant-equiv-core-bad:
+	@log=$${GCI_EQUIV_OUT:-build/mutant_equiv}/bin_end62.log; mkdir -p $$(dirname $$log); \
+	scripts/gci_mutant_equiv.sh --mutant bin_end62 | tee $$log; \
+	if grep -q "^mutant equiv: PASS" $$log; then \
+	  echo "mutant-equiv-core-bad: the proof passed a mutant that changes the outputs"; exit 1; \
+	elif grep -q "differ in FINISH\|not proved equal\|differ within" $$log; then \
+	  echo "mutant-equiv-core-bad: the proof failed as it must"; \
+	else \
+	  echo "mutant-equiv-core-bad: the run broke before the proof"; exit 1; \
 	fi
 
 # Sign tree unit bench at 8, 7 and 6 lanes, then one corrupted expected record that must fail it

@@ -216,6 +216,7 @@ outside the checkout.
 | `make scan-sim-sdf`, `make bist-sim-sdf` | the same simulations with SDF cell delays at the slow and fast corners |
 | `make bist-fault-sim-netlist`, `make bist-fault-sim-netlist-bad` | read faults in a sample bank and a result memory, each found by macro and address through the TAP on the final netlist, and the failure of that run on a wrong expected address |
 | `make mutant-equiv`, `make mutant-equiv-bad` | the proof that the surviving sequencer mutant is equivalent, and its failure on a mutant that is not |
+| `make mutant-equiv-core`, `make mutant-equiv-core-bad` | the proof that the surviving bin end mutant of the core is equivalent, and its failure on a bin end at hypothesis 62 |
 | `make mutant-equiv-mbist`, `make mutant-equiv-mbist-bad` | the proof that the surviving BIST data mutant changes nothing that a macro can take, and its failure on a mutant that changes the written data |
 | `make unit-cells` | the cells of each unit, synthesized alone |
 | `make tree-sim` | the sign tree alone at 8, 7 and 6 lanes against the model's records, then a corrupted record that must fail |
@@ -257,10 +258,11 @@ The sign-off command's open checks are listed with their figures in
   functional constraints and ends before the antenna rounds that add diodes
   and route nets again, so the final repair must follow them.
 - Mutant 20 of the sign-off draw survives on the new RTL: the hypothesis-63
-  test in the core's end-of-bin flag stuck at 1. The sequencer reads the flag
-  only once its schedule has ended, and by then the last lane's only result
-  still to come is that of hypothesis 63, so no bench can tell the mutant
-  apart. This rests on reasoning alone; no proof has been written.
+  test in the core's end-of-bin flag stuck at 1. `make mutant-equiv-core`
+  proves it equivalent on the core with the units other than the sequencer,
+  the crossbar and the lanes cut out, and `make mutant-equiv-core-bad` fails
+  on a bin end at hypothesis 62 (`tests/checks.rst`). The sign-off command
+  does not read that proof, so the mutant still counts as a survivor there.
 - A lane flushed by an abort while its last word is in the multiplier keeps
   a stale word count and presents an early result with the next search's
   first word. The new sign tree drops such a result from every lane but
