@@ -36,6 +36,27 @@ give_up() {
   exit 1
 }
 
+# Append the reading of one side of the core, with the units in $cut as black boxes cut out
+read_core_side() {
+  cat >> "$out/equiv.ys" <<EOF
+# Read the $1 core with the other units as black boxes
+read_verilog -lib $out/cells.v
+read_slang --top gci_core $cut $2
+hierarchy -top gci_core
+proc
+$3
+opt_clean
+expose -evert gci_core/t:gci_*
+opt_clean
+select -assert-none gci_core/t:gci_*
+tee -q -o $out/$1.ports select -list gci_core/x:*
+tee -q -o $out/$1.clocks select -list gci_core/t:*dff* %ci1:+[CLK] gci_core/w:* %i
+rename gci_core $1
+design -stash $1
+
+EOF
+}
+
 # Pick the unit and its edits, as pairs of old and new text
 case "$mutant" in
   index2)
@@ -144,23 +165,7 @@ EOF
     for file in $files; do
       side_files="$side_files $out/$side/$(basename "$file")"
     done
-    cat >> "$out/equiv.ys" <<EOF
-# Read the $side core with the other units as black boxes
-read_verilog -lib $out/cells.v
-read_slang --top gci_core $cut $side_files
-hierarchy -top gci_core
-proc
-chformal -remove
-opt_clean
-expose -evert gci_core/t:gci_*
-opt_clean
-select -assert-none gci_core/t:gci_*
-tee -q -o $out/$side.ports select -list gci_core/x:*
-tee -q -o $out/$side.clocks select -list gci_core/t:*dff* %ci1:+[CLK] gci_core/w:* %i
-rename gci_core $side
-design -stash $side
-
-EOF
+    read_core_side $side "$side_files" "chformal -remove"
   done
 
   cat >> "$out/equiv.ys" <<EOF
@@ -313,24 +318,8 @@ select -assert-count 1 gci_core/t:\$assume"
       side_files=$gate_files
       formal="chformal -remove"
     fi
-    cat >> "$out/equiv.ys" <<EOF
-# Read the $side core with the other units as black boxes
-read_verilog -lib $out/cells.v
-read_slang --top gci_core $cut $side_files
-hierarchy -top gci_core
-proc
-memory
-$formal
-opt_clean
-expose -evert gci_core/t:gci_*
-opt_clean
-select -assert-none gci_core/t:gci_*
-tee -q -o $out/$side.ports select -list gci_core/x:*
-tee -q -o $out/$side.clocks select -list gci_core/t:*dff* %ci1:+[CLK] gci_core/w:* %i
-rename gci_core $side
-design -stash $side
-
-EOF
+    read_core_side $side "$side_files" "memory
+$formal"
   done
 
   cat >> "$out/equiv.ys" <<EOF
