@@ -5,8 +5,8 @@ Each row is one run that decided something. The records beside this table
 give the tool's own lines, the diagnosis and the fix. Timing is at the slow
 corner (1.08 V, 125 C) with 5% derates and 0.3 ns of setup uncertainty; before
 the clock tree, clocks are ideal. Hold is at the fast corner. ``signoff.csv``
-is written by ``signoff run signoff/gci_chip.toml --record`` (runs 012, 014
-and 019), and later whole runs are compared with it.
+is written by ``signoff run signoff/gci_chip.toml --record`` (runs 012, 014,
+019 and 028), and later whole runs are compared with it.
 
 .. list-table::
    :header-rows: 1
@@ -235,3 +235,11 @@ and 019), and later whole runs are compared with it.
      - 0
      - 0 router
      - 916,648 (cells)
+   * - 028 first clean make signoff of release 2.0, with the closing repair
+     - GDS, whole sign-off
+     - +0.063
+     - 0
+     - -0.061
+     - 0
+     - 0 router; 0 DRC; strict deck 0 markers
+     - 917,497 (cells)
