@@ -20,6 +20,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
 }
 if {$::antenna_near_pins > 0} {
+  recount_near_antenna_pins "closing round $rounds" $build_dir/reports/10_antenna.rpt
+}
+if {$::antenna_near_pins > 0} {
   puts "GCI: FAIL $::antenna_near_pins pins still over or near their antenna limit after $rounds closing rounds"
   exit 1
 }

@@ -78,6 +78,17 @@ proc diode_sites {width} {
 # run 023 found. A diode takes the place of the nearest decap or fill cell within reach of its pin, so nothing else
 # moves and the router sees only the changed nets. A pin with no such cell near gets the fill cleared around it and
 # its diode legalised with every other cell locked. Returns the number of nets left over the limit.
+# Count the pins near their limit again after the last round's repair, as a round counts them only ahead of its own
+proc recount_near_antenna_pins {label antenna_report} {
+  set near [near_antenna_pins ${antenna_report}.verbose $::margin_diode_fraction]
+  set ::antenna_near_pins [dict size $near]
+  puts "GCI: [dict size $near] pins within [expr {round((1 - $::margin_diode_fraction) * 100)}]% of their cumulative\
+    limit or over it after $label"
+  dict for {pin fields} $near {
+    puts "GCI: near $pin $fields"
+  }
+}
+
 proc repair_routed_antennas {label tag antenna_report drc_report} {
   set block [ord::get_db_block]
   set start [clock seconds]

@@ -409,6 +409,9 @@ for {set round 1} {$round <= $eco_antenna_rounds} {incr round} {
   }
 }
 if {$eco_antenna_rounds > 1 && $::antenna_near_pins > 0} {
+  recount_near_antenna_pins "$eco_label, round $eco_antenna_rounds" $build_dir/reports/${eco_to}_antennas.rpt
+}
+if {$eco_antenna_rounds > 1 && $::antenna_near_pins > 0} {
   puts "GCI: FAIL $::antenna_near_pins pins still over or near their antenna limit after $eco_antenna_rounds rounds"
   exit 1
 }
