@@ -243,3 +243,11 @@ is written by ``signoff run signoff/gci_chip.toml --record`` (runs 012, 014,
      - 0
      - 0 router; 0 DRC; strict deck 0 markers
      - 917,497 (cells)
+   * - 029 clean make signoff with delay cells at hold endpoints, stopped
+     - antenna closing stage (guard count)
+     -
+     -
+     -
+     - 0
+     - 0 router
+     -
