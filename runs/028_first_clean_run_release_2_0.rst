@@ -87,6 +87,9 @@ other check passes, mutants with survivor 20 noted. Of the own checks only
 strict antenna deck, the netlist simulations with and without SDF, the BIST
 fault runs, the mutant proofs and the hand-off pass.
 
+The layout picture of the final GDS, with seal ring and fill, is
+``runs/gci_028_clean_run.png``.
+
 Cause of the hold miss
 ----------------------
 

@@ -19,7 +19,7 @@ Releases are named by commit. The repository carries no release tags.
 |---|---|---|---|
 | 1.0 | `179b9f3` | 021 | `SIGNOFF OPEN`, open: routing (`tool:` row) |
 | 1.1 | `c83f37d` | 023, and run 024 uninterrupted from a clean clone of `0a7e193` | `SIGNOFF OPEN gci_chip (not signed off): 29 passed; open: routing` |
-| 2.0 | not yet released | first build to the GDS (run 027) | none yet |
+| 2.0 | not yet released | clean runs 028 (commit `882bbf8`) and 029 (commit `7c84dd3`) | run 028: `SIGNOFF FAIL`, failed: slack (hold), record; run 029 stopped in the antenna closing stage |
 
 The chip is **not signed off**. The one open item of release 1.1 is the
 routing check's top layer, a `tool:` row in `tb/pending`. The command counts
@@ -43,35 +43,76 @@ are release 1.1's, from run 024.
 The main branch holds the work towards release 2.0, which recovers area and
 turnaround and keeps the function, the pinout, the clocks, the modes and the
 locked limits. The testbench and its cases are locked as they are at release
-1.1, so one bench judges both releases.
+1.1, so one bench judges both releases. Release 2.0 is **not released**: no
+clean `make signoff` of it has passed yet.
 
 - The sign tree takes two sign patterns a cycle (commit `f91bec6`), as the
   specification's section *Sign tree and magnitude* now gives it. It
   synthesizes to 3,253 cells alone against 8,847, and the core to 33,850
   against 38,921 (`make unit-cells`). A bin is finished when its lanes end
   its last pass, and a strobe lets the tree complete its pass (section *Abort
-  and overrun*). On the RTL the locked bench passes 12 of 12 runs with
-  `bench_bin_cycles` at 326.33 (325.33 before), coverage is 98.7% of lines
-  and 97.3% of branches, and mutants pass (control 100%).
+  and overrun*). The locked bench passes 12 of 12 runs on the RTL and both
+  netlists with `bench_bin_cycles` at 326.33 (325.33 before), coverage is
+  98.7% of lines and 97.3% of branches, and mutants pass (control 100%).
 - `make tree-sim` runs the tree alone at 8, 7 and 6 lanes against the
   model's records, the tied-pattern case of design review row D1 among them,
   and `make strobe-sim` sweeps a strobe from 3 cycles before to 40 after the
   end of a middle bin and of the last bin (row D2). Both run in `make test`.
-- `make cell-breakdown` counts the placed cells of a build by stage and cause
-  (run 025 reads run 024).
+- `make mutant-equiv-core` proves the one new surviving mutant equivalent.
+- `make cell-breakdown` counts the placed cells of a build by stage and cause.
 - The flow repairs antennas in one round after each detailed route (run 026
-  gives the cause of the misses), and the core is derived again at 54% of
-  the synthesized area: 1,946.7 um square in a die of 2,667 um, against
-  1,977 um and 2,697 um at release 1.1.
+  gives the cause of the misses). The core is derived again at 54% of the
+  synthesized area: 1,946.7 um square in a die of 2,667 um.
+- A closing repair after the antenna closing rounds repairs timing, slew and
+  capacitance once more on the extraction (`make close`), and both repair
+  stages give each endpoint under the hold margin on the extracted
+  parasitics a delay cell at its pin (commit `5587008`).
 
-The first build of the new RTL (run 027, in a development build folder, not
-a release run) reached the final GDS with 45,352 placed cells against
-51,561, 916,648 um2 of cell area against 1,000,297, and five detailed routes
-against thirteen. It misses setup by 4 ps and hold by up to 61 ps on at
-most two endpoints, after the antenna rounds that followed the repair, and
-`make capture-timing` fails on the same hold miss. It has not been through
-the sign-off command or most own checks yet; `runs/027_first_build_release_2_0.rst` gives how far it got. No
-figure under *Targets and results* comes from it.
+Run 028 was one uninterrupted `make signoff NUM_CORES=14` in a clean clone of
+commit `882bbf8`, which has the closing repair but not the delay cells. It
+took 2 h 17 min with seven detailed routes, against run 024's 5 h 13 min and
+thirteen, and gave `SIGNOFF FAIL gci_chip (not signed off): 27 passed;
+failed: slack, record; open: routing`. Hold missed by 0.061 ns at a result
+memory data pin, which the repair's own estimate had hidden (runs 027 and
+028), and record failed on `runs/signoff.csv`, which still held release
+1.1's figures. DRC, LVS, electrical (28 of 28, against 25 of 28 in run 027),
+antennas, IR, power, gatesim, equivalence, coverage and mutants passed, and
+every own check but `make capture-timing` (the same hold miss).
+`runs/signoff.csv` has been recorded from that build since commit `7c84dd3`.
+
+Run 029, in a clean clone of commit `7c84dd3`, mended both data pins in
+its repair stage, and stopped in the antenna closing stage: the guard judged
+a count of near pins taken before its fourth round, whose repair had left no
+antenna net. Commit `445cfcb` counts them again after the last round. A
+clean `make signoff` of that commit (run 030) was started and had not ended
+at the time of this commit, so no figure here comes from it.
+
+| figure | release 1.1 (run 024) | run 028 |
+|---|---|---|
+| synthesized cells (sign-off count) | 39,779 | 34,000 |
+| placed standard cells | 51,561 | 45,431 |
+| of them synthesis logic and flip-flops | 38,165 | 32,269 |
+| repair buffers for fanout, slew and capacitance | 5,301 | 4,877 |
+| clock tree, clock gates included | 2,508 | 2,434 |
+| reset tree | 1,171 | 1,171 |
+| hold buffers | 1,967 | 1,805 |
+| setup buffers | 13 | 12 |
+| tie cells | 881 | 862 |
+| antenna diodes | 1,580 | 1,817 |
+| spare cells, scan lockups | 180, 4 | 180, 4 |
+| cell area | 1,000,297 um2 | 917,497 um2 |
+| core side, die side | 1,976.9 um, 2,697 um | 1,946.7 um, 2,667 um |
+| utilization after routing (cells and macros) | 62.0% | 61.7% |
+| power at the workload | 64.35 mW | 61.68 mW |
+| static IR drop, VDD | 0.43% | 0.42% |
+| wire length | 3.43 m | 3.14 m |
+| setup, worst of every mode and corner | +0.127 ns | +0.063 ns |
+| hold, worst of every mode and corner | +0.012 ns | -0.061 ns |
+| detailed routes (full and incremental) | 13 | 7 |
+| whole `make signoff` | 5 h 13 min | 2 h 17 min |
+
+Run 028's counts come from `make cell-breakdown` on its build and its
+sign-off report, and its layout is `runs/gci_028_clean_run.png`. Release 1.1's come from run 025, which read run 024.
 
 ## Release 1.1
 
@@ -223,7 +264,7 @@ outside the checkout.
 | `make strobe-sim` | the core with a strobe at every offset from -3 to 40 cycles from the end of a middle bin and of the last bin |
 | `make cell-breakdown` | the placed cells of a finished build by stage and cause, with the buffers and diodes that later stages made needless |
 | `make handoff`, `make pad-map` | the hand-off views with their read-back, and the pad table of the integration notes |
-| `make signoff` | the whole level from a clean checkout: model, vectors, reset simulation, flow to GDS and the timing report one after another, then every own check and the hand-off in one `make -k -j 4` beside `signoff run` (outside CI; 5 h 13 min at `NUM_CORES=14` in run 024, with a CI run beside it for 17 minutes; the repair stage took 138 minutes and the antenna closing stage 21 there, against 90 and 12 in run 023 on an earlier machine) |
+| `make signoff` | the whole level from a clean checkout: model, vectors, reset simulation, flow to GDS and the timing report one after another, then every own check and the hand-off in one `make -k -j 4` beside `signoff run` (outside CI; 2 h 17 min at `NUM_CORES=14` in run 028 with release 2.0's flow, 5 h 13 min in run 024 at release 1.1, with a CI run beside it for 17 minutes; the repair stage took 138 minutes and the antenna closing stage 21 there, against 90 and 12 in run 023 on an earlier machine) |
 | `make lanes-sim` | the core's unit bench at 6, 7 and 8 lanes |
 | `make vectors` | regenerates `tests/cases/` from the reference model |
 | `make bench` | `signoff run` of lock, design, bench, coverage and mutants |
@@ -250,13 +291,22 @@ CI runs `.ci/run`, which installs pytest and calls `make test`.
 The sign-off command's open checks are listed with their figures in
 `tb/pending`. Also open:
 
-- Release 2.0 is not built to the end yet: its first build (run 027) has not
-  reached the sign-off command, and no uninterrupted clean `make signoff` of
-  it has run.
-- Run 027's final database misses setup by 4 ps (slow) and hold by up to
-  61 ps (fast) on at most two endpoints. The repair stage times only the
-  functional constraints and ends before the antenna rounds that add diodes
-  and route nets again, so the final repair must follow them.
+- Release 2.0 is not released. Run 028, the one clean `make signoff` that
+  reached the sign-off command, failed on hold (-0.061 ns, result memory A
+  data pin) and on the record, and run 029 stopped in the antenna closing
+  stage. The delay cells that mend the hold miss and the guard's new count
+  have not yet been through a whole run.
+- The repair stages' hold repair (`repair_timing -hold`) judges the nets'
+  placement estimates, not the routed parasitics that the stage has read, so
+  its closing figures (+0.050 ns) do not show the routed hold. The delay
+  cells that follow read the extraction again, but over nets that the slew
+  and fanout repair split it carries the old parasitics of the whole net, so
+  they can miss or over-mend an endpoint there, and the stage's last setup
+  figure (-0.538 ns in run 029) is not the routed one.
+- In run 029 the diodes of three closing rounds did not protect one Metal3
+  piece of `net8358` (ratio about 650 against 200), likely because the
+  router joined them above it. The guard rounds retry, and a fourth round
+  cleared it, but nothing places a diode so that it joins below the piece.
 - Mutant 20 of the sign-off draw survives on the new RTL: the hypothesis-63
   test in the core's end-of-bin flag stuck at 1. `make mutant-equiv-core`
   proves it equivalent on the core with the units other than the sequencer,
@@ -268,16 +318,24 @@ The sign-off command's open checks are listed with their figures in
   first word. The new sign tree drops such a result from every lane but
   lane 0, and ranks lane 0's as frequency 0, which the full pass redoes 40
   cycles later. The lane itself is unchanged.
-- Hold buffers are not yet held to their cause: on run 024's final
-  parasitics 725 of the 1,810 that the tree stage added can go with 0.05 ns
-  of hold kept in all nine mode and corner sets (run 025), and the flow does
-  not yet remove them. Diodes on 345 nets under 95% of their limit without
-  them are not removed either, and the new antenna round gives every gate of
-  a near net a diode.
+- Hold buffers and diodes are not yet held to their cause. On run 028's
+  final parasitics 616 of the 1,636 hold buffers of the tree stage, 6 of the
+  157 of the repair stage and 2 of the 12 of the closing repair can go with
+  0.05 ns of hold kept in all nine mode and corner sets (`make
+  cell-breakdown`), and the flow does not remove them. Diodes on nets under
+  95% of their limit without them are not removed either, and each antenna
+  round gives every gate of a near net a diode (1,817 diodes in run 028
+  against 1,580 in release 1.1).
 - One antenna round after a detailed route leaves a few nets that the router
-  moved while clearing the rerouted ones (2 of 53 in run 026, 2 of 43 in run
-  027's route stage). They go to the next stage's round, and the closing
-  stage remains as the guard.
+  moved while clearing the rerouted ones (2 of 43 in run 028's route stage, 5
+  of 75 after its repair stage). They go to the next stage's round, and the
+  closing stage remains as the guard.
+- The kit's DRC deck with its extra rule tables was started on run 028's GDS
+  (`make drc-extra`) and has no result in this README.
+- `make cell-breakdown` compares each stage's inserted cells with its log,
+  and marks as differing the diodes of the antenna rounds, whose log lines
+  it does not parse, and on run 028 the repair stage's hold buffers (39 in
+  the log, 157 by name), which has not been looked into.
 
 - The sign-off command's routing check fails its top layer on the 44 signal
   bond pads, which the kit draws on TopMetal2. The `tool:` row stays in
