@@ -130,8 +130,20 @@ aside; the two splits of this run's closing repair were diodes on nets of
 eight or fewer gates. ``runs/signoff.csv`` was recorded from this build
 (commit ``7c84dd3``), with ``--only`` on the checks that give figures.
 
-Not run
--------
+Extra DRC rules
+---------------
 
-The kit's DRC deck with its extra rules was started on this run's GDS with
-``make drc-extra`` (``--out build/signoff_drc_extra_028``) after the run.
+``make drc-extra DRC_EXTRA_BUILD=<run 028's build folder>`` ran the drc check
+alone with the configuration ``signoff/gci_chip_extra_drc.toml``, whose deck
+settings run the kit's extra rule tables, on this run's GDS. It ran beside
+runs 029 and 030 with one check at a time:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 8081 s
+           note: not counted: 977 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, Pad.fR_M3, Pad.fR_M4, Pad.fR_M5, Pad.fR_TM1, Pad.fR_TM2)
+
+No marker of the main or the extra rules is counted. The note that a release
+run prints, that the extra rules were not run, is absent. The later runs'
+GDS files differ from this one by the delay cells and the rerouted nets, and
+have not been through the extra rules.

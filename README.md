@@ -330,8 +330,9 @@ The sign-off command's open checks are listed with their figures in
   moved while clearing the rerouted ones (2 of 43 in run 028's route stage, 5
   of 75 after its repair stage). They go to the next stage's round, and the
   closing stage remains as the guard.
-- The kit's DRC deck with its extra rule tables was started on run 028's GDS
-  (`make drc-extra`) and has no result in this README.
+- The kit's DRC deck with its extra rule tables ran once, on run 028's GDS
+  (`make drc-extra`, 8,081 s), and passed with no marker counted. A GDS
+  with the delay cells of commit `5587008` has not been through it.
 - `make cell-breakdown` compares each stage's inserted cells with its log,
   and marks as differing the diodes of the antenna rounds, whose log lines
   it does not parse, and on run 028 the repair stage's hold buffers (39 in
