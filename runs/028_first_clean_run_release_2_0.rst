@@ -136,7 +136,7 @@ Extra DRC rules
 ``make drc-extra DRC_EXTRA_BUILD=<run 028's build folder>`` ran the drc check
 alone with the configuration ``signoff/gci_chip_extra_drc.toml``, whose deck
 settings run the kit's extra rule tables, on this run's GDS. It ran beside
-runs 029 and 030 with one check at a time:
+run 029, with one check at a time:
 
 .. code-block:: text
 
