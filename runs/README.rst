@@ -251,3 +251,11 @@ is written by ``signoff run signoff/gci_chip.toml --record`` (runs 012, 014,
      - 0
      - 0 router
      -
+   * - 030 clean make signoff with the hold mend and the guard recount
+     - GDS, timing report (sign-off running)
+     - +0.176
+     - 0
+     - +0.049
+     - 0
+     - 0 router
+     -

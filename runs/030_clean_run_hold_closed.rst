@@ -1,0 +1,43 @@
+Run 030: clean make signoff with the hold mend and the guard recount
+=====================================================================
+
+``make signoff NUM_CORES=14`` in a clean clone of commit ``445cfcb``, started
+at 19:56 with nothing else running but a CI dry run for its first 13
+minutes. Every stage up to the antenna closing stage printed run 029's
+figures.
+
+.. code-block:: text
+
+   GCI: 1 antenna nets and 1 pins within 5% of their cumulative limit or over it after closing round 3
+   GCI: 0 pins within 5% of their cumulative limit or over it after closing round 4
+   GCI: 0 antenna nets after the closing rounds
+   GCI: antenna closing stage 1921 s
+
+   GCI: routed setup WNS 0.019 ns, TNS 0.000 ns, hold WNS -0.004 ns, TNS -0.004 ns
+   GCI: 3 delay cells at endpoints under the hold margin
+   GCI: 260 cells changed or moved, 335 nets to route again
+   GCI: antenna round after the closing repair's route, round 2 580 s, 1 nets routed again, 3 diodes (1 in place of a filler cell, 2 legalised with 213 fill cells cleared), 0 nets left, 0 router violations
+   GCI: closing repair stage 1780 s
+
+The recount after the fourth closing round found no near pin, so the guard
+passed where run 029's failed. On the extraction after the closing rounds
+the routed timing was already +0.019 ns setup and -0.004 ns hold, against
+-0.004 ns and -0.061 ns in run 028, since the repair stage had mended both
+result memory data pins. The closing repair then mended three endpoints
+between +0.045 and +0.049 ns.
+
+``make timing-report`` on the final extraction:
+
+.. code-block:: text
+
+   GCI: timing func slow setup WNS 0.176 ns, TNS 0.000 ns, hold WNS 0.095 ns, TNS 0.000 ns
+   GCI: timing shift slow setup WNS 5.214 ns, TNS 0.000 ns, hold WNS 0.095 ns, TNS 0.000 ns
+   GCI: timing func typ setup WNS 2.994 ns, TNS 0.000 ns, hold WNS 0.076 ns, TNS 0.000 ns
+   GCI: timing func fast setup WNS 3.266 ns, TNS 0.000 ns, hold WNS 0.049 ns, TNS 0.000 ns
+   GCI: timing shift fast setup WNS 8.962 ns, TNS 0.000 ns, hold WNS 0.049 ns, TNS 0.000 ns
+
+Setup and hold are met in every mode at every corner (mbist equals func),
+against +0.127 ns and +0.012 ns at release 1.1.
+
+At the time of this record the sign-off command and the own checks were
+still running on this build. Their result is not in this record.

@@ -83,9 +83,12 @@ every own check but `make capture-timing` (the same hold miss).
 Run 029, in a clean clone of commit `7c84dd3`, mended both data pins in
 its repair stage, and stopped in the antenna closing stage: the guard judged
 a count of near pins taken before its fourth round, whose repair had left no
-antenna net. Commit `445cfcb` counts them again after the last round. A
-clean `make signoff` of that commit (run 030) was started and had not ended
-at the time of this commit, so no figure here comes from it.
+antenna net. Commit `445cfcb` counts them again after the last round. In
+run 030, a clean `make signoff` of that commit, the guard passed and `make
+timing-report` on the final database met setup (+0.176 ns) and hold (+0.049
+ns) in every mode at every corner. Its sign-off command and own checks had
+not ended at the time of this commit, and no other figure here comes from
+it.
 
 | figure | release 1.1 (run 024) | run 028 |
 |---|---|---|
