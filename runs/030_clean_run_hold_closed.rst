@@ -39,5 +39,35 @@ between +0.045 and +0.049 ns.
 Setup and hold are met in every mode at every corner (mbist equals func),
 against +0.127 ns and +0.012 ns at release 1.1.
 
-At the time of this record the sign-off command and the own checks were
-still running on this build. Their result is not in this record.
+Sign-off and own checks
+-----------------------
+
+.. code-block:: text
+
+   PASS  slack        63 of 63 items passed, 124 s
+   PASS  electrical   28 of 28 items passed, 121 s
+   OPEN  routing      4 of 5 items passed, 970 s
+   PASS  lvs          26 of 26 items passed, 1372 s
+   PASS  drc          3 of 3 items passed, 1418 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF OPEN gci_chip (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, levels, faults
+
+The sign-off command gives OPEN with only the routing ``tool:`` row, with the
+record of run 028 met (45,449 placed cells, cell area 917,638 um2, power 61.61 mW, setup +0.176
+ns, hold +0.049 ns). The own checks failed on two items, so ``make signoff``
+failed:
+
+- ``make antenna-strict`` finds 10 markers on 2 gates, at (1073.49, 662.98)
+  and (1073.49, 664.79) um, ratio 238.3 against 200 from Metal3 up. The
+  integration notes let a ratio up to 220 stand, and this is over it. The
+  gates have not been identified.
+- ``make mutant-equiv-core`` and ``make mutant-equiv-core-bad`` stopped
+  before their proof: sby reads the files from a folder of its own, and the
+  script named its folder relatively (``cells.v not found``). The runs that
+  passed had been given an absolute ``GCI_EQUIV_OUT``. Fixed by naming the
+  folder absolutely (see the commit after this record).
+
+Every other own check passed: ``make capture-timing`` (setup +5.214 ns, hold
++0.049 ns), the clock report, fill-check, top-layer, the netlist scan, BIST
+and fault simulations with and without SDF, the other mutant proofs and the
+hand-off. Release 2.0 is therefore not released from this run.

@@ -252,10 +252,10 @@ is written by ``signoff run signoff/gci_chip.toml --record`` (runs 012, 014,
      - 0 router
      -
    * - 030 clean make signoff with the hold mend and the guard recount
-     - GDS, timing report (sign-off running)
+     - GDS, whole sign-off (OPEN); own checks: antenna-strict, core mutant proof
      - +0.176
      - 0
      - +0.049
      - 0
-     - 0 router
-     -
+     - 0 router; 0 DRC; strict deck 10 markers
+     - 917,638 (cells)

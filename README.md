@@ -19,7 +19,7 @@ Releases are named by commit. The repository carries no release tags.
 |---|---|---|---|
 | 1.0 | `179b9f3` | 021 | `SIGNOFF OPEN`, open: routing (`tool:` row) |
 | 1.1 | `c83f37d` | 023, and run 024 uninterrupted from a clean clone of `0a7e193` | `SIGNOFF OPEN gci_chip (not signed off): 29 passed; open: routing` |
-| 2.0 | not yet released | clean runs 028 (commit `882bbf8`) and 029 (commit `7c84dd3`) | run 028: `SIGNOFF FAIL`, failed: slack (hold), record; run 029 stopped in the antenna closing stage |
+| 2.0 | not yet released | clean runs 028 (`882bbf8`), 029 (`7c84dd3`) and 030 (`445cfcb`) | run 030: `SIGNOFF OPEN`, open: routing (`tool:` row); own checks failed: strict antenna deck (2 gates), bin end mutant proof (folder name) |
 
 The chip is **not signed off**. The one open item of release 1.1 is the
 routing check's top layer, a `tool:` row in `tb/pending`. The command counts
@@ -83,12 +83,14 @@ every own check but `make capture-timing` (the same hold miss).
 Run 029, in a clean clone of commit `7c84dd3`, mended both data pins in
 its repair stage, and stopped in the antenna closing stage: the guard judged
 a count of near pins taken before its fourth round, whose repair had left no
-antenna net. Commit `445cfcb` counts them again after the last round. In
-run 030, a clean `make signoff` of that commit, the guard passed and `make
-timing-report` on the final database met setup (+0.176 ns) and hold (+0.049
-ns) in every mode at every corner. Its sign-off command and own checks had
-not ended at the time of this commit, and no other figure here comes from
-it.
+antenna net. Commit `445cfcb` counts them again after the last round. Run
+030, a clean `make signoff` of that commit, met setup (+0.176 ns) and hold
+(+0.049 ns) in every mode at every corner and gave `SIGNOFF OPEN gci_chip
+(not signed off): 29 passed; open: routing` with the record met (45,449
+placed cells, 917,638 um2, 61.61 mW). Two own checks failed, so it is not a
+release: the strict antenna deck found 2 gates at a ratio of 238.3 against
+200, and the bin end mutant proof stopped before proving on a relative
+folder name, which the following commit fixes.
 
 | figure | release 1.1 (run 024) | run 028 |
 |---|---|---|
@@ -294,11 +296,11 @@ CI runs `.ci/run`, which installs pytest and calls `make test`.
 The sign-off command's open checks are listed with their figures in
 `tb/pending`. Also open:
 
-- Release 2.0 is not released. Run 028, the one clean `make signoff` that
-  reached the sign-off command, failed on hold (-0.061 ns, result memory A
-  data pin) and on the record, and run 029 stopped in the antenna closing
-  stage. The delay cells that mend the hold miss and the guard's new count
-  have not yet been through a whole run.
+- Release 2.0 is not released. Run 030 gives `SIGNOFF OPEN` with only the
+  routing `tool:` row, but the strict antenna deck finds 2 gates at (1073.49,
+  662.98) and (1073.49, 664.79) um at a ratio of 238.3 against 200, and the
+  bin end mutant proof stopped there on a relative folder name (fixed after
+  run 030, not yet rerun in a whole run).
 - The repair stages' hold repair (`repair_timing -hold`) judges the nets'
   placement estimates, not the routed parasitics that the stage has read, so
   its closing figures (+0.050 ns) do not show the routed hold. The delay
