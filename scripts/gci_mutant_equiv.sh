@@ -23,6 +23,8 @@ while [ $# -gt 0 ]; do
 done
 
 out=${GCI_EQUIV_OUT:-build/mutant_equiv}/$mutant
+# Name the folder absolutely, since sby reads the files from a folder of its own
+out=$(realpath -m "$out")
 time_limit=${GCI_EQUIV_TIMEOUT:-600}
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 
