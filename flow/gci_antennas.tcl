@@ -10,6 +10,66 @@ proc count_router_markers {drc_report} {
   return $markers
 }
 
+# Put a diode beside each macro and pad input whose net has none, and return how many were put in
+# The SRAM and pad abstracts carry no gate area, so neither the router's antenna check nor sign-off sees a long wire
+# into them. Clock pins, pins on a port's net, tied pins and pins on a net that already has a diode are left alone.
+# The diodes are placed at the pin and left for the caller to legalise. A buffer that a later repair puts at such a
+# pin takes the pin onto a new net, and the diode stays behind on the old one: run 030's strict deck read a ratio of
+# 238.3 against 200 at the enable of a sample bank whose pin a hold buffer had taken over, most of it on the
+# memory's own Metal2 inside its outline, and nine more memory inputs had lost their diode the same way. So the
+# repair stages call this again after their edits, with a name prefix of their own.
+proc place_macro_input_diodes {block prefix} {
+  set diode_master [[ord::get_db] findMaster $::antenna_cell]
+  set diode_pin [lindex [lmap mterm [$diode_master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} continue
+    $mterm getName
+  }] 0]
+  # Nets that already had a diode are left alone; the diodes put in here do not count, so every pin of a net that
+  # had none gets one
+  set guarded [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $::antenna_cell} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+          dict set guarded [[$iterm getNet] getName] 1
+        }
+      }
+    }
+  }
+  set diodes 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && ![$master isPad]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isInputSignal] || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      if {[string match $::macro_diode_pin_pattern [[$iterm getMTerm] getName]] || [llength [$net getBTerms]] > 0} {
+        continue
+      }
+      set skip [dict exists $guarded [$net getName]]
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal] && [string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} {
+          set skip 1
+        }
+      }
+      if {$skip} {
+        continue
+      }
+      set diode [odb::dbInst_create $block $diode_master $prefix$diodes]
+      [$diode findITerm $diode_pin] connect $net
+      set box [$iterm getBBox]
+      $diode setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+      $diode setPlacementStatus PLACED
+      incr diodes
+    }
+  }
+  return $diodes
+}
+
 # Fraction of the cumulative limit from which a pin gets a diode
 # OpenROAD's antenna check and the kit's deck, made stricter as the integration notes describe, count the same wire
 # about 1% apart: run 021's deck read 200.6 to 201.0 against 200 on three inputs that OpenROAD counted at 198.4 to

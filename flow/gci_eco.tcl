@@ -350,6 +350,10 @@ foreach endpoint $short_endpoints {
   incr hold_mends
 }
 puts "GCI: $hold_mends delay cells at endpoints under the hold margin"
+
+# Give each macro and pad input that a new buffer took over a diode of its own
+set macro_diodes [place_macro_input_diodes $block macro_diode_${eco_pass}_]
+puts "GCI: $macro_diodes diodes beside macro and pad inputs on new nets"
 detailed_placement
 report_slack repaired
 

@@ -32,45 +32,8 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 }
 
 # Put a diode beside every macro and pad input that the core drives
-# The SRAM and pad abstracts carry no gate area, so neither the router's antenna check nor sign-off sees a long wire
-# into them. Clock pins and tied pins are left alone.
 set block [ord::get_db_block]
-set diode_master [[ord::get_db] findMaster $antenna_cell]
-set diode_pin [lindex [lmap mterm [$diode_master getMTerms] {
-  if {[$mterm getSigType] ne "SIGNAL"} continue
-  $mterm getName
-}] 0]
-set diodes 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![$master isBlock] && ![$master isPad]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || ![$iterm isInputSignal] || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
-      continue
-    }
-    if {[string match $macro_diode_pin_pattern [[$iterm getMTerm] getName]] || [llength [$net getBTerms]] > 0} {
-      continue
-    }
-    set tied 0
-    foreach other [$net getITerms] {
-      if {[$other isOutputSignal] && [string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} {
-        set tied 1
-      }
-    }
-    if {$tied} {
-      continue
-    }
-    set diode [odb::dbInst_create $block $diode_master macro_diode_$diodes]
-    [$diode findITerm $diode_pin] connect $net
-    set box [$iterm getBBox]
-    $diode setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-    $diode setPlacementStatus PLACED
-    incr diodes
-  }
-}
+set diodes [place_macro_input_diodes $block macro_diode_]
 detailed_placement
 check_placement
 global_connect
