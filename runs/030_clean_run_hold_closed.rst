@@ -59,8 +59,18 @@ failed:
 
 - ``make antenna-strict`` finds 10 markers on 2 gates, at (1073.49, 662.98)
   and (1073.49, 664.79) um, ratio 238.3 against 200 from Metal3 up. The
-  integration notes let a ratio up to 220 stand, and this is over it. The
-  gates have not been identified.
+  integration notes let a ratio up to 220 stand, and this is over it.
+  After the run, the gates were found inside the outline of sample bank 5's
+  memory, beside its enable ``A_MEN``, whose net (``net8463``) a hold buffer
+  of the repair (``hold8464``) drives with no diode: the route stage's diode
+  stayed on the buffer's input net. The deck's figures for the gates give a
+  Metal2 ratio of 178.4 and no diode, and the top-level wire on that net is
+  about 24 um of Metal2, so most of the ratio is the memory's own wiring.
+  Nine more memory inputs had lost their diode the same way (seven to hold
+  buffers and delay cells at result memory data inputs, two to fanout
+  buffers at BIST data inputs); their ratios stayed under the limit. The
+  commit after this record gives each such pin a diode again in the repair
+  stages.
 - ``make mutant-equiv-core`` and ``make mutant-equiv-core-bad`` stopped
   before their proof: sby reads the files from a folder of its own, and the
   script named its folder relatively (``cells.v not found``). The runs that
