@@ -13,11 +13,10 @@ proc count_router_markers {drc_report} {
 # Put a diode beside each macro and pad input whose net has none, and return how many were put in
 # The SRAM and pad abstracts carry no gate area, so neither the router's antenna check nor sign-off sees a long wire
 # into them. Clock pins, pins on a port's net, tied pins and pins on a net that already has a diode are left alone.
-# The diodes are placed at the pin and left for the caller to legalise. A buffer that a later repair puts at such a
-# pin takes the pin onto a new net, and the diode stays behind on the old one: run 030's strict deck read a ratio of
-# 238.3 against 200 at the enable of a sample bank whose pin a hold buffer had taken over, most of it on the
-# memory's own Metal2 inside its outline, and nine more memory inputs had lost their diode the same way. So the
-# repair stages call this again after their edits, with a name prefix of their own.
+# The diodes are placed at the pin and left for the caller to legalise, which puts them in the first rows outside
+# the memory's halo, 25 to 55 um from the pin. A buffer that a later repair puts at such a pin takes the pin onto a
+# new net, and the diode stays behind on the old one: in run 030, ten memory inputs had lost their diode so. The
+# repair stages therefore move those diodes back, and call this for the pins left, with a name prefix of their own.
 proc place_macro_input_diodes {block prefix} {
   set diode_master [[ord::get_db] findMaster $::antenna_cell]
   set diode_pin [lindex [lmap mterm [$diode_master getMTerms] {
@@ -38,27 +37,11 @@ proc place_macro_input_diodes {block prefix} {
   }
   set diodes 0
   foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {![$master isBlock] && ![$master isPad]} {
-      continue
-    }
     foreach iterm [$inst getITerms] {
+      if {![macro_input_needs_diode $iterm] || [dict exists $guarded [[$iterm getNet] getName]]} {
+        continue
+      }
       set net [$iterm getNet]
-      if {$net eq "NULL" || ![$iterm isInputSignal] || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
-        continue
-      }
-      if {[string match $::macro_diode_pin_pattern [[$iterm getMTerm] getName]] || [llength [$net getBTerms]] > 0} {
-        continue
-      }
-      set skip [dict exists $guarded [$net getName]]
-      foreach other [$net getITerms] {
-        if {[$other isOutputSignal] && [string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} {
-          set skip 1
-        }
-      }
-      if {$skip} {
-        continue
-      }
       set diode [odb::dbInst_create $block $diode_master $prefix$diodes]
       [$diode findITerm $diode_pin] connect $net
       set box [$iterm getBBox]
@@ -68,6 +51,106 @@ proc place_macro_input_diodes {block prefix} {
     }
   }
   return $diodes
+}
+
+# Return whether an instance terminal is a macro or pad input that the core drives and that needs a diode
+proc macro_input_needs_diode {iterm} {
+  set master [[$iterm getInst] getMaster]
+  if {![$master isBlock] && ![$master isPad]} {
+    return 0
+  }
+  set net [$iterm getNet]
+  if {$net eq "NULL" || ![$iterm isInputSignal] || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+    return 0
+  }
+  if {[string match $::macro_diode_pin_pattern [[$iterm getMTerm] getName]] || [llength [$net getBTerms]] > 0} {
+    return 0
+  }
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal] && [string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Give each macro and pad input that a repair's new buffer took over the diode that it left behind
+# The route stage's diode of such a pin stays near it on the net that now ends at the buffer's input, where the
+# router's own antenna check covers the buffer. So each such pin first takes back the nearest route-stage diode
+# within reach whose net no longer holds a macro or pad input, and only the pins left get a new one, which the
+# legaliser may put further off where the rows beside the memory are full. Returns the count and the nets whose
+# pins changed.
+proc move_macro_input_diodes {block reach_um} {
+  set reach [ord::microns_to_dbu $reach_um]
+  set loose {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::antenna_cell || ![string match macro_diode_* [$inst getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} {
+        continue
+      }
+      set serves 0
+      foreach other [$net getITerms] {
+        if {[macro_input_needs_diode $other]} {
+          set serves 1
+        }
+      }
+      if {!$serves} {
+        lappend loose $iterm
+      }
+    }
+  }
+  set moved 0
+  set nets {}
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {![macro_input_needs_diode $iterm]} {
+        continue
+      }
+      set net [$iterm getNet]
+      set guarded 0
+      foreach other [$net getITerms] {
+        if {[[[$other getInst] getMaster] getName] eq $::antenna_cell} {
+          set guarded 1
+        }
+      }
+      if {$guarded} {
+        continue
+      }
+      set box [$iterm getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set best -1
+      set best_distance $reach
+      set index 0
+      foreach diode_iterm $loose {
+        set diode_box [[$diode_iterm getInst] getBBox]
+        set distance [expr {abs(([$diode_box xMin] + [$diode_box xMax]) / 2 - $x) \
+          + abs(([$diode_box yMin] + [$diode_box yMax]) / 2 - $y)}]
+        if {$distance <= $best_distance} {
+          set best $index
+          set best_distance $distance
+        }
+        incr index
+      }
+      if {$best < 0} {
+        continue
+      }
+      set diode_iterm [lindex $loose $best]
+      set loose [lreplace $loose $best $best]
+      set old_net [$diode_iterm getNet]
+      $diode_iterm disconnect
+      $diode_iterm connect $net
+      lappend nets $old_net $net
+      puts "GCI: [[$diode_iterm getInst] getName] moved from [$old_net getName] to [$net getName] at\
+        [[$iterm getInst] getName]/[[$iterm getMTerm] getName], [format %.1f [ord::dbu_to_microns $best_distance]] um away"
+      incr moved
+    }
+  }
+  return [list $moved $nets]
 }
 
 # Fraction of the cumulative limit from which a pin gets a diode

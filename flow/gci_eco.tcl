@@ -351,9 +351,14 @@ foreach endpoint $short_endpoints {
 }
 puts "GCI: $hold_mends delay cells at endpoints under the hold margin"
 
-# Give each macro and pad input that a new buffer took over a diode of its own
+# Give each macro and pad input that a new buffer took over a diode of its own: the one it left behind where that
+# lies within 60 um (the route stage legalised them 25 to 55 um from their pins), else a new one
+lassign [move_macro_input_diodes $block 60] moved_diodes moved_diode_nets
+foreach net $moved_diode_nets {
+  dict set touched [$net getName] $net
+}
 set macro_diodes [place_macro_input_diodes $block macro_diode_${eco_pass}_]
-puts "GCI: $macro_diodes diodes beside macro and pad inputs on new nets"
+puts "GCI: $moved_diodes diodes moved to macro and pad inputs on new nets, $macro_diodes new ones placed"
 detailed_placement
 report_slack repaired
 
