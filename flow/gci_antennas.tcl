@@ -159,6 +159,43 @@ proc move_macro_input_diodes {block reach_um} {
 # 199.6. Run 022 gave every pin within 5% of its cumulative limit a diode, and the strict deck then found none.
 set margin_diode_fraction 0.95
 
+# Cumulative antenna ratio that each macro and pad input already carries inside the macro, from ANTENNAMAXAREACAR in
+# its LEF, as a dict of MASTER/PIN to ratio
+# OpenROAD's check counts a pin's gate area from the LEF but leaves out the macro's own wiring to that gate, which the
+# kit's deck reads in the GDS. Run 031's strict deck read 222.7 from Metal1 to Metal3 on bank 5's BIST address bit 0,
+# where OpenROAD counted 173.2: the difference is the 49.2 that the memory's LEF gives the pin as ANTENNAMAXAREACAR
+# (9.70 um2 of its own Metal2 over a gate of 0.20 um2), and the route stage's diode was joined only on Metal4.
+proc macro_internal_ratios {} {
+  set ratios [dict create]
+  foreach lef [concat $::sram_lefs $::pad_lefs] {
+    set handle [open $lef]
+    set macro ""
+    set pin ""
+    while {[gets $handle line] >= 0} {
+      if {[regexp {^\s*MACRO\s+(\S+)} $line -> macro]} {
+        continue
+      }
+      if {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
+        continue
+      }
+      if {$macro ne "" && $pin ne "" && [regexp {^\s*ANTENNAMAXAREACAR\s+(\S+)\s+LAYER} $line -> value]} {
+        set key $macro/$pin
+        if {![dict exists $ratios $key] || [dict get $ratios $key] < $value} {
+          dict set ratios $key $value
+        }
+      }
+    }
+    close $handle
+  }
+  if {[dict size $ratios] == 0} {
+    error "GCI: no ANTENNAMAXAREACAR found in the macro and pad LEFs"
+  }
+  return $ratios
+}
+
+# A macro input's count adds the ratio inside the macro
+set macro_internal_ratio [macro_internal_ratios]
+
 # Return the pins whose cumulative antenna ratio lies at or above the fraction of their limit, as a dict of pin name
 # to {net layer ratio limit}, from check_antennas -verbose
 proc near_antenna_pins {report fraction} {
@@ -169,13 +206,16 @@ proc near_antenna_pins {report fraction} {
   set net ""
   set layer ""
   set ratio ""
+  set internal 0
   set lines 0
   while {[gets $handle line] >= 0} {
     incr lines
     if {[regexp {^Net:\s+(\S+)} $line -> net]} {
       continue
     }
-    if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} {
+    if {[regexp {^\s*Pin:\s+(\S+)\s+\((\S+)\)} $line -> pin master]} {
+      set key $master/[lindex [split $pin /] end]
+      set internal [expr {[dict exists $::macro_internal_ratio $key] ? [dict get $::macro_internal_ratio $key] : 0}]
       continue
     }
     if {[regexp {^\s*Layer:\s+(\S+)} $line -> layer]} {
@@ -183,7 +223,7 @@ proc near_antenna_pins {report fraction} {
       continue
     }
     if {[regexp {Cumulative area ratio:\s+(\S+)} $line -> value]} {
-      set ratio $value
+      set ratio [expr {$value + $internal}]
       continue
     }
     if {$ratio ne "" && [regexp {Required ratio:\s+(\S+) \(Cumulative area\)} $line -> limit]} {
@@ -279,11 +319,17 @@ proc repair_routed_antennas {label tag antenna_report drc_report} {
     set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
     set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
 
-    # Nearest filler cell in this row or the two rows on either side
+    # Nearest filler cell in this row or the two rows on either side, or for a macro or pad input, whose pin lies
+    # across the macro's halo from the rows, in any row within the reach of the route stage's macro diodes
     set best ""
     set best_distance $reach
+    set master [[$iterm getInst] getMaster]
+    set macro_pin [expr {[$master isBlock] || [$master isPad]}]
+    if {$macro_pin} {
+      set best_distance [ord::microns_to_dbu $::macro_diode_reach]
+    }
     dict for {y row_sites} $sites {
-      if {abs($y + $row_height / 2 - $pin_y) > 2 * $row_height + $row_height / 2} {
+      if {!$macro_pin && abs($y + $row_height / 2 - $pin_y) > 2 * $row_height + $row_height / 2} {
         continue
       }
       foreach site $row_sites {

@@ -352,8 +352,8 @@ foreach endpoint $short_endpoints {
 puts "GCI: $hold_mends delay cells at endpoints under the hold margin"
 
 # Give each macro and pad input that a new buffer took over a diode of its own: the one it left behind where that
-# lies within 60 um (the route stage legalised them 25 to 55 um from their pins), else a new one
-lassign [move_macro_input_diodes $block 60] moved_diodes moved_diode_nets
+# lies within reach, else a new one
+lassign [move_macro_input_diodes $block $macro_diode_reach] moved_diodes moved_diode_nets
 foreach net $moved_diode_nets {
   dict set touched [$net getName] $net
 }

@@ -180,6 +180,8 @@ set antenna_iterations 3
 set antenna_ratio_margin 30
 set antenna_clearance 30.0
 set antenna_swap_reach 15.0
+# Reach of a macro or pad input's diode: the route stage legalises them 25 to 55 um from their pins, across the halo
+set macro_diode_reach 60.0
 set macro_diode_pin_pattern {*CLK*}
 set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
 set fill_cells {sg13g2_fill_2 sg13g2_fill_1}
