@@ -60,17 +60,21 @@ failed:
 - ``make antenna-strict`` finds 10 markers on 2 gates, at (1073.49, 662.98)
   and (1073.49, 664.79) um, ratio 238.3 against 200 from Metal3 up. The
   integration notes let a ratio up to 220 stand, and this is over it.
-  After the run, the gates were found inside the outline of sample bank 5's
-  memory, beside its enable ``A_MEN``, whose net (``net8463``) a hold buffer
-  of the repair (``hold8464``) drives with no diode: the route stage's diode
-  stayed on the buffer's input net. The deck's figures for the gates give a
-  Metal2 ratio of 178.4 and no diode, and the top-level wire on that net is
-  about 24 um of Metal2, so most of the ratio is the memory's own wiring.
-  Nine more memory inputs had lost their diode the same way (seven to hold
-  buffers and delay cells at result memory data inputs, two to fanout
-  buffers at BIST data inputs); their ratios stayed under the limit. The
-  commit after this record gives each such pin a diode again in the repair
-  stages.
+  After the run, the gates were traced in the GDS (klayout's netlist
+  extraction through Metal3, clipped around them) to sample bank 5's BIST
+  address input ``A_BIST_ADDR[0]`` (``net5162``). From the pin, the net runs
+  81 um on Metal1 and about 120 um on Metal2 before it climbs, and its
+  route-stage diode is joined only through Metal4 and Metal5. OpenROAD
+  counts 129.8 on Metal2 and 173.2 from Metal1 to Metal3 there; the deck
+  reads 178.4 and 222.7, and the difference is the memory's own wiring to
+  the gate, 9.70 um2 of Metal2 that its LEF gives the pin as
+  ``ANTENNAPARTIALMETALAREA`` (``ANTENNAMAXAREACAR`` 49.2), which OpenROAD's
+  count leaves out. Run 031 gave the same figures on the same piece.
+  A first reading put the gates on bank 5's enable ``A_MEN``, whose net a
+  hold buffer had taken over with no diode; that was wrong, but it found a
+  fault of its own: ten memory inputs had lost their diode to a repair's
+  buffer (three hold buffers, five delay cells, two fanout buffers), and
+  the commits after this record give them back.
 - ``make mutant-equiv-core`` and ``make mutant-equiv-core-bad`` stopped
   before their proof: sby reads the files from a folder of its own, and the
   script named its folder relatively (``cells.v not found``). The runs that
