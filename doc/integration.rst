@@ -151,7 +151,7 @@ This table is generated from the final database
 (``build/gci_chip/6_final.odb``) by ``scripts/gci_pad_map.py``, which also
 checks it against the pad instances of the RTL top. Run ``make pad-map`` to
 regenerate it. Bond-pad centres are in um from the southwest corner of the
-2,697 um by 2,697 um die.
+2,667 um by 2,667 um die.
 
 .. list-table::
    :header-rows: 1
@@ -169,503 +169,503 @@ regenerate it. Bond-pad centres are in um from the southwest corner of the
      - ``sg13g2_IOPadIOVdd``
      - ``IOVDD``
      - I/O supply
-     - 387.0, 2592.0
+     - 385.0, 2562.0
    * - north
      - 2
      - ``u_pad_vdd_north_0``
      - ``sg13g2_IOPadVdd``
      - ``VDD``
      - core supply
-     - 494.0, 2592.0
+     - 491.0, 2562.0
    * - north
      - 3
      - ``u_pad_link_data_0``
      - ``sg13g2_IOPadIn``
      - ``link_data[0]``
      - input
-     - 601.0, 2592.0
+     - 596.0, 2562.0
    * - north
      - 4
      - ``u_pad_link_data_1``
      - ``sg13g2_IOPadIn``
      - ``link_data[1]``
      - input
-     - 707.0, 2592.0
+     - 701.0, 2562.0
    * - north
      - 5
      - ``u_pad_link_data_2``
      - ``sg13g2_IOPadIn``
      - ``link_data[2]``
      - input
-     - 814.0, 2592.0
+     - 807.0, 2562.0
    * - north
      - 6
      - ``u_pad_link_data_3``
      - ``sg13g2_IOPadIn``
      - ``link_data[3]``
      - input
-     - 921.0, 2592.0
+     - 912.0, 2562.0
    * - north
      - 7
      - ``u_pad_vss_north_0``
      - ``sg13g2_IOPadVss``
      - ``VSS``
      - core ground
-     - 1028.0, 2592.0
+     - 1017.0, 2562.0
    * - north
      - 8
      - ``u_pad_iovss_north_0``
      - ``sg13g2_IOPadIOVss``
      - ``IOVSS``
      - I/O ground
-     - 1135.0, 2592.0
+     - 1123.0, 2562.0
    * - north
      - 9
      - ``u_pad_link_data_4``
      - ``sg13g2_IOPadIn``
      - ``link_data[4]``
      - input
-     - 1242.0, 2592.0
+     - 1228.0, 2562.0
    * - north
      - 10
      - ``u_pad_link_data_5``
      - ``sg13g2_IOPadIn``
      - ``link_data[5]``
      - input
-     - 1349.0, 2592.0
+     - 1334.0, 2562.0
    * - north
      - 11
      - ``u_pad_link_data_6``
      - ``sg13g2_IOPadIn``
      - ``link_data[6]``
      - input
-     - 1455.0, 2592.0
+     - 1439.0, 2562.0
    * - north
      - 12
      - ``u_pad_link_data_7``
      - ``sg13g2_IOPadIn``
      - ``link_data[7]``
      - input
-     - 1562.0, 2592.0
+     - 1544.0, 2562.0
    * - north
      - 13
      - ``u_pad_iovdd_north_1``
      - ``sg13g2_IOPadIOVdd``
      - ``IOVDD``
      - I/O supply
-     - 1669.0, 2592.0
+     - 1650.0, 2562.0
    * - north
      - 14
      - ``u_pad_vdd_north_1``
      - ``sg13g2_IOPadVdd``
      - ``VDD``
      - core supply
-     - 1776.0, 2592.0
+     - 1755.0, 2562.0
    * - north
      - 15
      - ``u_pad_link_valid``
      - ``sg13g2_IOPadIn``
      - ``link_valid``
      - input
-     - 1883.0, 2592.0
+     - 1860.0, 2562.0
    * - north
      - 16
      - ``u_pad_link_frame``
      - ``sg13g2_IOPadIn``
      - ``link_frame``
      - input
-     - 1990.0, 2592.0
+     - 1966.0, 2562.0
    * - north
      - 17
      - ``u_pad_link_strobe``
      - ``sg13g2_IOPadIn``
      - ``link_strobe``
      - input
-     - 2096.0, 2592.0
+     - 2071.0, 2562.0
    * - north
      - 18
      - ``u_pad_vss_north_1``
      - ``sg13g2_IOPadVss``
      - ``VSS``
      - core ground
-     - 2203.0, 2592.0
+     - 2176.0, 2562.0
    * - north
      - 19
      - ``u_pad_iovss_north_1``
      - ``sg13g2_IOPadIOVss``
      - ``IOVSS``
      - I/O ground
-     - 2310.0, 2592.0
+     - 2282.0, 2562.0
    * - east
      - 1
      - ``u_pad_iovss_east_0``
      - ``sg13g2_IOPadIOVss``
      - ``IOVSS``
      - I/O ground
-     - 2592.0, 382.0
+     - 2562.0, 380.0
    * - east
      - 2
      - ``u_pad_vss_east_0``
      - ``sg13g2_IOPadVss``
      - ``VSS``
      - core ground
-     - 2592.0, 484.0
+     - 2562.0, 481.0
    * - east
      - 3
      - ``u_pad_out_data_0``
      - ``sg13g2_IOPadOut16mA``
      - ``out_data[0]``
      - output
-     - 2592.0, 585.0
+     - 2562.0, 581.0
    * - east
      - 4
      - ``u_pad_out_data_1``
      - ``sg13g2_IOPadOut16mA``
      - ``out_data[1]``
      - output
-     - 2592.0, 687.0
+     - 2562.0, 681.0
    * - east
      - 5
      - ``u_pad_out_data_2``
      - ``sg13g2_IOPadOut16mA``
      - ``out_data[2]``
      - output
-     - 2592.0, 789.0
+     - 2562.0, 782.0
    * - east
      - 6
      - ``u_pad_out_data_3``
      - ``sg13g2_IOPadOut16mA``
      - ``out_data[3]``
      - output
-     - 2592.0, 891.0
+     - 2562.0, 882.0
    * - east
      - 7
      - ``u_pad_vdd_east_0``
      - ``sg13g2_IOPadVdd``
      - ``VDD``
      - core supply
-     - 2592.0, 992.0
+     - 2562.0, 982.0
    * - east
      - 8
      - ``u_pad_iovdd_east_0``
      - ``sg13g2_IOPadIOVdd``
      - ``IOVDD``
      - I/O supply
-     - 2592.0, 1094.0
+     - 2562.0, 1083.0
    * - east
      - 9
      - ``u_pad_out_data_4``
      - ``sg13g2_IOPadOut16mA``
      - ``out_data[4]``
      - output
-     - 2592.0, 1196.0
+     - 2562.0, 1183.0
    * - east
      - 10
      - ``u_pad_out_data_5``
      - ``sg13g2_IOPadOut16mA``
      - ``out_data[5]``
      - output
-     - 2592.0, 1298.0
+     - 2562.0, 1283.0
    * - east
      - 11
      - ``u_pad_out_data_6``
      - ``sg13g2_IOPadOut16mA``
      - ``out_data[6]``
      - output
-     - 2592.0, 1399.0
+     - 2562.0, 1384.0
    * - east
      - 12
      - ``u_pad_out_data_7``
      - ``sg13g2_IOPadOut16mA``
      - ``out_data[7]``
      - output
-     - 2592.0, 1501.0
+     - 2562.0, 1484.0
    * - east
      - 13
      - ``u_pad_iovss_east_1``
      - ``sg13g2_IOPadIOVss``
      - ``IOVSS``
      - I/O ground
-     - 2592.0, 1603.0
+     - 2562.0, 1584.0
    * - east
      - 14
      - ``u_pad_vss_east_1``
      - ``sg13g2_IOPadVss``
      - ``VSS``
      - core ground
-     - 2592.0, 1705.0
+     - 2562.0, 1685.0
    * - east
      - 15
      - ``u_pad_out_valid``
      - ``sg13g2_IOPadOut16mA``
      - ``out_valid``
      - output
-     - 2592.0, 1806.0
+     - 2562.0, 1785.0
    * - east
      - 16
      - ``u_pad_out_last``
      - ``sg13g2_IOPadOut16mA``
      - ``out_last``
      - output
-     - 2592.0, 1908.0
+     - 2562.0, 1885.0
    * - east
      - 17
      - ``u_pad_out_ready``
      - ``sg13g2_IOPadIn``
      - ``out_ready``
      - input
-     - 2592.0, 2010.0
+     - 2562.0, 1986.0
    * - east
      - 18
      - ``u_pad_out_irq``
      - ``sg13g2_IOPadOut16mA``
      - ``out_irq``
      - output
-     - 2592.0, 2112.0
+     - 2562.0, 2086.0
    * - east
      - 19
      - ``u_pad_vdd_east_1``
      - ``sg13g2_IOPadVdd``
      - ``VDD``
      - core supply
-     - 2592.0, 2213.0
+     - 2562.0, 2186.0
    * - east
      - 20
      - ``u_pad_iovdd_east_1``
      - ``sg13g2_IOPadIOVdd``
      - ``IOVDD``
      - I/O supply
-     - 2592.0, 2315.0
+     - 2562.0, 2287.0
    * - south
      - 1
      - ``u_pad_iovdd_south_0``
      - ``sg13g2_IOPadIOVdd``
      - ``IOVDD``
      - I/O supply
-     - 474.0, 105.0
+     - 472.0, 105.0
    * - south
      - 2
      - ``u_pad_vdd_south_0``
      - ``sg13g2_IOPadVdd``
      - ``VDD``
      - core supply
-     - 669.0, 105.0
+     - 663.0, 105.0
    * - south
      - 3
      - ``u_pad_iovss_south_0``
      - ``sg13g2_IOPadIOVss``
      - ``IOVSS``
      - I/O ground
-     - 863.0, 105.0
+     - 855.0, 105.0
    * - south
      - 4
      - ``u_pad_vss_south_0``
      - ``sg13g2_IOPadVss``
      - ``VSS``
      - core ground
-     - 1057.0, 105.0
+     - 1046.0, 105.0
    * - south
      - 5
      - ``u_pad_iovdd_south_1``
      - ``sg13g2_IOPadIOVdd``
      - ``IOVDD``
      - I/O supply
-     - 1251.0, 105.0
+     - 1238.0, 105.0
    * - south
      - 6
      - ``u_pad_iovss_south_1``
      - ``sg13g2_IOPadIOVss``
      - ``IOVSS``
      - I/O ground
-     - 1446.0, 105.0
+     - 1429.0, 105.0
    * - south
      - 7
      - ``u_pad_vdd_south_1``
      - ``sg13g2_IOPadVdd``
      - ``VDD``
      - core supply
-     - 1640.0, 105.0
+     - 1621.0, 105.0
    * - south
      - 8
      - ``u_pad_iovdd_south_2``
      - ``sg13g2_IOPadIOVdd``
      - ``IOVDD``
      - I/O supply
-     - 1834.0, 105.0
+     - 1812.0, 105.0
    * - south
      - 9
      - ``u_pad_vss_south_1``
      - ``sg13g2_IOPadVss``
      - ``VSS``
      - core ground
-     - 2028.0, 105.0
+     - 2004.0, 105.0
    * - south
      - 10
      - ``u_pad_iovss_south_2``
      - ``sg13g2_IOPadIOVss``
      - ``IOVSS``
      - I/O ground
-     - 2223.0, 105.0
+     - 2195.0, 105.0
    * - west
      - 1
      - ``u_pad_clk``
      - ``sg13g2_IOPadIn``
      - ``clk``
      - input
-     - 105.0, 369.0
+     - 105.0, 368.0
    * - west
      - 2
      - ``u_pad_rst_n``
      - ``sg13g2_IOPadIn``
      - ``rst_n``
      - input
-     - 105.0, 458.0
+     - 105.0, 456.0
    * - west
      - 3
      - ``u_pad_ring_clk``
      - ``sg13g2_IOPadIn``
      - ``ring_clk``
      - input
-     - 105.0, 547.0
+     - 105.0, 543.0
    * - west
      - 4
      - ``u_pad_ring_sdi``
      - ``sg13g2_IOPadIn``
      - ``ring_sdi``
      - input
-     - 105.0, 636.0
+     - 105.0, 631.0
    * - west
      - 5
      - ``u_pad_ring_load``
      - ``sg13g2_IOPadIn``
      - ``ring_load``
      - input
-     - 105.0, 725.0
+     - 105.0, 719.0
    * - west
      - 6
      - ``u_pad_ring_sdo``
      - ``sg13g2_IOPadOut16mA``
      - ``ring_sdo``
      - output
-     - 105.0, 814.0
+     - 105.0, 807.0
    * - west
      - 7
      - ``u_pad_iovdd_west_0``
      - ``sg13g2_IOPadIOVdd``
      - ``IOVDD``
      - I/O supply
-     - 105.0, 903.0
+     - 105.0, 895.0
    * - west
      - 8
      - ``u_pad_tap_tck``
      - ``sg13g2_IOPadIn``
      - ``tap_tck``
      - input
-     - 105.0, 992.0
+     - 105.0, 982.0
    * - west
      - 9
      - ``u_pad_tap_tms``
      - ``sg13g2_IOPadIn``
      - ``tap_tms``
      - input
-     - 105.0, 1081.0
+     - 105.0, 1070.0
    * - west
      - 10
      - ``u_pad_tap_tdi``
      - ``sg13g2_IOPadIn``
      - ``tap_tdi``
      - input
-     - 105.0, 1170.0
+     - 105.0, 1158.0
    * - west
      - 11
      - ``u_pad_tap_trst_n``
      - ``sg13g2_IOPadIn``
      - ``tap_trst_n``
      - input
-     - 105.0, 1259.0
+     - 105.0, 1246.0
    * - west
      - 12
      - ``u_pad_tap_tdo``
      - ``sg13g2_IOPadTriOut16mA``
      - ``tap_tdo``
      - tri-state output
-     - 105.0, 1349.0
+     - 105.0, 1334.0
    * - west
      - 13
      - ``u_pad_iovss_west_0``
      - ``sg13g2_IOPadIOVss``
      - ``IOVSS``
      - I/O ground
-     - 105.0, 1438.0
+     - 105.0, 1421.0
    * - west
      - 14
      - ``u_pad_scan_en``
      - ``sg13g2_IOPadIn``
      - ``scan_en``
      - input
-     - 105.0, 1527.0
+     - 105.0, 1509.0
    * - west
      - 15
      - ``u_pad_scan_mode``
      - ``sg13g2_IOPadIn``
      - ``scan_mode``
      - input
-     - 105.0, 1616.0
+     - 105.0, 1597.0
    * - west
      - 16
      - ``u_pad_scan_in_0``
      - ``sg13g2_IOPadIn``
      - ``scan_in[0]``
      - input
-     - 105.0, 1705.0
+     - 105.0, 1685.0
    * - west
      - 17
      - ``u_pad_scan_in_1``
      - ``sg13g2_IOPadIn``
      - ``scan_in[1]``
      - input
-     - 105.0, 1794.0
+     - 105.0, 1772.0
    * - west
      - 18
      - ``u_pad_scan_in_2``
      - ``sg13g2_IOPadIn``
      - ``scan_in[2]``
      - input
-     - 105.0, 1883.0
+     - 105.0, 1860.0
    * - west
      - 19
      - ``u_pad_scan_in_3``
      - ``sg13g2_IOPadIn``
      - ``scan_in[3]``
      - input
-     - 105.0, 1972.0
+     - 105.0, 1948.0
    * - west
      - 20
      - ``u_pad_scan_out_0``
      - ``sg13g2_IOPadOut16mA``
      - ``scan_out[0]``
      - output
-     - 105.0, 2061.0
+     - 105.0, 2036.0
    * - west
      - 21
      - ``u_pad_scan_out_1``
      - ``sg13g2_IOPadOut16mA``
      - ``scan_out[1]``
      - output
-     - 105.0, 2150.0
+     - 105.0, 2124.0
    * - west
      - 22
      - ``u_pad_scan_out_2``
      - ``sg13g2_IOPadOut16mA``
      - ``scan_out[2]``
      - output
-     - 105.0, 2239.0
+     - 105.0, 2211.0
    * - west
      - 23
      - ``u_pad_scan_out_3``
      - ``sg13g2_IOPadOut16mA``
      - ``scan_out[3]``
      - output
-     - 105.0, 2328.0
+     - 105.0, 2299.0
 
 .. pad map end
