@@ -259,3 +259,19 @@ is written by ``signoff run signoff/gci_chip.toml --record`` (runs 012, 014,
      - 0
      - 0 router; 0 DRC; strict deck 10 markers
      - 917,638 (cells)
+   * - 031 clean make signoff with diodes given back to memory inputs
+     - GDS, whole sign-off (OPEN); own check: antenna-strict
+     - +0.070
+     - 0
+     - +0.049
+     - 0
+     - 0 router; 0 DRC; strict deck 10 markers
+     - 917,805 (cells)
+   * - 032 clean make signoff with left-behind diodes moved back, stopped
+     - route stage (stopped: run 031's cause found, same route)
+     -
+     -
+     -
+     -
+     -
+     -
