@@ -19,7 +19,7 @@ Releases are named by commit. The repository carries no release tags.
 |---|---|---|---|
 | 1.0 | `179b9f3` | 021 | `SIGNOFF OPEN`, open: routing (`tool:` row) |
 | 1.1 | `c83f37d` | 023, and run 024 uninterrupted from a clean clone of `0a7e193` | `SIGNOFF OPEN gci_chip (not signed off): 29 passed; open: routing` |
-| 2.0 | not yet released | clean runs 028 (`882bbf8`), 029 (`7c84dd3`) and 030 (`445cfcb`) | run 030: `SIGNOFF OPEN`, open: routing (`tool:` row); own checks failed: strict antenna deck (2 gates), bin end mutant proof (folder name) |
+| 2.0 | not yet released | clean runs 028 (`882bbf8`), 029 (`7c84dd3`), 030 (`445cfcb`) and 031 (`540b2e7`) | run 031: `SIGNOFF OPEN`, open: routing (`tool:` row); own check failed: strict antenna deck (2 gates of one memory input) |
 
 The chip is **not signed off**. The one open item of release 1.1 is the
 routing check's top layer, a `tool:` row in `tb/pending`. The command counts
@@ -91,6 +91,18 @@ placed cells, 917,638 um2, 61.61 mW). Two own checks failed, so it is not a
 release: the strict antenna deck found 2 gates at a ratio of 238.3 against
 200, and the bin end mutant proof stopped before proving on a relative
 folder name, which the following commit fixes.
+
+Run 031, a clean `make signoff` of commit `540b2e7`, gave the same verdict
+(setup +0.070 ns, hold +0.049 ns, 45,492 placed cells, 917,805 um2, 61.62
+mW), and every own check passed but the strict antenna deck, with run 030's
+two gates. They belong to sample bank 5's BIST address input
+`A_BIST_ADDR[0]`, whose diode the router joined only on Metal4 and Metal5.
+OpenROAD counts 173.2 there from Metal1 to Metal3, and the deck 222.7: the
+difference is the memory's own wiring to the gate, which its LEF gives as
+`ANTENNAMAXAREACAR` (49.2) and OpenROAD's count leaves out. Commit
+`2cd2090` adds that ratio to each macro input's count in the antenna
+rounds, and commits `540b2e7` and `6171c58` give back the diodes that ten
+memory inputs had lost to a repair's buffers (runs 030 and 031).
 
 | figure | release 1.1 (run 024) | run 028 |
 |---|---|---|
@@ -296,11 +308,11 @@ CI runs `.ci/run`, which installs pytest and calls `make test`.
 The sign-off command's open checks are listed with their figures in
 `tb/pending`. Also open:
 
-- Release 2.0 is not released. Run 030 gives `SIGNOFF OPEN` with only the
-  routing `tool:` row, but the strict antenna deck finds 2 gates at (1073.49,
-  662.98) and (1073.49, 664.79) um at a ratio of 238.3 against 200, and the
-  bin end mutant proof stopped there on a relative folder name (fixed after
-  run 030, not yet rerun in a whole run).
+- Release 2.0 is not released. Runs 030 and 031 give `SIGNOFF OPEN` with
+  only the routing `tool:` row, but the strict antenna deck finds 2 gates at
+  (1073.49, 662.98) and (1073.49, 664.79) um at a ratio of 238.3 against
+  200, on bank 5's `A_BIST_ADDR[0]`. Commit `2cd2090` counts the memory's
+  own wiring in the antenna rounds; no whole run of it has ended yet.
 - The repair stages' hold repair (`repair_timing -hold`) judges the nets'
   placement estimates, not the routed parasitics that the stage has read, so
   its closing figures (+0.050 ns) do not show the routed hold. The delay
@@ -335,9 +347,9 @@ The sign-off command's open checks are listed with their figures in
   moved while clearing the rerouted ones (2 of 43 in run 028's route stage, 5
   of 75 after its repair stage). They go to the next stage's round, and the
   closing stage remains as the guard.
-- The kit's DRC deck with its extra rule tables ran once, on run 028's GDS
+- The kit's DRC deck with its extra rule tables ran on run 028's GDS
   (`make drc-extra`, 8,081 s), and passed with no marker counted. A GDS
-  with the delay cells of commit `5587008` has not been through it.
+  with the delay cells of commit `5587008` has not been through it yet.
 - `make cell-breakdown` compares each stage's inserted cells with its log,
   and marks as differing the diodes of the antenna rounds, whose log lines
   it does not parse, and on run 028 the repair stage's hold buffers (39 in
@@ -346,8 +358,8 @@ The sign-off command's open checks are listed with their figures in
 - The sign-off command's routing check fails its top layer on the 44 signal
   bond pads, which the kit draws on TopMetal2. The `tool:` row stays in
   `tb/pending`, with `make top-layer` as the own check in its place; it
-  was tried again with the command's version 1.6d, last in run 024, and reads
-  the same. The
+  was tried again with the command's version 1.6d in every whole run since,
+  last in run 031, and reads the same. The
   release run fails on this row alone.
 - The strict antenna deck finds no marker on run 024's GDS. OpenROAD's
   antenna count ran up to 1% under the deck's on release 1.0, and the flow
