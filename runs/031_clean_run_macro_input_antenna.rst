@@ -134,3 +134,18 @@ is left. On run 030's database that moves 8 and places 2.
 Run 032, a clean run of ``6171c58``, was stopped in its route stage once
 the cause was found. Its route stage is the same as run 031's, and
 ``net5162`` is not touched after it, so it would have failed the same way.
+
+Extra DRC rules
+---------------
+
+``make drc-extra`` ran the drc check alone with the kit's extra rule tables
+on this run's GDS, beside runs 032 and 033, one check at a time:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 7384 s
+           note: not counted: 977 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, Pad.fR_M3, Pad.fR_M4, Pad.fR_M5, Pad.fR_TM1, Pad.fR_TM2)
+
+This is the first GDS with the delay cells of commit ``5587008`` to pass
+them. The later runs' GDS files differ from it by the diodes of the memory
+inputs and the nets that were routed again.

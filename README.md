@@ -348,8 +348,9 @@ The sign-off command's open checks are listed with their figures in
   of 75 after its repair stage). They go to the next stage's round, and the
   closing stage remains as the guard.
 - The kit's DRC deck with its extra rule tables ran on run 028's GDS
-  (`make drc-extra`, 8,081 s), and passed with no marker counted. A GDS
-  with the delay cells of commit `5587008` has not been through it yet.
+  (`make drc-extra`, 8,081 s) and on run 031's (7,384 s), and passed with
+  no marker counted both times. A GDS of commit `2cd2090` has not been
+  through it.
 - `make cell-breakdown` compares each stage's inserted cells with its log,
   and marks as differing the diodes of the antenna rounds, whose log lines
   it does not parse, and on run 028 the repair stage's hold buffers (39 in
