@@ -275,3 +275,11 @@ is written by ``signoff run signoff/gci_chip.toml --record`` (runs 012, 014,
      -
      -
      -
+   * - 033 clean make signoff with the memory's own wiring counted
+     - GDS, whole sign-off (FAIL: electrical)
+     - +0.219
+     - 0
+     - +0.050
+     - 0
+     - 0 router; 0 DRC; strict deck 0 markers
+     - 917,551 (cells)

@@ -19,7 +19,7 @@ Releases are named by commit. The repository carries no release tags.
 |---|---|---|---|
 | 1.0 | `179b9f3` | 021 | `SIGNOFF OPEN`, open: routing (`tool:` row) |
 | 1.1 | `c83f37d` | 023, and run 024 uninterrupted from a clean clone of `0a7e193` | `SIGNOFF OPEN gci_chip (not signed off): 29 passed; open: routing` |
-| 2.0 | not yet released | clean runs 028 (`882bbf8`), 029 (`7c84dd3`), 030 (`445cfcb`) and 031 (`540b2e7`) | run 031: `SIGNOFF OPEN`, open: routing (`tool:` row); own check failed: strict antenna deck (2 gates of one memory input) |
+| 2.0 | not yet released | clean runs 028 (`882bbf8`), 029 (`7c84dd3`), 030 (`445cfcb`), 031 (`540b2e7`), 032 (`6171c58`, stopped) and 033 (`2cd2090`) | run 033: `SIGNOFF FAIL`, failed: electrical (one pin 323.5 fF against 300), open: routing (`tool:` row); strict antenna deck clean |
 
 The chip is **not signed off**. The one open item of release 1.1 is the
 routing check's top layer, a `tool:` row in `tb/pending`. The command counts
@@ -103,6 +103,17 @@ difference is the memory's own wiring to the gate, which its LEF gives as
 `2cd2090` adds that ratio to each macro input's count in the antenna
 rounds, and commits `540b2e7` and `6171c58` give back the diodes that ten
 memory inputs had lost to a repair's buffers (runs 030 and 031).
+
+Run 033, a clean `make signoff` of commit `2cd2090`, found both memory
+inputs that the new count puts near their limit (bank 5's `A_BIST_ADDR[0]`
+and `A_BIST_ADDR[8]`) in its repair stage's round and gave them diodes. The
+strict antenna deck then found no marker. Setup (+0.219 ns) and hold
+(+0.050 ns) are met in every mode at every corner, with 7 detailed routes.
+Sign-off failed on electrical alone: the net `u_core.bank_read[36]`, 1.47
+mm from its flip-flop to a placement fanout buffer 640 um away, reads 323.5
+fF against 300 at the slow corner. Its wire is as long as in run 031, where
+electrical passed, and the cause has not been looked into further. Release
+2.0 is therefore still not released.
 
 | figure | release 1.1 (run 024) | run 028 |
 |---|---|---|
@@ -311,8 +322,11 @@ The sign-off command's open checks are listed with their figures in
 - Release 2.0 is not released. Runs 030 and 031 give `SIGNOFF OPEN` with
   only the routing `tool:` row, but the strict antenna deck finds 2 gates at
   (1073.49, 662.98) and (1073.49, 664.79) um at a ratio of 238.3 against
-  200, on bank 5's `A_BIST_ADDR[0]`. Commit `2cd2090` counts the memory's
-  own wiring in the antenna rounds; no whole run of it has ended yet.
+  200, on bank 5's `A_BIST_ADDR[0]`. Run 033 of commit `2cd2090`, which
+  counts the memory's own wiring in the antenna rounds, passes the strict
+  deck but fails sign-off's electrical check on one pin's capacitance
+  (`u_core.bank_read[36]_reg/Q`, 323.5 fF against 300), a flip-flop that
+  drives a fanout buffer 640 um away; the repair stages do not mend it.
 - The repair stages' hold repair (`repair_timing -hold`) judges the nets'
   placement estimates, not the routed parasitics that the stage has read, so
   its closing figures (+0.050 ns) do not show the routed hold. The delay
