@@ -17,6 +17,7 @@ source [file join [file dirname [info script]] gci_load.tcl]
 source [file join [file dirname [info script]] gci_names.tcl]
 source [file join [file dirname [info script]] gci_antennas.tcl]
 source [file join [file dirname [info script]] gci_unrouted.tcl]
+source [file join [file dirname [info script]] gci_capacitance.tcl]
 set eco_pass [expr {[info exists ::env(GCI_ECO_PASS)] ? $::env(GCI_ECO_PASS) : "repair"}]
 switch -- $eco_pass {
   repair {
@@ -288,6 +289,8 @@ global_connect
 # inconsistent (EST-0104).
 set eco_design_margin 15
 set eco_cap_margin 35
+set cap_mend_fraction 0.85
+set cap_mend_buffers {sg13g2_buf_2/X sg13g2_buf_4/X sg13g2_buf_8/X sg13g2_buf_16/X}
 estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/$eco_from.$corner.spef
@@ -299,6 +302,19 @@ set start [clock seconds]
 repair_design -slew_margin $eco_design_margin -cap_margin $eco_cap_margin
 puts "GCI: slew, capacitance and fanout repair [expr {[clock seconds] - $start}] s"
 report_slack "design repaired"
+
+# Mend the drivers that the routed wires take near their capacitance limit
+# The extraction here is the one that sign-off reads, so a driver that keeps its route keeps this load. A driver over
+# the mend fraction of its limit gets a stronger cell, or a buffer, that holds the load with the repair's capacitance
+# margin to spare, since its net is then routed again.
+set cap_limits [liberty_capacitance_limits [lindex $libs(slow) 0]]
+set cap_near [capacitance_near_limit $block $cap_limits [sta::find_scene slow] $cap_mend_fraction]
+puts "GCI: [llength $cap_near] drivers over [expr {round($cap_mend_fraction * 100)}]% of their capacitance limit on the\
+  routed parasitics"
+lassign [mend_capacitance $block $cap_limits $cap_near [expr {$eco_cap_margin / 100.0}] $dont_use_cells \
+  $cap_mend_buffers cap_mend_${eco_pass}_] cap_resized cap_buffered
+puts "GCI: capacitance mended by $cap_resized resized drivers and $cap_buffered buffers"
+report_slack "capacitance mended"
 set start [clock seconds]
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_passes 10 -sequence "sizeup,swap"
 puts "GCI: setup repair [expr {[clock seconds] - $start}] s"

@@ -19,7 +19,7 @@ $(GCI_BUILD)/10_droute.odb: $(STAMPS)/route.sha $(STAMPS)/antennas.sha $(GCI_BUI
 	grep "GCI:" $(GCI_BUILD)/logs/10_route.log
 
 # Repair the routed database on its extracted parasitics and route the changed nets again
-$(GCI_BUILD)/10_eco.odb: $(STAMPS)/eco.sha $(STAMPS)/antennas.sha $(STAMPS)/unrouted.sha $(STAMPS)/extract.sha $(STAMPS)/names.sha $(GCI_BUILD)/10_droute.odb $(STAMPS)/sdc.sha
+$(GCI_BUILD)/10_eco.odb: $(STAMPS)/eco.sha $(STAMPS)/capacitance.sha $(STAMPS)/antennas.sha $(STAMPS)/unrouted.sha $(STAMPS)/extract.sha $(STAMPS)/names.sha $(GCI_BUILD)/10_droute.odb $(STAMPS)/sdc.sha
 	GCI_EXTRACT_STAGE=10_droute $(OPENROAD) flow/gci_extract.tcl > $(GCI_BUILD)/logs/10_extract.log 2>&1 \
 	  || (tail -20 $(GCI_BUILD)/logs/10_extract.log; exit 1)
 	$(OPENROAD) flow/gci_eco.tcl > $(GCI_BUILD)/logs/10_eco.log 2>&1 || (tail -20 $(GCI_BUILD)/logs/10_eco.log; exit 1)
@@ -31,7 +31,7 @@ $(GCI_BUILD)/10_antenna.odb: $(STAMPS)/antenna_close.sha $(STAMPS)/antennas.sha 
 	grep "GCI:" $(GCI_BUILD)/logs/10_antenna.log
 
 # Repair timing once more on the extracted parasitics after the last antenna round, with its own antenna rounds
-$(GCI_BUILD)/10_close.odb: $(STAMPS)/eco.sha $(STAMPS)/antennas.sha $(STAMPS)/unrouted.sha $(STAMPS)/extract.sha $(STAMPS)/names.sha $(GCI_BUILD)/10_antenna.odb $(STAMPS)/sdc.sha
+$(GCI_BUILD)/10_close.odb: $(STAMPS)/eco.sha $(STAMPS)/capacitance.sha $(STAMPS)/antennas.sha $(STAMPS)/unrouted.sha $(STAMPS)/extract.sha $(STAMPS)/names.sha $(GCI_BUILD)/10_antenna.odb $(STAMPS)/sdc.sha
 	GCI_EXTRACT_STAGE=10_antenna $(OPENROAD) flow/gci_extract.tcl > $(GCI_BUILD)/logs/10_close_extract.log 2>&1 \
 	  || (tail -20 $(GCI_BUILD)/logs/10_close_extract.log; exit 1)
 	GCI_ECO_PASS=close $(OPENROAD) flow/gci_eco.tcl > $(GCI_BUILD)/logs/10_close.log 2>&1 || (tail -20 $(GCI_BUILD)/logs/10_close.log; exit 1)
