@@ -76,11 +76,33 @@ Timing and sign-off
 The net ``u_core.bank_read[36]`` runs from its flip-flop's ``Q`` to a
 placement fanout buffer (``fanout3589``) 640 um away and three gates beside
 the flip-flop. It carries no diode. Its routed length is 1,466 um in this
-run and 1,467 um in run 031, where electrical passed 28 of 28. So the wire
-did not grow; the extracted capacitance is within 8% of the limit in both
-runs. The cause has not been looked into further. The repair stages judge
-capacitance with a 35% margin, and this net was not repaired. The sign-off
-corner's capacitance is the rules' nominal times 1.12.
+run and 1,467 um in run 031, where electrical passed 28 of 28. The
+repair stages judge capacitance with a 35% margin, and this net was not
+repaired. The sign-off corner's capacitance is the rules' nominal times
+1.12.
+
+A later reading of this build's databases and extractions (OpenROAD on
+``10_droute.odb``, ``10_eco.odb``, ``10_antenna.odb`` and ``6_final.odb``)
+found the cause:
+
+- The route stage routed the net in 770 um (Metal2 to Metal4), 0.127 pF at
+  the slow corner. The repair stage's legaliser moved one load, ``_36666_``,
+  by 6.7 um, so the net was routed again, in 1,466 um (465.9 um of it on
+  Metal5 and 336.0 on Metal3). Nothing touched it after that.
+- The closing repair read 0.32 pF on the extraction, and ``repair_design``
+  counted it among its 70 capacitance violations. It plans its buffers on
+  the net's placement estimate, though, which gives 0.14 pF for the
+  640 um Steiner tree, so it changed nothing and the net counted as
+  repaired. The flow's final extraction equals sign-off's for this net
+  (0.276745 in units of 1.12 pF in both).
+- Run 031 routed the net the same way, and its extraction read 0.251 in the
+  same units, about 295 fF with the pins: it passed by 5 fF. So the miss
+  was there in run 031 too, under the limit by chance.
+
+Commit ``85bea1b`` mends it in both repair stages: each driver over 85% of
+its Liberty limit on the extraction gets a stronger cell of its family, or
+a buffer, with the repair's 35% to spare (run 035; run 034 of the same
+commit was cut off in its closing repair when its machine was shut down).
 
 Every own check passed, the strict antenna deck among them:
 
