@@ -101,8 +101,9 @@ found the cause:
 
 Commit ``85bea1b`` mends it in both repair stages: each driver over 85% of
 its Liberty limit on the extraction gets a stronger cell of its family, or
-a buffer, with the repair's 35% to spare (run 035; run 034 of the same
-commit was cut off in its closing repair when its machine was shut down).
+a buffer, with the repair's 35% to spare (run 036; runs 034 and 035 of
+the same commit were cut off when their machines were shut down, 034 in
+its closing repair).
 
 Every own check passed, the strict antenna deck among them:
 

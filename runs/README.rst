@@ -283,3 +283,19 @@ is written by ``signoff run signoff/gci_chip.toml --record`` (runs 012, 014,
      - 0
      - 0 router; 0 DRC; strict deck 0 markers
      - 917,551 (cells)
+   * - 034 clean make signoff with the capacitance mend, cut off
+     - closing repair (cut off: its machine was shut down; nothing kept)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 035 clean make signoff with the capacitance mend, cut off
+     - not known (cut off: its machine was shut down; nothing kept)
+     -
+     -
+     -
+     -
+     -
+     -

@@ -367,8 +367,19 @@ The sign-off command's open checks are listed with their figures in
   through it.
 - `make cell-breakdown` compares each stage's inserted cells with its log,
   and marks as differing the diodes of the antenna rounds, whose log lines
-  it does not parse, and on run 028 the repair stage's hold buffers (39 in
-  the log, 157 by name), which has not been looked into.
+  it does not parse, and the repair stage's hold buffers (39 in the log, 157
+  by name, on run 028 and again on run 033). A `repair_timing -hold` call
+  repeated on run 033's routed database took the cells named `hold*` from
+  1,636 to 1,793, all 157 of them `sg13g2_dlygate4sd3_1`, while OpenROAD's
+  message RSZ-0032 and `rsz::hold_buffer_count` gave 39. So the resizer's
+  own count is short, and the database's count is the one that
+  `make cell-breakdown` gives. OpenROAD's source was not read for the
+  reason.
+- The capacitance mend of the repair stages (`flow/gci_capacitance.tcl`)
+  reads the extracted capacitance of each driver's net, not its slew, so a
+  routed slew miss still rests on `repair_design`'s placement estimate. Nets
+  that the closing repair's own route and antenna rounds route again after
+  the mend are not read again before sign-off.
 
 - The sign-off command's routing check fails its top layer on the 44 signal
   bond pads, which the kit draws on TopMetal2. The `tool:` row stays in
