@@ -774,7 +774,8 @@ to 3,253.
 
 The placed count breaks down by cause with ``make cell-breakdown``. Release
 1.1 (run 025, reading run 024's databases) placed 51,561 cells, and the first
-clean build of release 2.0 (run 028) 45,431:
+clean build of release 2.0 (run 028) 45,431. Release 2.0 itself, built by run
+036, places 45,411:
 
 .. list-table:: Placed cells by cause
    :header-rows: 1
@@ -782,41 +783,53 @@ clean build of release 2.0 (run 028) 45,431:
    * - group
      - release 1.1
      - run 028
+     - release 2.0 (run 036)
    * - synthesis logic and flip-flops
      - 38,165
+     - 32,269
      - 32,269
    * - repair buffers for fanout, slew and capacitance
      - 5,301
      - 4,877
+     - 4,875
    * - clock tree, clock gates included
      - 2,508
      - 2,434
+     - 2,431
    * - reset tree
+     - 1,171
      - 1,171
      - 1,171
    * - hold buffers
      - 1,967
      - 1,805
+     - 1,818
    * - setup buffers
      - 13
+     - 12
      - 12
    * - tie cells
      - 881
      - 862
+     - 862
    * - antenna diodes (1,052 of them beside macro and pad inputs)
      - 1,580
      - 1,817
+     - 1,789
    * - spare cells
      - 180
      - 180
+     - 180
    * - scan lockup latches and their tie cells
+     - 4
      - 4
      - 4
 
 Of release 1.1's repair buffers, 3,025 are fanout buffers of the placement
 stage, since the cells' Liberty allows a fanout of 8 (2,854 in run 028). On
 release 1.1's final parasitics 725 of the hold buffers and 345 of the diodes
-were found needless, and on run 028's 624 of the hold buffers. Each antenna
+were found needless, on run 028's 624 of the hold buffers, and on release
+2.0's (run 036) 619 of the 1,818 hold buffers and delay cells. Each antenna
 round gives every gate of a net near its limit a diode, so run 028 has more
 diodes than release 1.1. The ceiling of 66,000 cells in the limits holds.
 

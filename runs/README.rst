@@ -6,7 +6,7 @@ give the tool's own lines, the diagnosis and the fix. Timing is at the slow
 corner (1.08 V, 125 C) with 5% derates and 0.3 ns of setup uncertainty; before
 the clock tree, clocks are ideal. Hold is at the fast corner. ``signoff.csv``
 is written by ``signoff run signoff/gci_chip.toml --record`` (runs 012, 014,
-019 and 028), and later whole runs are compared with it.
+019, 028 and 036), and later whole runs are compared with it.
 
 .. list-table::
    :header-rows: 1
@@ -299,3 +299,11 @@ is written by ``signoff run signoff/gci_chip.toml --record`` (runs 012, 014,
      -
      -
      -
+   * - 036 release 2.0: clean make signoff with the capacitance mend
+     - GDS, whole sign-off (OPEN: routing tool row); every own check passes
+     - +0.164
+     - 0
+     - +0.013
+     - 0
+     - 0 router; 0 DRC; strict deck 0 markers
+     - 917,437 (cells)

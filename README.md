@@ -19,32 +19,36 @@ Releases are named by commit. The repository carries no release tags.
 |---|---|---|---|
 | 1.0 | `179b9f3` | 021 | `SIGNOFF OPEN`, open: routing (`tool:` row) |
 | 1.1 | `c83f37d` | 023, and run 024 uninterrupted from a clean clone of `0a7e193` | `SIGNOFF OPEN gci_chip (not signed off): 29 passed; open: routing` |
-| 2.0 | not yet released | clean runs 028 (`882bbf8`), 029 (`7c84dd3`), 030 (`445cfcb`), 031 (`540b2e7`), 032 (`6171c58`, stopped) and 033 (`2cd2090`) | run 033: `SIGNOFF FAIL`, failed: electrical (one pin 323.5 fF against 300), open: routing (`tool:` row); strict antenna deck clean |
+| 2.0 | `27a1106` | 036, one uninterrupted `make signoff` from a clean clone of that commit | `SIGNOFF OPEN gci_chip (not signed off): 29 passed; open: routing`; every own check passes |
 
-The chip is **not signed off**. The one open item of release 1.1 is the
-routing check's top layer, a `tool:` row in `tb/pending`. The command counts
-the 44 signal ports, which are the bond pads on TopMetal2, as nets above
-Metal5, and `make top-layer` finds no signal wire or via above Metal5.
+The chip is **not signed off**. The one open item of releases 1.1 and 2.0 is
+the routing check's top layer, a `tool:` row in `tb/pending`. The command
+counts the 44 signal ports, which are the bond pads on TopMetal2, as nets
+above Metal5, and `make top-layer` finds no signal wire or via above Metal5.
 
-Release 1.1 was built by run 024 with `make signoff NUM_CORES=14` once, from
-start to end without a stop, in a clean clone of commit `0a7e193`, whose
-files differ from the release's in this README alone. It built the chip from
-an empty build folder to the GDS with the kit's seal ring and density fill,
-ran every own check and the hand-off, and ran the sign-off command, in 5 h 13
-min on this machine. Setup and hold are met in every mode at every corner.
-DRC, LVS, IR drop, power, antennas, parasitics, electrical limits, clocks, the
-bench on the RTL and both netlists, equivalence, crossings, coverage and
-mutants all pass, and so does every own check, the kit's antenna deck made
-stricter among them. The figures under *Targets and results* and *Margins*
-are release 1.1's, from run 024.
+Release 2.0 is commit `27a1106`. Run 036 built it with `make signoff
+NUM_CORES=14` once, from start to end without a stop, in a clean clone of
+that commit, from an empty build folder to the GDS with the kit's seal ring
+and density fill, then ran every own check, the hand-off and the sign-off
+command, in 3 h 40 min on this machine. Setup (+0.164 ns) and hold (+0.013
+ns) are met in every mode at every corner. DRC, LVS, IR drop, power,
+antennas, parasitics, electrical limits, clocks, the bench on the RTL and
+both netlists, equivalence, crossings, coverage, mutants and the record all
+pass, and so does every own check, the kit's antenna deck made stricter and
+`make clock-report` among them. The commits after it change only this
+README, `runs/` and the specification's table of placed cells. The figures
+under *Targets and results* and *Margins* are release 2.0's, from run 036.
 
-## Release 2.0, in progress
+Release 1.1 was built by run 024 in the same way, in a clean clone of commit
+`0a7e193`, whose files differ from the release's in this README alone, in 5
+h 13 min on an earlier machine.
 
-The main branch holds the work towards release 2.0, which recovers area and
-turnaround and keeps the function, the pinout, the clocks, the modes and the
-locked limits. The testbench and its cases are locked as they are at release
-1.1, so one bench judges both releases. Release 2.0 is **not released**: no
-clean `make signoff` of it has passed yet.
+## Release 2.0
+
+Release 2.0 recovers area and turnaround and keeps the function, the
+pinout, the clocks, the modes and the locked limits. The testbench and its
+cases are locked as they are at release 1.1, so one bench judges both
+releases.
 
 - The sign tree takes two sign patterns a cycle (commit `f91bec6`), as the
   specification's section *Sign tree and magnitude* now gives it. It
@@ -67,6 +71,10 @@ clean `make signoff` of it has passed yet.
   capacitance once more on the extraction (`make close`), and both repair
   stages give each endpoint under the hold margin on the extracted
   parasitics a delay cell at its pin (commit `5587008`).
+- The antenna rounds add each macro input's own wiring ratio from its LEF to
+  OpenROAD's count (commit `2cd2090`), and both repair stages resize or
+  buffer each driver over 85% of its capacitance limit on the extraction
+  (commit `85bea1b`).
 
 Run 028 was one uninterrupted `make signoff NUM_CORES=14` in a clean clone of
 commit `882bbf8`, which has the closing repair but not the delay cells. It
@@ -78,7 +86,8 @@ memory data pin, which the repair's own estimate had hidden (runs 027 and
 1.1's figures. DRC, LVS, electrical (28 of 28, against 25 of 28 in run 027),
 antennas, IR, power, gatesim, equivalence, coverage and mutants passed, and
 every own check but `make capture-timing` (the same hold miss).
-`runs/signoff.csv` has been recorded from that build since commit `7c84dd3`.
+`runs/signoff.csv` was recorded from that build in commit `7c84dd3`, and
+from release 2.0's build (run 036) after the release run.
 
 Run 029, in a clean clone of commit `7c84dd3`, mended both data pins in
 its repair stage, and stopped in the antenna closing stage: the guard judged
@@ -111,36 +120,56 @@ strict antenna deck then found no marker. Setup (+0.219 ns) and hold
 (+0.050 ns) are met in every mode at every corner, with 7 detailed routes.
 Sign-off failed on electrical alone: the net `u_core.bank_read[36]`, 1.47
 mm from its flip-flop to a placement fanout buffer 640 um away, reads 323.5
-fF against 300 at the slow corner. Its wire is as long as in run 031, where
-electrical passed, and the cause has not been looked into further. Release
-2.0 is therefore still not released.
+fF against 300 at the slow corner. A reading of that build's databases found
+the cause: the repair stage's reroute doubled the net's wire (770 um to
+1,466 um) after a 6.7 um move of one load, and `repair_design` in the
+closing repair planned on the net's placement estimate (0.14 pF), so it
+counted the net and changed nothing. Commit `85bea1b` resizes or buffers each
+driver over 85% of its limit on the extraction, in both repair stages.
 
-| figure | release 1.1 (run 024) | run 028 |
-|---|---|---|
-| synthesized cells (sign-off count) | 39,779 | 34,000 |
-| placed standard cells | 51,561 | 45,431 |
-| of them synthesis logic and flip-flops | 38,165 | 32,269 |
-| repair buffers for fanout, slew and capacitance | 5,301 | 4,877 |
-| clock tree, clock gates included | 2,508 | 2,434 |
-| reset tree | 1,171 | 1,171 |
-| hold buffers | 1,967 | 1,805 |
-| setup buffers | 13 | 12 |
-| tie cells | 881 | 862 |
-| antenna diodes | 1,580 | 1,817 |
-| spare cells, scan lockups | 180, 4 | 180, 4 |
-| cell area | 1,000,297 um2 | 917,497 um2 |
-| core side, die side | 1,976.9 um, 2,697 um | 1,946.7 um, 2,667 um |
-| utilization after routing (cells and macros) | 62.0% | 61.7% |
-| power at the workload | 64.35 mW | 61.68 mW |
-| static IR drop, VDD | 0.43% | 0.42% |
-| wire length | 3.43 m | 3.14 m |
-| setup, worst of every mode and corner | +0.127 ns | +0.063 ns |
-| hold, worst of every mode and corner | +0.012 ns | -0.061 ns |
-| detailed routes (full and incremental) | 13 | 7 |
-| whole `make signoff` | 5 h 13 min | 2 h 17 min |
+Runs 034 and 035, clean `make signoff` runs of the same design and flow,
+were cut off when their machines were shut down; nothing of them was kept
+but run 034's stage figures up to its closing repair, which run 036
+repeats. Run 036, of commit `27a1106`, is the release run: its closing
+repair resized `u_core.bank_read[36]_reg` (321.1 fF) and five other
+drivers, and sign-off's electrical check passed 28 of 28
+(`runs/036_release_2_0_clean_signoff.rst`).
 
-Run 028's counts come from `make cell-breakdown` on its build and its
-sign-off report, and its layout is `runs/gci_028_clean_run.png`. Release 1.1's come from run 025, which read run 024.
+Against release 1.1, from `make cell-breakdown` and the sign-off reports:
+
+| figure | release 1.1 (run 024) | run 028 | release 2.0 (run 036) |
+|---|---|---|---|
+| synthesized cells (sign-off count) | 39,779 | 34,000 | 34,000 |
+| placed standard cells | 51,561 | 45,431 | 45,411 |
+| of them synthesis logic and flip-flops | 38,165 | 32,269 | 32,269 |
+| repair buffers for fanout, slew and capacitance | 5,301 | 4,877 | 4,875 |
+| clock tree, clock gates included | 2,508 | 2,434 | 2,431 |
+| reset tree | 1,171 | 1,171 | 1,171 |
+| hold buffers | 1,967 | 1,805 | 1,818 |
+| setup buffers | 13 | 12 | 12 |
+| tie cells | 881 | 862 | 862 |
+| antenna diodes | 1,580 | 1,817 | 1,789 |
+| spare cells, scan lockups | 180, 4 | 180, 4 | 180, 4 |
+| cell area | 1,000,297 um2 | 917,497 um2 | 917,437 um2 |
+| core side, die side | 1,976.9 um, 2,697 um | 1,946.7 um, 2,667 um | 1,946.7 um, 2,667 um |
+| utilization after routing (cells and macros) | 62.0% | 61.7% | 61.7% |
+| power at the workload | 64.35 mW | 61.68 mW | 61.61 mW |
+| static IR drop, VDD | 0.43% | 0.42% | 0.42% |
+| wire length | 3.43 m | 3.14 m | 3.14 m |
+| setup, worst of every mode and corner | +0.127 ns | +0.063 ns | +0.164 ns |
+| hold, worst of every mode and corner | +0.012 ns | -0.061 ns | +0.013 ns |
+| detailed routes (full and incremental) | 13 | 7 | 7 (1 full, 6 incremental) |
+| whole `make signoff` | 5 h 13 min | 2 h 17 min | 3 h 40 min, on a machine that routes about 1.8 times slower than run 034's |
+| share of `make signoff` in the route, repair, antenna and closing stages | 62% | not counted | 66% |
+
+Run 028's and release 2.0's counts come from `make cell-breakdown` on their
+builds and their sign-off reports (`runs/036_cell_breakdown.txt` for release
+2.0), and the layouts are `runs/gci_028_clean_run.png` and
+`runs/gci_036_clean_run.png`. Release 1.1's come from run 025, which read run
+024. Run 036's machine routed the same nets about 1.8 times more slowly than
+run 034's (the route stage's antenna round: 921 s against 499 s for the same
+52 nets), so its hours compare with run 024's through the counts and shares
+above.
 
 ## Release 1.1
 
@@ -192,76 +221,75 @@ at the end.
 
 ## Targets and results
 
-The figures below come from run 024 and its sign-off run (sign-off run 9,
-`build/signoff_full`), made by one uninterrupted `make signoff` in a clean
-clone of commit `0a7e193`, whose files other than this README are those of
-release 1.1. Each equals run 023's.
+The figures below are release 2.0's, from run 036 and its sign-off run
+(`build/signoff_full`), made by one uninterrupted `make signoff` in a clean
+clone of commit `27a1106`. Release 1.1's are in the table of *Release 2.0*.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| cycles a bin, 8 lanes | at most 330 | 325.3 (24-bin workload) | bench `+test=workload` |
-| search of 192 bins | at most 204,600 cycles | 62,463 (325.3 x 192) | bench `+test=workload` |
-| bench on the RTL and both netlists | every run passes | 12 of 12 on each | sign-off run 9 |
-| RTL coverage | 90% of lines and branches | 98.6% and 97.2% | sign-off run 9 |
-| mutants caught | 85% and 70% | 93.3% and 100% (90.0% by the design's own bench alone) | sign-off run 9 |
-| placed cells | about 33,000 planned (ceiling 66,000) | 51,561 | run 024, sign-off run 9 |
-| die area | at most 7,274,000 um2 | 7,273,809 um2 (2,697 um square) | run 024 |
-| starting utilization | 54% | 54.1% | run 024 |
-| clock insertion from the pad, slow | 3.5 ns | 2.833 ns | run 024, `make clock-report` |
-| clock skew, slow | 0.6 ns | 0.583 ns | run 024, `make clock-report` |
-| clock slew, typical | 150 ps | 129.2 ps | run 024, sign-off run 9 |
-| setup, every mode and corner | 0 ns | +0.127 ns (slow) | run 024, sign-off run 9 |
-| hold, every mode and corner | 0 ns | +0.012 ns (fast) | run 024, sign-off run 9 |
-| scan capture, ring and core on `clk` | 0 ns | setup +4.912 ns, hold +0.012 ns | run 024, `make capture-timing` |
-| output clock-to-out into 10 pF | 12 ns | 8.65 ns worst (`out_valid`, slow) | run 024 |
-| scan shift through all four chains, final netlist | passes | passes | run 024, `make scan-sim` |
-| memory BIST and TAP on the final netlist | passes | passes, also with slow and fast SDF | run 024, `make bist-sim bist-sim-sdf` |
-| scan shift with SDF | passes | passes at slow and fast | run 024, `make scan-sim-sdf` |
-| BIST with a forced read fault | the faulted macro and address found | RTL: bank 5, address 677; final netlist: bank 5, address 677 and result memory B, address 300 | `make bist-fault-sim`; run 024, `make bist-fault-sim-netlist` |
-| four-state reset simulation | no unknown control output | passes | `make xcheck` |
-| hand-off views read back | every view | GDS, netlists, LEF, and SPEF, SDC and Liberty of 9 modes and corners | run 024, `make handoff` |
-| routing | no overflow, no violation, no open | 0 overflow, 0 router violations, every net with a wire | run 024, sign-off run 9 |
-| signal wiring above Metal5 | none | none | run 024, `make top-layer` |
-| antennas | clean | clean | run 024, sign-off run 9 |
-| strict antenna deck | clean | 0 markers | run 024, `make antenna-strict` |
-| row-gap fill and spare reach | every gap, 250 um | every gap, within reach | run 024, `make fill-check` |
-| static IR drop | 1.6% at the workload | 0.43% VDD, 0.42% VSS | sign-off run 9 |
-| power at the workload | | 64.36 mW | sign-off run 9 |
-| DRC | clean | clean (sign-off's deck, extra rules not run) | sign-off run 9 |
-| LVS | clean | clean | sign-off run 9 |
+| cycles a bin, 8 lanes | at most 330 | 326.33 (24-bin workload) | bench `+test=workload` |
+| search of 192 bins | at most 204,600 cycles | 62,655 (326.33 x 192) | bench `+test=workload` |
+| bench on the RTL and both netlists | every run passes | 12 of 12 on each | run 036's sign-off run |
+| RTL coverage | 90% of lines and branches | 98.7% and 97.3% | run 036's sign-off run |
+| mutants caught | 85% and 70% | 90.0% (27 of 30) and 100% (20 of 20) | run 036's sign-off run |
+| placed cells | about 33,000 planned (ceiling 66,000) | 45,411 | run 036's sign-off run |
+| die area | at most 7,274,000 um2 | 7,112,889 um2 (2,667 um square) | run 036 |
+| starting utilization | 54% | 54.0% | run 036 |
+| clock insertion from the pad, slow | 3.5 ns | 2.767 ns | run 036, `make clock-report` |
+| clock skew, slow | 0.6 ns | 0.527 ns | run 036, `make clock-report` |
+| clock slew, typical | 150 ps | 119.0 ps | run 036's sign-off run |
+| setup, every mode and corner | 0 ns | +0.164 ns (slow) | run 036's sign-off run |
+| hold, every mode and corner | 0 ns | +0.013 ns (fast) | run 036's sign-off run |
+| scan capture, ring and core on `clk` | 0 ns | setup +5.191 ns, hold +0.013 ns | run 036, `make capture-timing` |
+| output clock-to-out into 10 pF | 12 ns | 8.78 ns worst (`out_data[1]`, slow) | run 036, `scripts/gci_port_margins.tcl` |
+| scan shift through all four chains, final netlist | passes | passes | run 036, `make scan-sim` |
+| memory BIST and TAP on the final netlist | passes | passes, also with slow and fast SDF | run 036, `make bist-sim bist-sim-sdf` |
+| scan shift with SDF | passes | passes at slow and fast | run 036, `make scan-sim-sdf` |
+| BIST with a forced read fault | the faulted macro and address found | RTL: bank 5, address 677; final netlist: bank 5, address 677 and result memory B, address 300 | run 036, `make bist-fault-sim bist-fault-sim-netlist` |
+| four-state reset simulation | no unknown control output | passes | run 036, `make xcheck` |
+| hand-off views read back | every view | GDS, netlists, LEF, and SPEF, SDC and Liberty of 9 modes and corners | run 036, `make handoff` |
+| routing | no overflow, no violation, no open | 0 router violations, 0 of 43,906 signal nets open | run 036's sign-off run |
+| signal wiring above Metal5 | none | none | run 036, `make top-layer` |
+| antennas | clean | clean | run 036's sign-off run |
+| strict antenna deck | clean | 0 markers | run 036, `make antenna-strict` |
+| row-gap fill and spare reach | every gap, 250 um | every gap, within reach | run 036, `make fill-check` |
+| static IR drop | 1.6% at the workload | 0.42% VDD, 0.40% VSS | run 036's sign-off run |
+| power at the workload | | 61.61 mW | run 036's sign-off run |
+| DRC | clean | clean (sign-off's deck; the extra rules in `make drc-extra`) | run 036's sign-off run |
+| LVS | clean | clean | run 036's sign-off run |
 
 ## Margins
 
-From run 024's final database, timed in one session a mode and corner with
+From run 036's final database, timed in one session a mode and corner with
 the extracted parasitics that sign-off uses (`make timing-report`,
 `scripts/gci_port_margins.tcl`).
 
 | mode | slow setup | slow hold | typical setup | typical hold | fast setup | fast hold |
 |---|---|---|---|---|---|---|
-| func | +0.127 | +0.099 | +2.907 | +0.045 | +3.226 | +0.012 |
-| shift | +4.912 | +0.099 | +7.508 | +0.045 | +8.853 | +0.012 |
-| mbist | +0.127 | +0.099 | +2.907 | +0.045 | +3.226 | +0.012 |
+| func | +0.164 | +0.107 | +2.994 | +0.074 | +3.266 | +0.013 |
+| shift | +5.191 | +0.107 | +7.675 | +0.074 | +8.953 | +0.013 |
+| mbist | +0.164 | +0.107 | +2.994 | +0.074 | +3.266 | +0.013 |
 
 Slacks are in ns, with the 0.3 ns setup uncertainty and 5% derates in. The
-flow's figures equal sign-off run 9's worst setup (+0.127 ns) and hold
-(+0.012 ns).
+flow's figures equal the sign-off run's worst setup (+0.164 ns) and hold
+(+0.013 ns).
 
 | ports | figure | slow | fast |
 |---|---|---|---|
-| `out_data[7:0]`, `out_valid`, `out_last`, `out_irq` | clock-to-out from the `clk` pad into 10 pF, against 12 ns | 7.90 to 8.65 ns | 3.40 to 3.60 ns |
-| same | setup and hold slack against the 0 to 12 ns output window | +2.749 ns, +5.504 ns | +7.980 ns, +2.086 ns |
-| `link_data[7:0]`, `link_valid`, `link_frame`, `link_strobe` | setup and hold slack against the 2 to 18 ns input window | +19.348 ns, +0.439 ns | +20.248 ns, +1.265 ns |
-| `out_ready` | hold slack | +0.409 ns | none in the list |
-| `ring_sdi`, `ring_load` | worst slack | setup +51.519 ns, hold +0.393 ns | setup +53.474 ns, hold +0.086 ns |
-| `ring_sdo` | setup and hold slack | +46.119 ns, +7.286 ns | +51.137 ns, +2.777 ns |
-| `tap_tdo` | setup and hold slack | +22.912 ns, +54.051 ns | +26.853 ns, +51.568 ns |
+| `out_data[7:0]`, `out_valid`, `out_last`, `out_irq` | clock-to-out from the `clk` pad into 10 pF, against 12 ns | 7.89 to 8.78 ns | 3.38 to 3.65 ns |
+| same | setup and hold slack against the 0 to 12 ns output window | +2.626 ns, +5.536 ns | +7.926 ns, +2.081 ns |
+| `link_data[7:0]`, `link_valid`, `link_frame`, `link_strobe` | setup and hold slack against the 2 to 18 ns input window | +19.162 ns, +0.270 ns | +20.183 ns, +1.224 ns |
+| `out_ready` | hold slack | +0.538 ns | none in the list |
+| `ring_sdi`, `ring_load` | worst slack | setup +51.239 ns, hold +0.524 ns | setup +53.404 ns, hold +0.106 ns |
+| `ring_sdo` | setup and hold slack | +46.379 ns, +7.077 ns | +51.233 ns, +2.699 ns |
+| `tap_tdo` | setup and hold slack | +23.191 ns, +53.803 ns | +26.953 ns, +51.482 ns |
 
 Port slacks are the worst of the paths that start or end at each port in
-sign-off run 9's own endpoint list (`scripts/gci_port_slacks.py`), and a port
-that starts no endpoint's worst path has none there. The static drop is
-5.12 mV (0.43%) on VDD and 5.02 mV (0.42%) on VSS, with the pads' own current
-left out. Standard cells take 1,000,297 um2, and cells and macros 62.0% of
-the core after routing (run 024).
+the sign-off run's own endpoint list (`scripts/gci_port_slacks.py`), and a
+port that starts no endpoint's worst path has none there. The static drop is
+4.99 mV (0.42%) on VDD and 4.84 mV (0.40%) on VSS, with the pads' own
+current left out. Standard cells take 917,437 um2, and cells and macros
+61.7% of the core after routing (run 036).
 
 ## Using the repository
 
@@ -292,7 +320,7 @@ outside the checkout.
 | `make strobe-sim` | the core with a strobe at every offset from -3 to 40 cycles from the end of a middle bin and of the last bin |
 | `make cell-breakdown` | the placed cells of a finished build by stage and cause, with the buffers and diodes that later stages made needless |
 | `make handoff`, `make pad-map` | the hand-off views with their read-back, and the pad table of the integration notes |
-| `make signoff` | the whole level from a clean checkout: model, vectors, reset simulation, flow to GDS and the timing report one after another, then every own check and the hand-off in one `make -k -j 4` beside `signoff run` (outside CI; 2 h 17 min at `NUM_CORES=14` in run 028 with release 2.0's flow, 5 h 13 min in run 024 at release 1.1, with a CI run beside it for 17 minutes; the repair stage took 138 minutes and the antenna closing stage 21 there, against 90 and 12 in run 023 on an earlier machine) |
+| `make signoff` | the whole level from a clean checkout: model, vectors, reset simulation, flow to GDS and the timing report one after another, then every own check and the hand-off in one `make -k -j 4` beside `signoff run` (outside CI; 3 h 40 min at `NUM_CORES=14` in run 036 at release 2.0 with seven detailed routes, 2 h 17 min in run 028 on a faster machine, 5 h 13 min in run 024 at release 1.1 with thirteen, with a CI run beside it for 17 minutes; the repair stage took 138 minutes and the antenna closing stage 21 there, against 90 and 12 in run 023 on an earlier machine) |
 | `make lanes-sim` | the core's unit bench at 6, 7 and 8 lanes |
 | `make vectors` | regenerates `tests/cases/` from the reference model |
 | `make bench` | `signoff run` of lock, design, bench, coverage and mutants |
@@ -319,14 +347,8 @@ CI runs `.ci/run`, which installs pytest and calls `make test`.
 The sign-off command's open checks are listed with their figures in
 `tb/pending`. Also open:
 
-- Release 2.0 is not released. Runs 030 and 031 give `SIGNOFF OPEN` with
-  only the routing `tool:` row, but the strict antenna deck finds 2 gates at
-  (1073.49, 662.98) and (1073.49, 664.79) um at a ratio of 238.3 against
-  200, on bank 5's `A_BIST_ADDR[0]`. Run 033 of commit `2cd2090`, which
-  counts the memory's own wiring in the antenna rounds, passes the strict
-  deck but fails sign-off's electrical check on one pin's capacitance
-  (`u_core.bank_read[36]_reg/Q`, 323.5 fF against 300), a flip-flop that
-  drives a fanout buffer 640 um away; the repair stages do not mend it.
+- Release 2.0 gives `SIGNOFF OPEN` on the routing `tool:` row below, so it
+  is not signed off.
 - The repair stages' hold repair (`repair_timing -hold`) judges the nets'
   placement estimates, not the routed parasitics that the stage has read, so
   its closing figures (+0.050 ns) do not show the routed hold. The delay
@@ -349,26 +371,30 @@ The sign-off command's open checks are listed with their figures in
   first word. The new sign tree drops such a result from every lane but
   lane 0, and ranks lane 0's as frequency 0, which the full pass redoes 40
   cycles later. The lane itself is unchanged.
-- Hold buffers and diodes are not yet held to their cause. On run 028's
-  final parasitics 616 of the 1,636 hold buffers of the tree stage, 6 of the
-  157 of the repair stage and 2 of the 12 of the closing repair can go with
-  0.05 ns of hold kept in all nine mode and corner sets (`make
-  cell-breakdown`), and the flow does not remove them. Diodes on nets under
-  95% of their limit without them are not removed either, and each antenna
-  round gives every gate of a near net a diode (1,817 diodes in run 028
-  against 1,580 in release 1.1).
+- Hold buffers and diodes are not yet held to their cause. On release 2.0's
+  final parasitics (run 036) 601 of the 1,636 hold buffers of the tree
+  stage, 5 of the 157 of the repair stage, 3 of the 10 of the closing repair
+  and 10 of the 15 delay cells can go with 0.05 ns of hold kept in all nine
+  mode and corner sets (`make cell-breakdown`, 619 in all), and the flow
+  does not remove them. Diodes on nets under 95% of their limit without them
+  are not removed either (1,539 of the 1,789, 1,399 of them under half the
+  limit), and each antenna round gives every gate of a near net a diode
+  (1,789 diodes in release 2.0 against 1,580 in release 1.1).
 - One antenna round after a detailed route leaves a few nets that the router
   moved while clearing the rerouted ones (2 of 43 in run 028's route stage, 5
-  of 75 after its repair stage). They go to the next stage's round, and the
-  closing stage remains as the guard.
+  of 75 after its repair stage; in release 2.0's run 036, 2 after the route
+  stage's round and 6 after the repair stage's). They go to the next stage's
+  round, so the antenna closing stage, meant as a guard that finds nothing,
+  still routes a few nets in its first round (7 nets and 25 diodes in run
+  036); its second round found none.
 - The kit's DRC deck with its extra rule tables ran on run 028's GDS
   (`make drc-extra`, 8,081 s) and on run 031's (7,384 s), and passed with
-  no marker counted both times. A GDS of commit `2cd2090` has not been
-  through it.
+  no marker counted both times. Its run on release 2.0's GDS (run 036) has
+  no result recorded here yet.
 - `make cell-breakdown` compares each stage's inserted cells with its log,
   and marks as differing the diodes of the antenna rounds, whose log lines
   it does not parse, and the repair stage's hold buffers (39 in the log, 157
-  by name, on run 028 and again on run 033). A `repair_timing -hold` call
+  by name, on runs 028, 033 and 036). A `repair_timing -hold` call
   repeated on run 033's routed database took the cells named `hold*` from
   1,636 to 1,793, all 157 of them `sg13g2_dlygate4sd3_1`, while OpenROAD's
   message RSZ-0032 and `rsz::hold_buffer_count` gave 39. So the resizer's
@@ -385,9 +411,10 @@ The sign-off command's open checks are listed with their figures in
   bond pads, which the kit draws on TopMetal2. The `tool:` row stays in
   `tb/pending`, with `make top-layer` as the own check in its place; it
   was tried again with the command's version 1.6d in every whole run since,
-  last in run 031, and reads the same. The
-  release run fails on this row alone.
-- The strict antenna deck finds no marker on run 024's GDS. OpenROAD's
+  last in run 036, and reads the same. The release run (`signoff run
+  --release`) failed on this row alone at release 1.1; it was not run on
+  release 2.0.
+- The strict antenna deck finds no marker on run 036's GDS. OpenROAD's
   antenna count ran up to 1% under the deck's on release 1.0, and the flow
   now adds a diode at 95% of OpenROAD's limit to cover that, so a pin at
   more than 5% of difference between the two would still pass the flow and
@@ -395,10 +422,10 @@ The sign-off command's open checks are listed with their figures in
   drive. The first version of the antenna closing stage stopped in detailed
   routing with DRT-1231 (a pin without an access point) in its second round,
   and the pin it named was not kept (run 023). The stage that was kept needed
-  one round, in run 023 and again in run 024, so the router's behaviour on a
+  one round, in runs 023, 024 and 036, so the router's behaviour on a
   second round has not been seen again.
-- Hold at the fast corner is +0.012 ns, on the repair's margin of 0.05 ns
-  less the routing that followed it.
+- Hold at the fast corner is +0.013 ns (run 036), on the repairs' margin of
+  0.05 ns less the routing that followed them.
 - The kit's DRC deck reports Pad.fR markers, which sign-off does not count.
   Pad.fR is a recommended rule of the SG13G2 Layout Rules (section 6.9, Pad
   Dimensions), which asks for a Metal(n), TopMetal1 and TopMetal2 exit of at
