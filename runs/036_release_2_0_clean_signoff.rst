@@ -142,6 +142,11 @@ verdict: ``SIGNOFF OPEN gci_chip (not signed off): 28 passed; open: routing;
 not applicable: frozen, rebuilt, levels, faults, record``. The release run
 (``--release``) was not made on release 2.0.
 
+``make drc-extra`` on the run's GDS started at 11:03, beside the sign-off
+checks. Its density, well and front-end decks wrote reports with no marker
+by 11:48; the extra rule deck (``sg13g2_maximal.drc``, flat, one thread) was
+still running at 13:54, when the work stopped, so it has no result.
+
 What was not done in this run: the hold buffers and diodes that ``make
 cell-breakdown`` finds needless on the final parasitics (619 hold buffers
 removable, 1,399 diodes on nets under half their limit without them) were

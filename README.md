@@ -255,7 +255,7 @@ clone of commit `27a1106`. Release 1.1's are in the table of *Release 2.0*.
 | row-gap fill and spare reach | every gap, 250 um | every gap, within reach | run 036, `make fill-check` |
 | static IR drop | 1.6% at the workload | 0.42% VDD, 0.40% VSS | run 036's sign-off run |
 | power at the workload | | 61.61 mW | run 036's sign-off run |
-| DRC | clean | clean (sign-off's deck; the extra rules in `make drc-extra`) | run 036's sign-off run |
+| DRC | clean | clean (sign-off's deck; the extra rules not finished on this GDS, see the open items) | run 036's sign-off run |
 | LVS | clean | clean | run 036's sign-off run |
 
 ## Margins
@@ -389,8 +389,11 @@ The sign-off command's open checks are listed with their figures in
   036); its second round found none.
 - The kit's DRC deck with its extra rule tables ran on run 028's GDS
   (`make drc-extra`, 8,081 s) and on run 031's (7,384 s), and passed with
-  no marker counted both times. Its run on release 2.0's GDS (run 036) has
-  no result recorded here yet.
+  no marker counted both times. On release 2.0's GDS (run 036) it started
+  at 11:03 UTC beside the sign-off checks: its density, well and front-end
+  decks found no marker, and the extra rule deck (`sg13g2_maximal.drc`,
+  flat, one thread) was still running at 13:54, when the work stopped, so
+  release 2.0's GDS has no result with the extra rules.
 - `make cell-breakdown` compares each stage's inserted cells with its log,
   and marks as differing the diodes of the antenna rounds, whose log lines
   it does not parse, and the repair stage's hold buffers (39 in the log, 157
