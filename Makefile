@@ -16,6 +16,7 @@ include flow/flow.mk
 -include flow/handoff.mk
 -include tests/checks.mk
 -include tests/sim.mk
+-include eco/eco.mk
 
 # Reference model and its vectors
 model:
@@ -72,17 +73,18 @@ scan-sim: $(GCI_BUILD)/6_final.odb
 	scripts/gci_scan_shift_sim.sh $(GCI_BUILD)/6_final.v
 
 bist-sim: $(GCI_BUILD)/6_final.odb
-	scripts/gci_bist_netlist_sim.sh $(GCI_BUILD)/6_final.v
+	scripts/gci_bist_netlist_sim.sh $(BIST_NETLIST_OPTIONS) $(GCI_BUILD)/6_final.v
 
 # The kit's DRC deck with its extra rule tables, on the final GDS
 # A release run leaves the extra tables out above 10,000 cells, so this runs the drc check alone with them, in a
 # configuration and a report folder of its own. DRC_EXTRA_BUILD names another build folder of the level.
 DRC_EXTRA_BUILD ?= $(GCI_BUILD)
 DRC_EXTRA_OUT ?= build/signoff_drc_extra
+DRC_EXTRA_JOBS ?= 8
 .PHONY: drc-extra
 drc-extra:
 	@test -f $(DRC_EXTRA_BUILD)/6_final.gds || { echo "drc-extra: no $(DRC_EXTRA_BUILD)/6_final.gds, make gds first"; exit 1; }
-	signoff run signoff/gci_chip_extra_drc.toml --only drc -D build=$(DRC_EXTRA_BUILD) -j 1 --out $(DRC_EXTRA_OUT)
+	signoff run signoff/gci_chip_extra_drc.toml --only drc -D build=$(DRC_EXTRA_BUILD) -j $(DRC_EXTRA_JOBS) --out $(DRC_EXTRA_OUT)
 
 # Whole sign-off run
 # The flow runs to GDS first. The own checks and the hand-off views then build in one make of their own beside the
@@ -107,4 +109,13 @@ signoff:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff_full || status=1; \
 	if wait $$own; then echo "signoff: own checks passed"; else echo "signoff: own checks failed"; status=1; fi; \
 	cat $(GCI_BUILD)/logs/own_checks.log; \
+	for target in eco-synth metal-eco eco-frozen eco-gds eco-timing; do \
+	  echo "signoff: make $$target"; \
+	  $(MAKE) --no-print-directory $$target || { echo "signoff: $$target failed"; status=1; }; \
+	done; \
+	echo "signoff: make eco-checks, log in $(ECO_BUILD)/logs/own_checks.log"; \
+	$(MAKE) --no-print-directory eco-checks > $(ECO_BUILD)/logs/own_checks.log 2>&1 & own=$$!; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	if wait $$own; then echo "signoff: ECO own checks passed"; else echo "signoff: ECO own checks failed"; status=1; fi; \
+	cat $(ECO_BUILD)/logs/own_checks.log; \
 	exit $$status

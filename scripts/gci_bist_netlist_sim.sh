@@ -4,7 +4,7 @@ set -uo pipefail
 command_line="$0 $*"
 
 usage="usage: scripts/gci_bist_netlist_sim.sh [--break-macro N] [--sdf FILE --corner slow|fast] [--core-period NS]
-       [--expect-idcode HEX] [--expect-bypass-delay N] [--tms-reset-cycles N] [--trst-cycles N]
+       [--idcode HEX] [--expect-idcode HEX] [--expect-bypass-delay N] [--tms-reset-cycles N] [--trst-cycles N]
        [--fault-macro N --fault-address A [--fault-bit B] [--expect-address A]] [netlist]"
 netlist=""
 break_macro=""
@@ -50,6 +50,10 @@ while [ $# -gt 0 ]; do
       ;;
     --core-period)
       plusargs+=("+core_period=${2:-}")
+      shift 2 || { echo "$usage"; exit 2; }
+      ;;
+    --idcode)
+      plusargs+=("+idcode=${2:-}")
       shift 2 || { echo "$usage"; exit 2; }
       ;;
     --expect-idcode|--expect-bypass-delay|--tms-reset-cycles|--trst-cycles)

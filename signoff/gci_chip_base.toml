@@ -1,19 +1,10 @@
-# Chip sign-off configuration shared by the release configuration and the run of the extra DRC rules
+# Chip sign-off configuration shared by the release, the extra DRC rules and the metal-only ECO
+# Each of those names its design, build folder, bench folder and files.
 
 include = "signoff/gci_chip.limits.toml"
-design = "design.json"
 
 # The whole chip takes hours in the decks and the gate-level benches, so every tool gets four times its time-out.
 patience = 4
-
-# Build folder of the level, changed with -D build=FOLDER
-[vars]
-build = "build/gci_chip"
-
-[files]
-synth = "$build/1_synth.v"
-odb = "$build/6_final.odb"
-gds = "$build/6_final.gds"
 
 # Kit SRAMs
 # Their slow, typical and fast views are found by name. The fast view is characterised at -55 C.
@@ -189,7 +180,7 @@ to_ns = "search_end_ns"
 # is named.
 [[extra_bench]]
 top = "gci_tb"
-files = ["tb/gci_tb.sv", "tests/bist_fault/gci_read_fault.sv"]
+files = ["$bench/gci_tb.sv", "tests/bist_fault/gci_read_fault.sv"]
 plusargs = ["+test=bist_fault +fault_bank=5 +fault_address=677 +fault_bit=19"]
 
 # Sign tree unit bench at 8 lanes, against the model's records

@@ -4,6 +4,16 @@
 
 name = "gci_chip"
 include = "signoff/gci_chip_base.toml"
+design = "design.json"
+
+[vars]
+build = "build/gci_chip"
+bench = "tb"
+
+[files]
+synth = "$build/1_synth.v"
+odb = "$build/6_final.odb"
+gds = "$build/6_final.gds"
 
 [decks]
 extra_rules = true

@@ -26,7 +26,7 @@ bist-sim-sdf: $(GCI_BUILD)/6_final.v $(GCI_BUILD)/6_final.slow.sdf $(GCI_BUILD)/
 	status=0; \
 	for corner in slow fast; do \
 	  period=$(BIST_PERIOD_slow); [ $$corner = slow ] || period=$(BIST_PERIOD_fast); \
-	  GCI_BIST_OUT=$(GCI_BUILD)/bist_sim_sdf_$$corner scripts/gci_bist_netlist_sim.sh \
+	  GCI_BIST_OUT=$(GCI_BUILD)/bist_sim_sdf_$$corner scripts/gci_bist_netlist_sim.sh $(BIST_NETLIST_OPTIONS) \
 	    --sdf $(GCI_BUILD)/6_final.$$corner.sdf --corner $$corner --core-period $$period $(GCI_BUILD)/6_final.v || status=1; \
 	done; \
 	exit $$status
@@ -47,14 +47,14 @@ bist-fault-sim-netlist: $(GCI_BUILD)/6_final.v
 	status=0; \
 	for fault in $(BIST_FAULTS); do \
 	  set -- $$(echo $$fault | tr : ' '); \
-	  GCI_BIST_OUT=$(GCI_BUILD)/bist_fault_netlist_$$1 scripts/gci_bist_netlist_sim.sh --fault-macro $$1 \
+	  GCI_BIST_OUT=$(GCI_BUILD)/bist_fault_netlist_$$1 scripts/gci_bist_netlist_sim.sh $(BIST_NETLIST_OPTIONS) --fault-macro $$1 \
 	    --fault-address $$2 --fault-bit $$3 $(GCI_BUILD)/6_final.v || status=1; \
 	done; \
 	exit $$status
 
 # A wrong expected address must fail the run, after the search has found the planted address
 bist-fault-sim-netlist-bad: $(GCI_BUILD)/6_final.v
-	@GCI_BIST_OUT=$(GCI_BUILD)/bist_fault_netlist_bad scripts/gci_bist_netlist_sim.sh --fault-macro 8 \
+	@GCI_BIST_OUT=$(GCI_BUILD)/bist_fault_netlist_bad scripts/gci_bist_netlist_sim.sh $(BIST_NETLIST_OPTIONS) --fault-macro 8 \
 	  --fault-address 37 --fault-bit 2 --expect-address 38 $(GCI_BUILD)/6_final.v; \
 	log=$(GCI_BUILD)/bist_fault_netlist_bad/run.log; \
 	if grep -q "^bist netlist: PASS" $(GCI_BUILD)/bist_fault_netlist_bad/summary.txt; then \
