@@ -4,8 +4,11 @@ Design review
 The plan was reviewed against the requirements before design work, by working
 concrete cases through it: ordinary operation, limits and mode changes, and
 the budgets. A second set of cases came from a later reading of the plan, and a third (D1
-to D3) from the plan of release 2.0, which recovers area and turnaround. Each
-row gives the failing case, its severity, the fix now in the specification,
+to D3) from the plan of release 2.0, which recovers area and turnaround. A
+fourth (E1 to E4) came from a review of the requirements, the plan's section
+on the metal-only ECO of release 2.1, and release 2.0's RTL, testbench and
+flow, in which cases were worked through the new ``out_irq`` rule, the IDCODE
+change, the spare cells and the frozen layers. Each row gives the failing case, its severity, the fix now in the specification,
 and the test or run that covers it. Bench runs are named by their plusargs.
 
 Findings
@@ -185,6 +188,52 @@ Findings
      - the run record of the first build of release 2.0, with antenna nets
        after each detailed route, diodes and nets rerouted in each round, and
        stage times beside run 024's
+   * - E1
+     - With no diode and no jumper above Metal4, an ECO net of about 300 um
+       that the router lays on Metal2 from a spare's input (gate area
+       0.2262 um2) reaches a cumulative ratio of about 265 against 200 before
+       Metal3 joins it to its driver, and the strict deck fails.
+     - serious
+     - Each long ECO net runs on Metal4 between short stubs at its pins, and
+       a long run ends on a larger gate (a mux select) where the change
+       allows. OpenROAD's antenna check and the strict deck run on the ECO
+       database, and the ECO stage fails on any marker.
+     - the ECO's run record (layers, length and ratio of each ECO net), and
+       the antenna check and strict deck (``make antenna-strict``) on the ECO
+       database
+   * - E2
+     - A rule of one ``out_irq`` rise for every buffer drained fails on a
+       correct design, because the testbench's BIST and core reset runs cut a
+       buffer short in mid-drain and see one rise more than buffers drained.
+     - moderate
+     - The testbench counts one rise for each buffer whose first byte it
+       sees, a buffer cut short by BIST entry or reset included, and starts
+       the count again after each reset.
+     - ``+test=bist`` and ``+test=reset_core`` of the patched testbench on the
+       patched RTL and the ECO's netlists, and ``+test=back_to_back``, which
+       fails on release 2.0
+   * - E3
+     - Metal5 carries signal wires in release 2.0. An ECO that removes the
+       whole wire of a touched net with a Metal5 segment, or of a net that
+       the router must clear after DRT-1231, reroutes it on Metal1 to Metal4
+       and changes the frozen Metal5.
+     - moderate
+     - The ECO routes on Metal1 to Metal4 only and never reroutes a net with
+       a Metal5 or Via4 wire. The sign-off command's frozen check runs on the
+       ECO database before the fill (``make eco-frozen``).
+     - the frozen check with Metal5, TopMetal1 and TopMetal2 frozen, and the
+       list of rerouted nets in the ECO's run record
+   * - E4
+     - The new low time of ``out_irq`` is one link cycle, but the pads change
+       0 ns to 12 ns after an edge, so the low time at the pad is only
+       27.1 ns, and a host that samples on a slower clock can still miss the
+       second buffer.
+     - moderate
+     - The interface gives the low time at the pad (at least 27.1 ns) and
+       requires the host to sample ``out_irq`` on ``link_clk`` or to read it
+       again one link cycle after the byte with ``out_last``.
+     - the output port timing in the ECO's sign-off (clock-to-out within
+       12 ns), and the patched testbench's check of the low cycle
 
 Budgets
 -------

@@ -112,8 +112,9 @@ ring*.
 Reading results
 ---------------
 
-``out_irq`` is high while a result buffer is ready or being sent. Keep
-``out_ready`` high whenever you can take a byte. A byte is taken at each link
+``out_irq`` is high while a result buffer is ready or being sent, and what
+it does after the last byte depends on the release (see *Telling the releases
+apart*). Keep ``out_ready`` high whenever you can take a byte. A byte is taken at each link
 edge where ``out_valid`` and ``out_ready`` are both high, and ``out_last``
 marks the last byte of a buffer. A buffer is ``8*(1 + 2*bins)`` bytes, with
 the layout given in *GNSS coherent integrator specification*, section
@@ -137,6 +138,41 @@ an 8 pF load.
 The chip has no boundary-scan register, so board interconnect test through
 the TAP is not supported. The TAP gives access to the memory BIST, described
 in *GNSS coherent integrator interface*, section *TAP*.
+
+Telling the releases apart
+--------------------------
+
+Releases 2.0 and 2.1 have the same ports, pads and registers. Software tells
+them apart by IDCODE, whose version field (bits 31:28) is 1 or 2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - IDCODE
+     - ``out_irq`` when the next buffer is ready before the last byte is taken
+   * - 2.0
+     - ``32'h16C1_B001``
+     - stays high, with no rising edge for the second buffer
+   * - 2.1
+     - ``32'h26C1_B001``
+     - low for exactly one link cycle, then high again
+
+To read IDCODE, reset the TAP (``tap_trst_n`` low, or ``tap_tms`` high for
+five ``tap_tck`` cycles) and clock 32 bits out in Shift-DR. IDCODE is
+selected after Test-Logic-Reset, so no instruction needs to be loaded.
+Nothing else at the ports or registers changes, and software needs no other
+change.
+
+A driver that takes one buffer for each rising edge of ``out_irq`` works on
+release 2.1. It must sample ``out_irq`` on ``link_clk``, or read it again one
+link cycle after the byte with ``out_last``, because the low time at the pad
+is only 27.1 ns (see *GNSS coherent integrator interface*, section *Output
+port*). On release 2.0 the same driver misses buffers when you are slow to
+drain, because a buffer that becomes ready before the last byte of the
+previous one is taken gives no rising edge. On release 2.0, read ``out_irq``
+one link cycle after each byte with ``out_last``, and if it is still high,
+take the next buffer without waiting for a rising edge.
 
 Pad map
 -------

@@ -3,7 +3,9 @@ GNSS coherent integrator interface
 
 This document gives what is seen at the ports and registers of ``gci_chip``,
 fully enough to verify the chip from outside. The function behind it is in
-*GNSS coherent integrator specification*.
+*GNSS coherent integrator specification*. Releases 2.0 and 2.1 differ only
+in ``out_irq`` after the last byte of a buffer (see *Output port*) and in the
+IDCODE (see *TAP*).
 
 Ports
 -----
@@ -58,7 +60,8 @@ Ports
    * - ``out_irq``
      - out
      - ``link_clk``
-     - a result buffer is ready or draining
+     - a result buffer is ready or draining, and in release 2.1 low for one
+       link cycle after each last byte
    * - ``ring_clk``
      - in
      - clock
@@ -150,8 +153,35 @@ A buffer is ``8*(1 + 2*bins)`` bytes: the header, then records A and B of each
 bin, each 64-bit word most significant byte first. ``out_last`` is high with
 the last byte. Formats are in the specification, section *Results*.
 ``out_data`` and ``out_last`` carry meaning only while ``out_valid`` is high.
-At least one link cycle separates two buffers. ``out_irq`` falls at the link
-edge that takes the last byte, unless another buffer is ready.
+At least one link cycle separates two buffers.
+
+``out_irq`` is registered on ``link_clk`` and is high while a buffer is ready
+or draining. The two releases differ only at the link edge that takes a
+buffer's last byte (``out_valid``, ``out_ready`` and ``out_last`` high):
+
+.. list-table:: ``out_irq`` after the edge that takes the last byte
+   :header-rows: 1
+
+   * - release
+     - behaviour
+   * - 2.0
+     - Low if no other buffer is ready, otherwise high. When the next buffer
+       is ready before you take the last byte of the current one, ``out_irq``
+       stays high through the gap between them and the second buffer gives no
+       rising edge.
+   * - 2.1
+     - Low for exactly one link cycle, then high again at the next edge if a
+       buffer is ready or draining. Each buffer therefore gives a rising edge
+       of its own.
+
+In release 2.1 ``out_valid`` is also low in that cycle, because the same edge
+clears it, so ``out_valid`` is never high while ``out_irq`` is low. Since the
+outputs change up to 12 ns after the edge, the low time at the pad is at
+least 27.1 ns (the 39.1 ns link period less 12 ns). You must sample
+``out_irq`` on ``link_clk``, or read it again one link cycle after the byte
+with ``out_last``. A host that samples on a slower clock can miss the low
+pulse and with it the second buffer. At memory BIST entry and in reset
+``out_irq`` behaves the same in both releases.
 
 Configuration ring
 ------------------
@@ -241,7 +271,8 @@ edge of ``tap_tck``. Unused codes select BYPASS.
      - data register
    * - ``4'b0001``
      - IDCODE (after reset)
-     - 32 bits, ``32'h16C1_B001``
+     - 32 bits, ``32'h16C1_B001`` in release 2.0 and ``32'h26C1_B001`` in
+       release 2.1
    * - ``4'b1111``
      - BYPASS
      - 1 bit, captures 0
@@ -251,6 +282,11 @@ edge of ``tap_tck``. Unused codes select BYPASS.
    * - ``4'b1001``
      - BIST_STATUS
      - 16 bits, captures the status, read only
+
+The version field of IDCODE (bits 31:28) is 1 in release 2.0 and 2 in release
+2.1, so only bits 28 and 29 differ. Because IDCODE is selected in
+Test-Logic-Reset, 32 ``tap_tck`` cycles in Shift-DR after a TAP reset read it
+without an instruction being loaded.
 
 .. list-table:: BIST_CTRL
    :header-rows: 1

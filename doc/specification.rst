@@ -606,9 +606,18 @@ Output port
 
 The port sends each ready buffer as ``8*(1 + 2*bins)`` bytes: the header, then
 records A and B of bin 0, bin 1 and so on, each 64-bit word most significant
-byte first. ``out_last`` marks the last byte. ``out_irq`` is high while any
-buffer is ready or draining. A buffer becomes free when its last byte has been
-transferred.
+byte first. ``out_last`` marks the last byte. A buffer becomes free when its
+last byte has been transferred.
+
+``out_irq`` is a ``link_clk`` register. Let ``buffer_end`` be the link edge
+that takes a buffer's last byte (``out_valid``, ``out_ready`` and
+``out_last`` high). Release 2.1 registers
+``out_irq <= !buffer_end && (drain_ready || drain_active)``, so ``out_irq`` is
+high while any buffer is ready or draining, except for exactly one link cycle
+after each last byte, in which ``out_valid`` is low as well. Release 2.0
+registered ``out_irq <= drain_ready || (drain_active && !buffer_end)``, which
+stays high through the gap when the next buffer is ready before the last byte
+of the current one is taken.
 
 Memory BIST
 -----------
@@ -871,5 +880,111 @@ The static drop budget is 2% per rail at 1.25 times the power of a full
 search, so the sign-off limit at the workload's power is 1.6%. The clock
 enters at the southwest corner and runs on a buffered trunk to a root at the
 centre of the lane row, with the macro clock pins hung on the register tree.
-Spare-cell groups lie on a grid so that no instance is farther than 250 um
-from one.
+The 36 spare-cell groups lie on a 6 x 6 grid so that no instance is farther
+than 250 um from one. Each group contains an ``sg13g2_nand2_2``, an
+``sg13g2_nor2_2``, an ``sg13g2_inv_4``, an ``sg13g2_mux2_2`` and a scan
+flip-flop ``sg13g2_sdfrbp_1``, with their inputs on a tie-low and a tie-high
+cell of the group.
+
+Metal-only ECO of release 2.1
+-----------------------------
+
+Release 2.1 is release 2.0's final database with two changes of function,
+the ``out_irq`` rule (see *Output port* under *Results*) and the IDCODE
+version, from 1 to 2. Only the wiring layers below Metal5 change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layers
+     - in release 2.1
+   * - base layers (every cell, its place and its size, fill cells included)
+     - frozen
+   * - Metal1 to Metal4, Via1 to Via3
+     - changed
+   * - Metal5, Via4, TopMetal1, TopVia1, TopMetal2, TopVia2
+     - frozen
+
+No cell is added, removed, moved or resized, and no antenna diode is placed.
+
+``out_irq``
+~~~~~~~~~~~
+
+The change takes one spare mux, ``spare_5_3_sg13g2_mux2_2``, the nearest
+free one. Its select takes ``buffer_end``, input A0 takes the release 2.0
+next-state term, A1 stays on the tie-low net, and its output drives the first
+hold delay cell ahead of the ``out_irq`` register. The next state becomes
+``buffer_end ? 0 : (drain_ready || (drain_active && !buffer_end))``, which
+equals the release 2.1 equation. The mux is about 235 um from the two drivers
+and 247 um from the hold cell. The ``out_irq`` flip-flop keeps its place on
+its scan chain, and only its functional input changes.
+
+IDCODE
+~~~~~~
+
+The IDCODE change needs no spare cell. Synthesis built the next state of
+``data_shift[28]`` as an a21o (shift and ``data_shift[29]``, or the IDCODE
+capture term) and that of ``data_shift[29]`` as an and2 (shift and
+``data_shift[30]``). Version 2 moves the capture term from bit 28 to bit 29,
+so the two gates swap registers. The a21o then takes ``data_shift[30]`` and
+drives bit 29, and the and2 takes ``data_shift[29]`` and drives bit 28. This
+is a change of Metal1 to Metal4 wiring alone. The TAP's flip-flops are on no
+scan chain.
+
+Routing of the changed nets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO script (``flow/gci_metal_eco.tcl``) finds the driver, sink and spare
+pins by query, releases the spare's inputs from the tie net and reconnects
+the pins. It then removes the wires of the touched nets and routes them again
+incrementally on Metal1 to Metal4. A net with a Metal5 or Via4 wire is never
+rerouted. The stage fails on any router violation, on any net that has or
+gets a wire on a frozen layer, and on any antenna violation.
+
+With no diode and no jumper above Metal4, a long ECO net on a low layer is an
+antenna hazard. A 300 um Metal2 run from a spare input of 0.2262 um2 gate
+area reaches a cumulative ratio of about 265 against the limit of 200 before
+Metal3 joins it to its driver. Every ECO net longer than 30 um is therefore
+guided onto Metal4. A sink far from its driver gets a Metal4 trunk up its
+own gcell column to the driver's row and a Metal3 run along that row to the
+driver, with a stub on Metal1 to Metal4 at each pin. Until Metal4 joins the
+net, a sink's gate sees only its stub, and the Metal3 run is already joined
+to the driver's diffusion. Where the change allows, a long run ends on a
+larger gate, such as a mux select.
+
+Building the ECO
+~~~~~~~~~~~~~~~~
+
+Release 2.0's RTL, testbench and scripts are left as they are, so ``make``
+still rebuilds release 2.0's database exactly. The RTL and testbench changes
+are kept as patches (``eco/gci_rtl.patch`` and ``eco/gci_tb.patch``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - step
+   * - ``make eco-src``
+     - copies the RTL and testbench and applies the patches to the copy
+   * - ``make eco-synth``
+     - synthesizes the patched RTL with the frozen synthesis script, giving
+       the reference netlist of the equivalence checks
+   * - ``make metal-eco``
+     - makes the change on release 2.0's final database and routes the
+       touched nets
+   * - ``make eco-frozen``
+     - runs the sign-off command's frozen check on the ECO database before
+       the fill
+
+The seal ring and density fill are drawn again on the result. The ECO has
+its own sign-off configuration (``signoff/gci_chip_eco.toml``) with the same
+limits as release 2.0. Its frozen table compares the ports, pins, pin order,
+outline, placement, base layers, clock tree and the layers Metal5, TopMetal1
+and TopMetal2 with release 2.0's final database. Its goals hold cells added,
+removed, moved and resized at 0 and record the rerouted nets. The antenna
+check of OpenROAD and the strict deck (``make antenna-strict``) run on the
+ECO database.
+
+The rerouted nets with their layers and lengths, the antenna ratio of each
+ECO net and the timing of the touched paths before and after the change are
+given in the ECO's run record.
