@@ -307,3 +307,461 @@ is written by ``signoff run signoff/gci_chip.toml --record`` (runs 012, 014,
      - 0
      - 0 router; 0 DRC; strict deck 0 markers
      - 917,437 (cells)
+
+History of the releases
+-----------------------
+
+Releases are named by commit, and the repository carries no release tags.
+Every release so far leaves the routing check's top layer open, so none is
+signed off. The run records give each run's stages, logs and causes. This section keeps what each release changed and the
+figures that the records do not give in one place.
+
+Release 1.0
+~~~~~~~~~~~
+
+Release 1.0 is commit ``179b9f3``, built by run 021 from a clean checkout
+(sign-off run 7), with ``SIGNOFF OPEN`` on the routing ``tool:`` row. Runs 016
+to 020 led to it. Its strict antenna deck flagged three inputs at 200.6 to
+201.0 against 200, which OpenROAD's count put just under the limit (up to 1%
+under the deck's count). The kit's DRC deck reports Pad.fR markers on every
+pad (977 in all, run 015), because the kit's I/O cells end their pad
+connection in a 3 um strip at the cell edge and the bond pad sits where the
+kit's own pad-ring setup puts it. A single I/O cell with its bond pad shows
+the same markers. Pad.fR is a recommended rule of the SG13G2 Layout Rules
+(section 6.9, Pad Dimensions), which asks for a Metal(n), TopMetal1 and
+TopMetal2 exit of at least 7.00 um from a pad, and sign-off does not count
+it. The branch of ``make bist-fault-sim-netlist-bad`` that catches a run which
+breaks off, rather than one that ends with the wrong address, fired once when
+the run was given a 20 s time limit (``GCI_BIST_TIMEOUT=20``) on run 020's
+netlist.
+
+Release 1.1
+~~~~~~~~~~~
+
+Release 1.1 is commit ``c83f37d``. Run 023 built it from commit ``ea25ef9``
+(sign-off run 8), and the release commit adds only the README, ``runs/`` and
+the removal of the project's own ``antenna_strict`` row from the pending list
+(then kept in the sign-off folder), which the sign-off command does not judge. It has
+the RTL and constraints of release 1.0 and the same flow up to the repair
+stage's antenna rounds. It changed the following:
+
+- The repair stage puts a diode beside every pin whose cumulative antenna
+  ratio in OpenROAD's count is within 5% of its limit, and routes those nets
+  again (run 022's trial, taken into the flow).
+- A new stage between the repair and the final database,
+  ``flow/gci_antenna_close.tcl``, gives every input of a net with a pin over
+  its limit or within 5% of it a diode, in up to four rounds. In run 023 the
+  repair stage's rounds had left ``net2792`` at 430.8, after they moved the
+  miss back and forth between it and a parallel net, and one round closed it.
+  The first version of the stage stopped in detailed routing with DRT-1231 (a
+  pin without an access point) in its second round, and the pin it named was
+  not kept.
+- ``make mutant-equiv-mbist`` proves with Yosys that the controller with the
+  surviving BIST data mutant (mutant 23, the ``ENABLE_IDLE`` match in the BIST
+  data register's logic) equals the RTL on every output after reset, and on
+  the BIST data pins in every cycle in which a macro can write them, taking
+  the kit's behavioural SRAM model as the truth. ``make
+  mutant-equiv-mbist-bad`` shows the same proof failing on an edit that holds
+  the written data at zero.
+
+The release contains the RTL (frozen at run 010, with the registered lane
+select of run 012), the reference model and its vectors, the testbench and the
+benches of the own checks, the constraints of the modes ``func``, ``shift``
+and ``mbist``, the flow to the GDS with seal ring and fill, and the own
+checks. ``make handoff`` builds the hand-off views (GDS, netlist with and
+without supply pins, SPEF, SDC and Liberty model of each mode and corner,
+abstract LEF, pad table) with a manifest of sizes, checksums and commit, and
+none of them is committed. The netlist BIST, TAP and scan results of run 023
+are in ``023_netlist_sims_excerpts.txt``. The hand-off's Liberty model is
+written in a session of its own at each corner, from the functional
+constraints without their board drivers, since the model writer counts the
+clock port's driving cell into every arc, and the board's own timing counts
+its drivers.
+
+The faulted BIST runs come in two kinds. The RTL bench (``make
+bist-fault-sim``) forces faults on the eight sample banks only, and it runs
+in the sign-off command's coverage and mutants as an extra bench, which a
+release run does not count, because the main bench already holds the most
+runs allowed. The netlist runs (``make bist-fault-sim-netlist``) plant a read
+fault in a sample bank and in a result memory of the final netlist and find
+each by macro and address through the TAP. They run in Icarus without SDF,
+and in fault mode the bench leaves out its BYPASS and cancelled-run steps.
+
+``make signoff`` gave ``SIGNOFF OPEN gci_chip (not signed off): 29 passed;
+open: routing`` with every own check passing, and the release run
+(``signoff run --release``) gave ``SIGNOFF FAIL gci_chip (not signed off): 29
+passed; failed: routing``, on the routing row alone. Run 024 built the release
+again with one uninterrupted ``make signoff`` in a clean clone of commit
+``0a7e193``, whose files differ from the release's in the README alone, in
+5 h 13 min on an earlier machine, with a CI run beside it for 17 minutes.
+Its repair stage took 138 minutes and its antenna closing stage 21, against
+90 and 12 in run 023.
+
+Release 2.0
+~~~~~~~~~~~
+
+Release 2.0 is commit ``27a1106``, built by run 036. It recovers area and
+turnaround and keeps the function, the pinout, the clocks, the modes and the
+locked limits. The testbench and its cases are locked as they are at release
+1.1, so one bench judges both releases. The commits after the release change
+only the README, ``runs/`` and the specification's table of placed cells.
+
+- The sign tree takes two sign patterns a cycle (commit ``f91bec6``). It
+  synthesizes to 3,253 cells alone against 8,847, and the core to 33,850
+  against 38,921 (``make unit-cells``). A bin is finished when its lanes end
+  its last pass, and a strobe lets the tree complete its pass. The locked
+  bench passes 12 of 12 runs on the RTL and both netlists with
+  ``bench_bin_cycles`` at 326.33 (325.33 before).
+- ``make tree-sim`` runs the tree alone at 8, 7 and 6 lanes against the
+  model's records, the tied-pattern case of row D1 of *Design review* among them,
+  and ``make strobe-sim`` sweeps a strobe from 3 cycles before to 40 after the
+  end of a middle bin and of the last bin (row D2). Both run in ``make test``.
+- ``make mutant-equiv-core`` proves the one new surviving mutant (mutant 20,
+  the hypothesis-63 test in the core's end-of-bin flag stuck at 1)
+  equivalent on the core with the units other than the sequencer, the
+  crossbar and the lanes cut out, and ``make mutant-equiv-core-bad`` fails on
+  a bin end at hypothesis 62. The new sign tree drops the early result of a
+  lane flushed by an abort from every lane but lane 0, and ranks lane 0's as
+  frequency 0, which the full pass redoes 40 cycles later. The lane itself
+  is unchanged.
+- ``make cell-breakdown`` counts the placed cells of a build by stage and
+  cause.
+- The flow repairs antennas in one round after each detailed route (run 026
+  gives the cause of the misses). The core is derived again at 54% of the
+  synthesized area, 1,946.7 um square in a die of 2,667 um.
+- A closing repair after the antenna closing rounds repairs timing, slew and
+  capacitance once more on the extraction (``make close``), and both repair
+  stages give each endpoint under the hold margin on the extracted parasitics
+  a delay cell at its pin (commit ``5587008``).
+- The antenna rounds add each macro input's own wiring ratio from its LEF to
+  OpenROAD's count (commit ``2cd2090``), and both repair stages resize or
+  buffer each driver over 85% of its capacitance limit on the extraction
+  (commit ``85bea1b``).
+
+Run 027 was the first build. Run 028, one uninterrupted ``make signoff
+NUM_CORES=14`` in a clean clone of commit ``882bbf8`` (the closing repair
+without the delay cells), took 2 h 17 min with seven detailed routes and gave
+``SIGNOFF FAIL gci_chip (not signed off): 27 passed; failed: slack, record;
+open: routing``. Hold missed by 0.061 ns at a result memory data pin, which
+the repair's own estimate had hidden, and ``signoff.csv`` still held release
+1.1's figures. Electrical passed 28 of 28 (25 of 28 in run 027), and every own
+check passed but ``make capture-timing``. ``signoff.csv`` was recorded from
+that build in commit ``7c84dd3``, and from run 036's build after the release
+run.
+
+Run 029, of commit ``7c84dd3``, mended both data pins and stopped in the
+antenna closing stage, whose guard judged a count of near pins taken before
+its fourth round. The diodes of its first three closing rounds did not
+protect one Metal3 piece of ``net8358`` (ratio about 650 against 200), likely
+because the router joined them above it, and the fourth round cleared it.
+Commit ``445cfcb`` counts the near pins again after the last round. The repair
+stages' hold repair (``repair_timing -hold``) judges the nets' placement
+estimates, not the routed parasitics that the stage has read, so its closing
+figures (+0.050 ns) do not show the routed hold. The delay cells that follow
+read the extraction again, but over a net that the slew and fanout repair
+split they carry the old parasitics of the whole net, so they can miss or
+over-mend an endpoint there, and the stage's last setup figure (-0.538 ns in
+run 029) is not the routed one.
+
+Run 030, of commit ``445cfcb``, met setup (+0.176 ns) and hold (+0.049 ns) in
+every mode at every corner and gave ``SIGNOFF OPEN gci_chip (not signed off):
+29 passed; open: routing`` with the record met (45,449 placed cells, 917,638
+um2, 61.61 mW). The strict antenna deck found 2 gates at 238.3 against 200,
+and the bin end mutant proof stopped on a relative folder name. Run 031, of
+commit ``540b2e7``, gave the same verdict (setup +0.070 ns, hold +0.049 ns,
+45,492 placed cells, 917,805 um2, 61.62 mW) with the same two gates, which
+belong to sample bank 5's ``A_BIST_ADDR[0]``. OpenROAD counts 173.2 there from
+Metal1 to Metal3 and the deck 222.7, the difference being the memory's own
+wiring (``ANTENNAMAXAREACAR`` 49.2 in its LEF). Commits ``540b2e7`` and
+``6171c58`` give back the diodes that ten memory inputs had lost to a repair's
+buffers. The kit's DRC deck with its extra rule tables (``make drc-extra``)
+passed with no marker on run 028's GDS (8,081 s) and on run 031's (7,384 s).
+
+Run 033, of commit ``2cd2090``, gave diodes to bank 5's ``A_BIST_ADDR[0]``
+and ``A_BIST_ADDR[8]``, and the strict deck found no marker. Setup (+0.219
+ns) and hold (+0.050 ns) were met with 7 detailed routes, but electrical
+failed on ``u_core.bank_read[36]``, 1.47 mm from its flip-flop to a placement
+fanout buffer 640 um away, at 323.5 fF against 300 at the slow corner. The
+repair stage's reroute had doubled the net's wire (770 um to 1,466 um) after a
+6.7 um move of one load, and ``repair_design`` planned on the placement
+estimate (0.14 pF). A ``repair_timing -hold`` call repeated on run 033's
+routed database took the cells named ``hold*`` from 1,636 to 1,793, all 157
+of them ``sg13g2_dlygate4sd3_1``, while OpenROAD's message RSZ-0032 and
+``rsz::hold_buffer_count`` gave 39. The database's count is the one that
+``make cell-breakdown`` gives (39 in the log and 157 by name on runs 028, 033
+and 036), and OpenROAD's source was not read for the reason. Commit
+``85bea1b`` adds the capacitance mend (``flow/gci_capacitance.tcl``). It reads
+the extracted capacitance of each driver's net, not its slew, so a routed slew
+miss still rests on ``repair_design``'s placement estimate, and nets that the
+closing repair's own route and antenna rounds route again after the mend are
+not read again before sign-off.
+
+Runs 034 and 035 were cut off when their machines were shut down, and nothing
+was kept but run 034's stage figures up to its closing repair. Run 036, of
+commit ``27a1106``, is the release run. Its closing repair resized
+``u_core.bank_read[36]_reg`` (321.1 fF) and five other drivers, and sign-off's
+electrical check passed 28 of 28. It ran ``make signoff NUM_CORES=14`` once,
+without a stop, in a clean clone, from an empty build folder to the GDS with
+the kit's seal ring and density fill, every own check, the hand-off and the
+sign-off command, in 3 h 40 min. Its machine routed the same nets about 1.8
+times more slowly than run 034's (921 s against 499 s for the same 52 nets
+in the route stage's antenna round), so its hours compare with run 024's
+through the counts and shares below. The release run (``--release``) was not
+made on release 2.0. ``make drc-extra`` on its GDS found no marker in the
+density, well and front-end decks, and the extra rule deck
+(``sg13g2_maximal.drc``, flat, one thread) had not finished when the work
+stopped, so release 2.0's GDS has no result with the extra rules.
+
+Against release 1.1, from ``make cell-breakdown`` and the sign-off reports
+(``036_cell_breakdown.txt`` for release 2.0, run 025's reading of run 024 for
+release 1.1), with the layouts in ``gci_028_clean_run.png`` and
+``gci_036_clean_run.png``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 (run 024)
+     - run 028
+     - release 2.0 (run 036)
+   * - synthesized cells (sign-off count)
+     - 39,779
+     - 34,000
+     - 34,000
+   * - placed standard cells
+     - 51,561
+     - 45,431
+     - 45,411
+   * - of them synthesis logic and flip-flops
+     - 38,165
+     - 32,269
+     - 32,269
+   * - repair buffers for fanout, slew and capacitance
+     - 5,301
+     - 4,877
+     - 4,875
+   * - clock tree, clock gates included
+     - 2,508
+     - 2,434
+     - 2,431
+   * - reset tree
+     - 1,171
+     - 1,171
+     - 1,171
+   * - hold buffers
+     - 1,967
+     - 1,805
+     - 1,818
+   * - setup buffers
+     - 13
+     - 12
+     - 12
+   * - tie cells
+     - 881
+     - 862
+     - 862
+   * - antenna diodes
+     - 1,580
+     - 1,817
+     - 1,789
+   * - spare cells, scan lockups
+     - 180, 4
+     - 180, 4
+     - 180, 4
+   * - cell area
+     - 1,000,297 um2
+     - 917,497 um2
+     - 917,437 um2
+   * - core side, die side
+     - 1,976.9 um, 2,697 um
+     - 1,946.7 um, 2,667 um
+     - 1,946.7 um, 2,667 um
+   * - utilization after routing (cells and macros)
+     - 62.0%
+     - 61.7%
+     - 61.7%
+   * - power at the workload
+     - 64.35 mW
+     - 61.68 mW
+     - 61.61 mW
+   * - static IR drop, VDD
+     - 0.43%
+     - 0.42%
+     - 0.42%
+   * - wire length
+     - 3.43 m
+     - 3.14 m
+     - 3.14 m
+   * - setup, worst of every mode and corner
+     - +0.127 ns
+     - +0.063 ns
+     - +0.164 ns
+   * - hold, worst of every mode and corner
+     - +0.012 ns
+     - -0.061 ns
+     - +0.013 ns
+   * - detailed routes (full and incremental)
+     - 13
+     - 7
+     - 7 (1 full, 6 incremental)
+   * - whole ``make signoff``
+     - 5 h 13 min
+     - 2 h 17 min
+     - 3 h 40 min, on a machine that routes about 1.8 times slower than
+       run 034's
+   * - share of ``make signoff`` in the route, repair, antenna and closing
+       stages
+     - 62%
+     - not counted
+     - 66%
+
+On run 036's final parasitics, 601 of the 1,636 hold buffers of the tree
+stage, 5 of the 157 of the repair stage, 3 of the 10 of the closing repair and
+10 of the 15 delay cells can go with 0.05 ns of hold kept in all nine mode and
+corner sets (619 in all), and 1,539 of the 1,789 diodes sit on nets under 95%
+of their limit without them, 1,399 of them under half the limit. One antenna
+round after a detailed route leaves a few nets that the router moved while
+clearing the rerouted ones, 2 of 43 in run 028's route stage and 5 of 75 after
+its repair stage. In run 036 the route stage's round left 2 and the repair
+stage's 6. The antenna closing stage of run 036 routed 7 nets with 25
+diodes in its first round and found none in its second. It needed one round in
+runs 023, 024 and 036. The routing ``tool:`` row (first in run 018) was tried
+again with the command's version 1.6d in every whole run since, last in run
+036, and reads the same.
+
+Run 036 gave these figures beyond those of the README's targets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - measured
+     - source
+   * - cycles a bin, 8 lanes
+     - at most 330
+     - 326.33 (24-bin workload)
+     - bench ``+test=workload``
+   * - search of 192 bins
+     - at most 204,600 cycles
+     - 62,655 (326.33 x 192)
+     - bench ``+test=workload``
+   * - bench on the RTL and both netlists
+     - every run passes
+     - 12 of 12 on each
+     - sign-off run
+   * - RTL coverage
+     - 90% of lines and branches
+     - 98.7% and 97.3%
+     - sign-off run
+   * - mutants caught
+     - 85% and 70%
+     - 90.0% (27 of 30) and 100% (20 of 20)
+     - sign-off run
+   * - starting utilization
+     - 54%
+     - 54.0%
+     -
+   * - clock slew, typical
+     - 150 ps
+     - 119.0 ps
+     - sign-off run
+   * - scan capture, ring and core on ``clk``
+     - 0 ns
+     - setup +5.191 ns, hold +0.013 ns
+     - ``make capture-timing``
+   * - output clock-to-out into 10 pF
+     - 12 ns
+     - 8.78 ns worst (``out_data[1]``, slow)
+     - ``scripts/gci_port_margins.tcl``
+   * - scan shift through all four chains, final netlist
+     - passes
+     - passes
+     - ``make scan-sim``
+   * - memory BIST and TAP on the final netlist
+     - passes
+     - passes, also with slow and fast SDF
+     - ``make bist-sim bist-sim-sdf``
+   * - scan shift with SDF
+     - passes
+     - passes at slow and fast
+     - ``make scan-sim-sdf``
+   * - BIST with a forced read fault
+     - the faulted macro and address found
+     - bank 5, address 677 on the RTL, and bank 5, address 677 and result
+       memory B, address 300 on the final netlist
+     - ``make bist-fault-sim bist-fault-sim-netlist``
+   * - four-state reset simulation
+     - no unknown control output
+     - passes
+     - ``make xcheck``
+   * - hand-off views read back
+     - every view
+     - GDS, netlists, LEF, and SPEF, SDC and Liberty of 9 modes and corners
+     - ``make handoff``
+   * - routing
+     - no overflow, no violation, no open
+     - 0 router violations, 0 of 43,906 signal nets open
+     - sign-off run
+   * - signal wiring above Metal5
+     - none
+     - none
+     - ``make top-layer``
+   * - row-gap fill and spare reach
+     - every gap, 250 um
+     - every gap, within reach
+     - ``make fill-check``
+
+Port margins of run 036's final database, timed in one session a mode and
+corner with the extracted parasitics that sign-off uses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - figure
+     - slow
+     - fast
+   * - ``out_data[7:0]``, ``out_valid``, ``out_last``, ``out_irq``
+     - clock-to-out from the ``clk`` pad into 10 pF, against 12 ns
+     - 7.89 to 8.78 ns
+     - 3.38 to 3.65 ns
+   * - same
+     - setup and hold slack against the 0 to 12 ns output window
+     - +2.626 ns, +5.536 ns
+     - +7.926 ns, +2.081 ns
+   * - ``link_data[7:0]``, ``link_valid``, ``link_frame``, ``link_strobe``
+     - setup and hold slack against the 2 to 18 ns input window
+     - +19.162 ns, +0.270 ns
+     - +20.183 ns, +1.224 ns
+   * - ``out_ready``
+     - hold slack
+     - +0.538 ns
+     - none in the list
+   * - ``ring_sdi``, ``ring_load``
+     - worst slack
+     - setup +51.239 ns, hold +0.524 ns
+     - setup +53.404 ns, hold +0.106 ns
+   * - ``ring_sdo``
+     - setup and hold slack
+     - +46.379 ns, +7.077 ns
+     - +51.233 ns, +2.699 ns
+   * - ``tap_tdo``
+     - setup and hold slack
+     - +23.191 ns, +53.803 ns
+     - +26.953 ns, +51.482 ns
+
+Port slacks are the worst of the paths that start or end at each port in the
+sign-off run's own endpoint list (``scripts/gci_port_slacks.py``), and a port
+that starts no endpoint's worst path has none there. The static drop is 4.99 mV
+(0.42%) on VDD and 4.84 mV (0.40%) on VSS, with the pads' own current left
+out.
+
+Release 2.1
+~~~~~~~~~~~
+
+Release 2.1 is a metal-only ECO on release 2.0's final database, and it has
+not yet been built by a clean ``make signoff``. It changes ``out_irq`` to give
+one rising edge for every result buffer, low for exactly one link cycle after
+the edge that takes a buffer's last byte, and the IDCODE to ``0x26C1B001``
+(version 2) from ``0x16C1B001``.
