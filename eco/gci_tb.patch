@@ -96,17 +96,23 @@
      rx_restart();
      note($sformatf("rst_n released, E0 is core edge %0d (%0d after the first release mod 4)", release_edge,
                     int'((release_edge - first_release_edge) % 4)));
-@@ -1794,6 +1835,38 @@
+@@ -1794,6 +1835,44 @@
      case_finish();
    endtask
  
-+  // Two buffers drained back to back
++  // Two buffers drained back to back, after a core reset
 +  // The host holds out_ready low from the first byte of each even search until the next search has finished, so
-+  // that both buffers drain back to back with one out_irq rise each and one low link cycle between them.
++  // that both buffers drain back to back with one out_irq rise each and one low link cycle between them. The short
++  // reset_after case keeps this part to two pairs.
 +  task automatic test_back_to_back();
 +    int rises;
++    note("back-to-back drain starts, rst_n asserted");
++    reset_assert();
++    repeat (12) @(posedge clk);
++    reset_release(0);
++
 +    ready_mode = ReadyHeld;
-+    case_start("backpressure", ClearLinkCycles);
++    case_start("reset_after", ClearLinkCycles);
 +    for (int pair = 0; pair < case_searches / 2; pair++) begin
 +      rises = irq_rises;
 +      @(posedge out_valid);
@@ -135,11 +141,20 @@
    // Reset released on each core cycle of a link period
    task automatic test_phase();
      for (int offset = 0; offset < 4; offset++) begin
-@@ -1839,8 +1912,10 @@
-       "reset_tap": test_reset_tap();
-       "ring": test_ring();
+@@ -1832,7 +1911,10 @@
+       "link_errors": test_link_errors();
+       "off_on": test_plain("off_on", ReadyRandom, 50);
+       "abort": test_abort();
+-      "backpressure": test_backpressure();
++      "backpressure": begin
++        test_backpressure();
++        test_back_to_back();
++      end
+       "bist": test_bist();
+       "bist_fault": test_bist_fault();
+       "reset_core": test_reset_core();
+@@ -1841,6 +1923,7 @@
        "phase": test_phase();
-+      "back_to_back": test_back_to_back();
        default: fail($sformatf("unknown test %s", test_name));
      endcase
 +    irq_count_check("at the end of the run");
