@@ -210,8 +210,8 @@ Findings
        sees, a buffer cut short by BIST entry or reset included, and starts
        the count again after each reset.
      - ``+test=bist`` and ``+test=reset_core`` of the patched testbench on the
-       patched RTL and the ECO's netlists, and ``+test=back_to_back``, which
-       fails on release 2.0
+       patched RTL and the ECO's netlists, and the back-to-back part of
+       ``+test=backpressure``, which fails on release 2.0
    * - E3
      - Metal5 carries signal wires in release 2.0. An ECO that removes the
        whole wire of a touched net with a Metal5 segment, or of a net that
@@ -219,8 +219,11 @@ Findings
        and changes the frozen Metal5.
      - moderate
      - The ECO routes on Metal1 to Metal4 only and never reroutes a net with
-       a Metal5 or Via4 wire. The sign-off command's frozen check runs on the
-       ECO database before the fill (``make eco-frozen``).
+       a Metal5 or Via4 wire. The detailed router runs only its first two
+       passes, since its later passes reroute nets far from the change to
+       clear markers that release 2.0 already gives it. Every net's wire is
+       compared with the start, and the sign-off command's frozen check runs
+       on the ECO database before the fill (``make eco-frozen``).
      - the frozen check with Metal5, TopMetal1 and TopMetal2 frozen, and the
        list of rerouted nets in the ECO's run record
    * - E4

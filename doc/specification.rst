@@ -938,8 +938,17 @@ The ECO script (``flow/gci_metal_eco.tcl``) finds the driver, sink and spare
 pins by query, releases the spare's inputs from the tie net and reconnects
 the pins. It then removes the wires of the touched nets and routes them again
 incrementally on Metal1 to Metal4. A net with a Metal5 or Via4 wire is never
-rerouted. The stage fails on any router violation, on any net that has or
-gets a wire on a frozen layer, and on any antenna violation.
+rerouted.
+
+The detailed router runs only its first two passes. On release 2.0's database
+it reads 265 spacing markers on Metal1 and Metal2, most of them between clock
+nets with the tree's non-default spacing and the supply rails, which the
+kit's deck does not find in the GDS. Its later passes would reroute the nets
+of those markers, some with Metal5 wires, so they are not run (run 037). The
+stage fails on any router marker on a touched net, on any net that has or gets
+a wire on a frozen layer, and on any antenna violation. After the stage every
+net's wire is compared with release 2.0's, and the stage fails if any net
+whose wire changed has a wire on a frozen layer.
 
 With no diode and no jumper above Metal4, a long ECO net on a low layer is an
 antenna hazard. A 300 um Metal2 run from a spare input of 0.2262 um2 gate

@@ -28,6 +28,7 @@ $(ECO_BUILD)/1_synth.v: $(ECO_SRC)/stamp flow/gci_synth.tcl flow/gci_settings.tc
 	grep "GCI:" $(ECO_BUILD)/logs/1_synth.log
 
 # Wire the changes into release 2.0's final database
+# The scan chains stay as release 2.0 stitched them, so the scan shift simulation reads its chain report.
 .PHONY: metal-eco
 metal-eco: $(ECO_BUILD)/6_final.odb
 
@@ -36,6 +37,7 @@ $(ECO_BUILD)/stamps/metal_eco.sha: FORCE
 
 $(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/stamps/metal_eco.sha $(ECO_BASE)/6_final.odb
 	mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
+	cp $(ECO_BASE)/reports/7_stitch_chains.txt $(ECO_BUILD)/reports/7_stitch_chains.txt
 	GCI_BUILD=$(ECO_BUILD) GCI_ECO_BASE=$(ECO_BASE) $(OPENROAD) flow/gci_metal_eco.tcl > $(ECO_BUILD)/logs/12_metal_eco.log 2>&1 \
 	  || (grep "GCI:" $(ECO_BUILD)/logs/12_metal_eco.log; tail -20 $(ECO_BUILD)/logs/12_metal_eco.log; exit 1)
 	grep "GCI:" $(ECO_BUILD)/logs/12_metal_eco.log
@@ -61,8 +63,14 @@ ECO_TIMING_MODES ?= func shift mbist
 .PHONY: eco-frozen eco-gds eco-timing eco-checks eco-signoff
 
 # Frozen layers and cells, on the database before the fill
+# The cell goals are judged in the whole run, since the locked goals need figures of other checks; here the four cell
+# figures of the frozen check must be 0.
 eco-frozen: $(ECO_BUILD)/6_final.odb
-	signoff run $(ECO_SIGNOFF_CONFIG) --only frozen,goals -j 2 -D base=$(ECO_BASE) --out build/signoff_eco_frozen
+	signoff run $(ECO_SIGNOFF_CONFIG) --only frozen -j 2 -D base=$(ECO_BASE) --out build/signoff_eco_frozen
+	$(PYTHON_EXE) -c 'import json, sys; \
+	  figures = json.load(open("build/signoff_eco_frozen/report.json"))["checks"]["frozen"]["figures"]; \
+	  values = {name: figures[name]["value"] for name in sorted(figures)}; print("eco-frozen:", values); \
+	  sys.exit(any(values[name] != 0 for name in ("cells_added", "cells_removed", "cells_moved", "cells_resized")))'
 
 eco-gds: $(ECO_BUILD)/6_final.odb
 	$(ECO_MAKE) gds

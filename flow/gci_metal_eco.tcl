@@ -363,17 +363,43 @@ foreach net $touched {
 }
 puts "GCI: [llength $trunk_nets] nets guided onto $trunk_layer: $trunk_nets"
 
-# Route the touched nets
+# Route the touched nets in the router's first two passes alone
+# Each later pass rips up and reroutes every net that it finds in a violation. On release 2.0's database, unchanged,
+# the first two passes read 265 markers (Metal1 and Metal2 spacing) on nets far from the change, which the kit's deck
+# does not find in the GDS, and run 037's full route rerouted 75 nets, 10 of them with Metal5 wires, to clear them.
+# Two passes route the touched nets and clear their own markers. A marker on a touched net fails the stage, and the
+# others are counted.
+set droute_end_iteration [expr {[info exists ::env(GCI_ECO_DROUTE_END_ITER)] ? $::env(GCI_ECO_DROUTE_END_ITER) : 1}]
 set start [clock seconds]
 set drc_report $build_dir/reports/12_metal_eco_drc.rpt
 detailed_route \
   -droute_end_iter $droute_end_iteration \
   -output_drc $drc_report \
   -verbose 1
-set markers [count_router_markers $drc_report]
-puts "GCI: detailed route [expr {[clock seconds] - $start}] s, $markers violations"
-if {$markers > 0} {
-  fail "$markers router violations"
+set touched_names [lmap net $touched {$net getName}]
+set markers 0
+set touched_markers 0
+set handle [open $drc_report]
+while {[gets $handle line] >= 0} {
+  if {[string match "*violation type:*" $line]} {
+    incr markers
+    continue
+  }
+  if {[regexp {srcs:(.*)$} $line -> sources]} {
+    foreach source $sources {
+      regsub {^net:} $source {} source
+      if {$source in $touched_names} {
+        incr touched_markers
+        puts "GCI: marker on touched net $source: $line"
+        break
+      }
+    }
+  }
+}
+close $handle
+puts "GCI: detailed route [expr {[clock seconds] - $start}] s, $markers markers, $touched_markers on touched nets"
+if {$touched_markers > 0} {
+  fail "$touched_markers router markers on touched nets"
 }
 check_unrouted_nets $block
 

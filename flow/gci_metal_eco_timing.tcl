@@ -28,7 +28,10 @@ close $handle
 set report $build_dir/reports/12_metal_eco_timing_${label}_${mode}_$corner.rpt
 file delete $report
 foreach name $names {
-  set nets [get_nets -quiet [string map {[ \\[ ] \\]} $name]]
+  set nets [get_nets -quiet $name]
+  if {[llength $nets] == 0} {
+    set nets [get_nets -quiet [string map {\\ ""} $name]]
+  }
   if {[llength $nets] == 0} {
     puts "GCI: touched $label $mode $corner $name absent"
     continue
@@ -41,7 +44,7 @@ foreach name $names {
       continue
     }
     set path [lindex $paths 0]
-    lappend slacks [format "%.3f" [expr {[get_property $path slack] * 1e9}]]
+    lappend slacks [format "%.3f" [get_property $path slack]]
     report_checks -through $nets -path_delay $delay -format full_clock_expanded >> $report
   }
   puts "GCI: touched $label $mode $corner $name setup [lindex $slacks 0] hold [lindex $slacks 1]"
