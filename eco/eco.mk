@@ -55,8 +55,10 @@ $(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/stamps/metal_eco.sha $(ECO_BASE)/6_final.
 # it through the flow's stages.
 ECO_MAKE = $(MAKE) --no-print-directory GCI_BUILD=$(ECO_BUILD) -o $(ECO_BUILD)/6_final.odb
 ECO_IDCODE ?= 26C1B001
+# The pad map of the integration notes stays release 2.0's: the hand-off's pad table is checked against the RTL on
+# the ECO database, whose pads the frozen check holds unchanged.
 ECO_OWN_CHECKS := clock-report capture-timing fill-check top-layer antenna-strict scan-sim scan-sim-sdf bist-sim \
-  bist-sim-sdf bist-fault-sim-netlist bist-fault-sim-netlist-bad handoff pad-map
+  bist-sim-sdf bist-fault-sim-netlist bist-fault-sim-netlist-bad handoff
 ECO_SIGNOFF_CONFIG := signoff/gci_chip_eco.toml
 ECO_TIMING_MODES ?= func shift mbist
 

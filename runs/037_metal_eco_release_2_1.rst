@@ -219,3 +219,95 @@ Stage times
      - 1681 s, 1655 s
    * - wire dumps and comparison
      - about 30 s
+   * - ``make eco-frozen``
+     - 107 s
+   * - ``make eco-gds`` (stream, seal ring, fill, picture)
+     - about 15 minutes
+   * - ``make eco-timing`` (extraction, final timing, touched nets)
+     - about 15 minutes
+   * - ``make eco-signoff`` (``-j 6``, beside the own checks and the extra
+       DRC rules)
+     - 4291 s, lvs last
+   * - ``make drc-extra`` on the ECO's GDS (``-j 6``)
+     - 5389 s
+
+Sign-off command
+----------------
+
+``make eco-signoff`` on the ECO database, the patched RTL, its synthesized
+netlist and the patched testbench:
+
+.. code-block:: text
+
+   PASS  bench        17 of 17 items passed, 493 s
+   PASS  coverage     3 of 3 items passed, 514 s
+   PASS  equiv        6 of 6 items passed, 288 s
+   PASS  frozen       10 of 10 items passed, 708 s
+   PASS  gatesim      24 of 24 items passed, 2806 s
+   PASS  rtl          6 of 6 items passed, 2944 s
+   PASS  mutants      2 of 2 items passed, 3396 s
+   PASS  drc          3 of 3 items passed, 3995 s
+   PASS  lvs          26 of 26 items passed, 4291 s
+   PASS  slack        63 of 63 items passed, 701 s
+   PASS  electrical   28 of 28 items passed, 694 s
+   FAIL  routing      4 of 5 items passed, 2293 s
+           fail top_layer: 44 nets above Metal5: clk on TopMetal2 at 105.000 368.000 um, ...
+   PASS  goals        7 of 7 items passed, 0 s
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for gci_chip_eco: run once with --record, and commit it
+   SIGNOFF FAIL gci_chip_eco (not signed off): 29 passed; failed: routing, record; not applicable: rebuilt, levels, faults
+
+Every other check passed too (lock, design, size, structure, crossings,
+placement, macros, grid, antenna, power, ir, corners, parasitics, clocks,
+electrical, sdc, constrained, exceptions). The routing miss is release 2.0's
+``tool:`` row, the 44 signal bond pads on TopMetal2: the configuration had no
+pending row of its own when the run started, and ``gci_chip_eco:routing`` was
+added to ``tb/pending`` during it. The record miss is the first run of a new
+configuration. Figures: setup +0.164 ns, hold +0.013 ns, 45,411 placed cells
+unchanged, cell area 917,440 um2, power 61.607 mW, wire length 3,143,800 um.
+
+Own checks on the ECO database
+------------------------------
+
+``make eco-checks`` passed clock-report (insertion 2.765 ns, skew 0.527 ns),
+capture-timing, fill-check, top-layer (0 signal wires or vias above Metal5),
+antenna-strict (0 markers), scan-sim-sdf, bist-sim, bist-sim-sdf,
+bist-fault-sim-netlist, bist-fault-sim-netlist-bad (failing as it must) and
+handoff with its read-backs. The netlist BIST benches read the new IDCODE
+(``--idcode 26C1B001``); their excerpts are in
+``037_netlist_sims_excerpts.txt``. scan-sim failed first because the ECO's
+build had no scan chain report; ``make metal-eco`` now copies release 2.0's,
+since the chains are unchanged, and the rerun passed (423 s). pad-map ran and
+rewrote the integration notes' pad table with the ECO database's name. The
+pads are frozen, so it was taken out of the ECO's own checks, and the
+hand-off's pad table is still checked against the RTL.
+
+The patched testbench failing on release 2.0's RTL and netlists is in
+``037_eco_bench_fails_on_2_0.txt``.
+
+Kit DRC deck with the extra rules
+---------------------------------
+
+On release 2.0's GDS (run 036's), ``make drc-extra DRC_EXTRA_JOBS=8`` passed
+in 4499 s (``037_drc_extra_release_2_0.txt``). On the ECO's GDS,
+``make drc-extra DRC_EXTRA_BUILD=build/gci_chip_eco DRC_EXTRA_JOBS=6`` passed
+in 5389 s beside the sign-off run and own checks
+(``037_drc_extra_release_2_1.txt``). Both count no marker beyond the 977
+Pad.fR markers inside the kit's pads, which the command notes and does not
+count. The command splits the extra
+rule tables into six parts that run side by side, so ``-j`` sets the speed; at
+``-j 1`` it had not finished after two hours in the previous session.
+
+What is not done
+----------------
+
+- Run 037 started from run 036's kept database, not from a clean
+  ``make signoff`` of release 2.0 followed by the ECO, so release 2.1 is not
+  made by it.
+- The metal ECO ran at 7 threads here; a release run at another thread count
+  can route the touched nets otherwise.
+- The router's 265 spacing markers of release 2.0's database stay in the
+  router's view. The kit's deck and the sign-off command's routing check do
+  not find them.
+- 111 nets besides the touched ones lost the ``TAPER`` mark on pin segments
+  (same shapes), and the sign-off command counts 108 rerouted nets.

@@ -307,6 +307,17 @@ is written by ``signoff run signoff/gci_chip.toml --record`` (runs 012, 014,
      - 0
      - 0 router; 0 DRC; strict deck 0 markers
      - 917,437 (cells)
+   * - 037 metal-only ECO of release 2.1 on run 036's database
+     - ECO GDS, whole sign-off (FAIL: routing tool row without its pending
+       row, record); every ECO own check passes; extra DRC rules clean on
+       both GDS
+     - +0.164
+     - 0
+     - +0.013
+     - 0
+     - 265 router markers of release 2.0, 0 on touched nets; 0 DRC; strict
+       deck 0 markers
+     - 917,440 (cells)
 
 History of the releases
 -----------------------
@@ -764,4 +775,8 @@ Release 2.1 is a metal-only ECO on release 2.0's final database, and it has
 not yet been built by a clean ``make signoff``. It changes ``out_irq`` to give
 one rising edge for every result buffer, low for exactly one link cycle after
 the edge that takes a buffer's last byte, and the IDCODE to ``0x26C1B001``
-(version 2) from ``0x16C1B001``.
+(version 2) from ``0x16C1B001``. Run 037 built the ECO on run 036's kept
+database: one spare mux for ``out_irq``, the two IDCODE capture gates of the
+TAP swapped, 8 nets routed again on Metal2 to Metal4 in the router's first two
+passes, and the frozen check passing with no cell added, removed, moved or
+resized. Its record is ``037_metal_eco_release_2_1.rst``.

@@ -23,27 +23,31 @@ NUM_CORES=14` in a clean clone of commit `27a1106`, and its sign-off run.
 Slacks are in ns (setup, then hold), with 0.3 ns of setup uncertainty and 5%
 derates.
 
-| figure | target | release 2.0 | release 2.1 | made by |
+| figure | target | release 2.0 | ECO of release 2.1, run 037 | made by |
 |---|---|---|---|---|
-| sign-off verdict | `SIGNOFF PASS` | `SIGNOFF OPEN`, 29 passed, routing open | not yet run | run 036, sign-off |
-| own checks | every one passes | every one passes | not yet run | run 036 |
-| slack func, slow / typical / fast | 0, 0 | +0.164, +0.107 / +2.994, +0.074 / +3.266, +0.013 | not yet run | run 036, `make timing-report` |
-| slack shift, slow / typical / fast | 0, 0 | +5.191, +0.107 / +7.675, +0.074 / +8.953, +0.013 | not yet run | run 036, `make timing-report` |
-| slack mbist, slow / typical / fast | 0, 0 | +0.164, +0.107 / +2.994, +0.074 / +3.266, +0.013 | not yet run | run 036, `make timing-report` |
-| placed standard cells | about 33,000 planned, at most 66,000 | 45,411 | not yet run | run 036, sign-off |
-| standard-cell area | | 917,437 um2 | not yet run | run 036, sign-off |
-| die area | at most 7,274,000 um2 | 7,112,889 um2 (2,667 um square) | not yet run | run 036 |
-| power at the workload | | 61.61 mW | not yet run | run 036, sign-off |
-| static IR drop | 1.6% at the workload | 0.42% VDD, 0.40% VSS | not yet run | run 036, sign-off |
-| clock insertion from the pad, slow | 3.5 ns | 2.767 ns | not yet run | run 036, `make clock-report` |
-| clock skew, slow | 0.6 ns | 0.527 ns | not yet run | run 036, `make clock-report` |
-| DRC, sign-off deck | clean | clean | not yet run | run 036, sign-off |
-| DRC, extra rule tables | clean | no result yet | not yet run | `make drc-extra` on run 036 |
-| LVS | clean | clean | not yet run | run 036, sign-off |
-| antennas, sign-off and strict deck | clean | clean, 0 markers | not yet run | run 036, sign-off and `make antenna-strict` |
+| sign-off verdict | `SIGNOFF PASS` | `SIGNOFF OPEN`, 29 passed, routing open | `SIGNOFF FAIL`, 29 passed, routing (pending row added during the run) and record (first run) failed; rerun with `--record` in progress | run 036, sign-off |
+| own checks | every one passes | every one passes | every ECO check passes (scan-sim on its rerun) | run 036 |
+| slack func, slow / typical / fast | 0, 0 | +0.164, +0.107 / +2.994, +0.074 / +3.266, +0.013 | unchanged | run 036, `make timing-report` |
+| slack shift, slow / typical / fast | 0, 0 | +5.191, +0.107 / +7.675, +0.074 / +8.953, +0.013 | unchanged | run 036, `make timing-report` |
+| slack mbist, slow / typical / fast | 0, 0 | +0.164, +0.107 / +2.994, +0.074 / +3.266, +0.013 | unchanged | run 036, `make timing-report` |
+| placed standard cells | about 33,000 planned, at most 66,000 | 45,411 | 45,411 (0 added, removed, moved or resized) | run 036, sign-off |
+| standard-cell area | | 917,437 um2 | 917,440 um2 | run 036, sign-off |
+| die area | at most 7,274,000 um2 | 7,112,889 um2 (2,667 um square) | unchanged | run 036 |
+| power at the workload | | 61.61 mW | 61.61 mW | run 036, sign-off |
+| static IR drop | 1.6% at the workload | 0.42% VDD, 0.40% VSS | 0.42% VDD, 0.40% VSS | run 036, sign-off |
+| clock insertion from the pad, slow | 3.5 ns | 2.767 ns | 2.765 ns | run 036, `make clock-report` |
+| clock skew, slow | 0.6 ns | 0.527 ns | 0.527 ns | run 036, `make clock-report` |
+| DRC, sign-off deck | clean | clean | clean | run 036, sign-off |
+| DRC, extra rule tables | clean | clean (4499 s at `-j 8`, run 037) | clean | `make drc-extra` on run 036 |
+| LVS | clean | clean | clean | run 036, sign-off |
+| antennas, sign-off and strict deck | clean | clean, 0 markers | clean, 0 markers | run 036, sign-off and `make antenna-strict` |
 
-Release 2.1 is a metal-only ECO on release 2.0, so it differs from release
-2.0 only where its column says so once measured. The bench, coverage,
+The ECO column comes from run 037, the metal-only ECO of release 2.1 built
+on run 036's kept database (not from a clean `make signoff`, so release 2.1
+is not made yet), with its own sign-off configuration and checks, with the ECO
+scripts of commit `7711942`; the commits after it change records, documents
+and the list of the ECO's own checks.
+"Unchanged" means the same figure as release 2.0 in that run. The bench, coverage,
 mutant and port figures of run 036 are in *Runs* (`runs/README.rst`),
 section *History of the releases*, with the history of every release.
 
@@ -101,8 +105,9 @@ The sign-off command's open checks are listed with their figures in
 *History of the releases*. Also open:
 
 - The chip is not signed off. The routing check counts the 44 signal bond pads, which the kit draws on TopMetal2, as nets above Metal5, so its `tool:` row stays, with `make top-layer` in its place. The release run failed on this row alone at release 1.1 and was not made on release 2.0.
-- Release 2.1 has not yet been built by a clean `make signoff`.
-- The kit's extra DRC rules, clean on the GDS of runs 028 and 031, have no finished result on release 2.0's GDS. A run is in progress.
+- Release 2.1 has not yet been built by a clean `make signoff`. Run 037 built the ECO on run 036's kept database, and its first sign-off run failed on routing (release 2.0's `tool:` row, whose `gci_chip_eco:routing` pending row was added during the run) and record (no row yet for the new configuration).
+- The ECO's detailed route runs only the router's first two passes, because on release 2.0's database the router reads 265 Metal1 and Metal2 spacing markers (mostly clock nets with the tree's non-default spacing beside the rails) that the kit's deck does not find, and its later passes reroute those nets, some with Metal5 wires. The two passes still rewrite 111 of those nets without the `TAPER` mark on their pin segments (same shapes), so the sign-off command counts 108 rerouted nets where 8 changed.
+- The bench's back-to-back drain is the second part of the backpressure run, because the sign-off command takes at most twelve runs. The exact one-cycle low of `out_irq` is checked only there, and the rule for a rise whose buffer has not started by the end of a run is never exercised.
 - Hold at the fast corner is +0.013 ns. The hold repair judges placement estimates and the delay cells a split net's old parasitics, so the repair stage's own figures are not the routed ones. The capacitance mend reads capacitance, not slew, and nets routed again after it are not read again.
 - The flow removes no hold buffer or diode that a later stage made needless (619 buffers and 1,539 of the 1,789 diodes in run 036). `make cell-breakdown` cannot match the antenna diodes and the repair's hold buffers to the logs, and OpenROAD's own hold buffer count is short.
 - One antenna round leaves a few nets that the router moved, so the closing stage, meant as a guard, still routes some. Nothing places a diode so that it joins below the wire piece it protects (`net8358`, run 029). A pin whose two antenna counts differ by more than the flow's 5% margin would fail the strict deck. Gates driven by macros get no diode, and a second closing round has not been seen since DRT-1231 (run 023).
