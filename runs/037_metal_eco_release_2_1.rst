@@ -263,7 +263,19 @@ electrical, sdc, constrained, exceptions). The routing miss is release 2.0's
 ``tool:`` row, the 44 signal bond pads on TopMetal2: the configuration had no
 pending row of its own when the run started, and ``gci_chip_eco:routing`` was
 added to ``tb/pending`` during it. The record miss is the first run of a new
-configuration. Figures: setup +0.164 ns, hold +0.013 ns, 45,411 placed cells
+configuration. The configuration was then run once more with ``--record``
+(``-j 10``, 3683 s), which wrote its 17 figures to ``signoff.csv``:
+
+.. code-block:: text
+
+   OPEN  routing      4 of 5 items passed, 2239 s
+   PASS  drc          3 of 3 items passed, 2839 s
+   PASS  lvs          26 of 26 items passed, 3683 s
+   PASS  goals        7 of 7 items passed, 0 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN gci_chip_eco (not signed off): 29 passed; open: routing; not applicable: rebuilt, levels, faults, record
+
+Figures: setup +0.164 ns, hold +0.013 ns, 45,411 placed cells
 unchanged, cell area 917,440 um2, power 61.607 mW, wire length 3,143,800 um.
 
 Own checks on the ECO database

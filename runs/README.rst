@@ -6,7 +6,8 @@ give the tool's own lines, the diagnosis and the fix. Timing is at the slow
 corner (1.08 V, 125 C) with 5% derates and 0.3 ns of setup uncertainty; before
 the clock tree, clocks are ideal. Hold is at the fast corner. ``signoff.csv``
 is written by ``signoff run signoff/gci_chip.toml --record`` (runs 012, 014,
-019, 028 and 036), and later whole runs are compared with it.
+019, 028 and 036), and later whole runs are compared with it. Its gci_chip_eco
+rows come from run 037's ECO configuration run with ``--record``.
 
 .. list-table::
    :header-rows: 1
@@ -308,9 +309,8 @@ is written by ``signoff run signoff/gci_chip.toml --record`` (runs 012, 014,
      - 0 router; 0 DRC; strict deck 0 markers
      - 917,437 (cells)
    * - 037 metal-only ECO of release 2.1 on run 036's database
-     - ECO GDS, whole sign-off (FAIL: routing tool row without its pending
-       row, record); every ECO own check passes; extra DRC rules clean on
-       both GDS
+     - ECO GDS, whole sign-off (OPEN: routing tool row); every ECO own
+       check passes; extra DRC rules clean on both GDS
      - +0.164
      - 0
      - +0.013

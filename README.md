@@ -25,7 +25,7 @@ derates.
 
 | figure | target | release 2.0 | ECO of release 2.1, run 037 | made by |
 |---|---|---|---|---|
-| sign-off verdict | `SIGNOFF PASS` | `SIGNOFF OPEN`, 29 passed, routing open | `SIGNOFF FAIL`, 29 passed, routing (pending row added during the run) and record (first run) failed; rerun with `--record` in progress | run 036, sign-off |
+| sign-off verdict | `SIGNOFF PASS` | `SIGNOFF OPEN`, 29 passed, routing open | `SIGNOFF OPEN`, 29 passed, routing open (the `--record` run; the first run failed routing before its pending row existed, and record) | run 036, sign-off |
 | own checks | every one passes | every one passes | every ECO check passes (scan-sim on its rerun) | run 036 |
 | slack func, slow / typical / fast | 0, 0 | +0.164, +0.107 / +2.994, +0.074 / +3.266, +0.013 | unchanged | run 036, `make timing-report` |
 | slack shift, slow / typical / fast | 0, 0 | +5.191, +0.107 / +7.675, +0.074 / +8.953, +0.013 | unchanged | run 036, `make timing-report` |
@@ -105,7 +105,7 @@ The sign-off command's open checks are listed with their figures in
 *History of the releases*. Also open:
 
 - The chip is not signed off. The routing check counts the 44 signal bond pads, which the kit draws on TopMetal2, as nets above Metal5, so its `tool:` row stays, with `make top-layer` in its place. The release run failed on this row alone at release 1.1 and was not made on release 2.0.
-- Release 2.1 has not yet been built by a clean `make signoff`. Run 037 built the ECO on run 036's kept database, and its first sign-off run failed on routing (release 2.0's `tool:` row, whose `gci_chip_eco:routing` pending row was added during the run) and record (no row yet for the new configuration).
+- Release 2.1 has not yet been built by a clean `make signoff`. Run 037 built the ECO on run 036's kept database, and its sign-off run with `--record` gives `SIGNOFF OPEN gci_chip_eco (not signed off): 29 passed; open: routing`.
 - The ECO's detailed route runs only the router's first two passes, because on release 2.0's database the router reads 265 Metal1 and Metal2 spacing markers (mostly clock nets with the tree's non-default spacing beside the rails) that the kit's deck does not find, and its later passes reroute those nets, some with Metal5 wires. The two passes still rewrite 111 of those nets without the `TAPER` mark on their pin segments (same shapes), so the sign-off command counts 108 rerouted nets where 8 changed.
 - The bench's back-to-back drain is the second part of the backpressure run, because the sign-off command takes at most twelve runs. The exact one-cycle low of `out_irq` is checked only there, and the rule for a rise whose buffer has not started by the end of a run is never exercised.
 - Hold at the fast corner is +0.013 ns. The hold repair judges placement estimates and the delay cells a split net's old parasitics, so the repair stage's own figures are not the routed ones. The capacitance mend reads capacitance, not slew, and nets routed again after it are not read again.
