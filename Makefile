@@ -1,8 +1,10 @@
 # GNSS coherent integrator build
 #
-# make test       checks that CI runs: model, vectors, reset simulation, unit benches, bench, flow to placement, early sign-off
+# make test       checks that CI runs: model, vectors, reset simulation, unit benches, release 2.1's BIST status proof,
+#                 bench, flow to placement, early sign-off
 # make place      the flow through placement into build/gci_chip
-# make signoff    the level from a clean checkout to GDS, the sign-off command and every own check, outside CI
+# make signoff    the level from a clean checkout to GDS, the sign-off command and every own check, outside CI,
+#                 for release 2.0 and then release 2.1 (make signoff-eco alone)
 
 PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/gci_chip.toml
@@ -43,7 +45,8 @@ xcheck:
 floorplan-check: $(GCI_BUILD)/7_stitch.odb
 	$(PYTHON) scripts/gci_check_floorplan.py $(GCI_BUILD)/7_stitch.odb
 
-test: model vectors-check xcheck tree-sim strobe-sim bench place place-gate floorplan-check early
+test: model vectors-check xcheck tree-sim strobe-sim eco-status-proof eco-status-proof-bad bench place place-gate floorplan-check \
+  early
 
 # Cells of each unit, synthesized alone
 .PHONY: unit-cells
@@ -109,13 +112,5 @@ signoff:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff_full || status=1; \
 	if wait $$own; then echo "signoff: own checks passed"; else echo "signoff: own checks failed"; status=1; fi; \
 	cat $(GCI_BUILD)/logs/own_checks.log; \
-	for target in eco-synth metal-eco eco-frozen eco-gds eco-timing; do \
-	  echo "signoff: make $$target"; \
-	  $(MAKE) --no-print-directory $$target || { echo "signoff: $$target failed"; status=1; }; \
-	done; \
-	echo "signoff: make eco-checks, log in $(ECO_BUILD)/logs/own_checks.log"; \
-	$(MAKE) --no-print-directory eco-checks > $(ECO_BUILD)/logs/own_checks.log 2>&1 & own=$$!; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
-	if wait $$own; then echo "signoff: ECO own checks passed"; else echo "signoff: ECO own checks failed"; status=1; fi; \
-	cat $(ECO_BUILD)/logs/own_checks.log; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	exit $$status

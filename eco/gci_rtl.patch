@@ -1,3 +1,132 @@
+diff -ru a/rtl/gci_mbist.sv b/rtl/gci_mbist.sv
+--- a/rtl/gci_mbist.sv
++++ b/rtl/gci_mbist.sv
+@@ -37,6 +37,9 @@
+   logic [1:0]  run_settle;
+   logic        run_previous;
+   logic        run_start;
++  logic        run_busy;
++  logic        run_done;
++  logic [9:0]  run_fail;
+   bist_state_t state;
+   logic [9:0]  select;
+   logic [9:0]  last;
+@@ -86,8 +89,7 @@
+     end
+   end
+ 
+-  assign run_start     = run_sync && !run_previous;
+-  assign bist_run_core = run_sync;
++  assign run_start = run_sync && !run_previous;
+ 
+   // March C- sequence
+   // up(w0) up(r0,w1) up(r1,w0) down(r0,w1) down(r1,w0) up(r0)
+@@ -121,8 +123,8 @@
+       address        <= '0;
+       march_complete <= 1'b0;
+       bist_request   <= 1'b0;
+-      bist_busy      <= 1'b0;
+-      bist_done      <= 1'b0;
++      run_busy       <= 1'b0;
++      run_done       <= 1'b0;
+       bist_en        <= 1'b0;
+       bist_men       <= '0;
+       bist_wen       <= 1'b0;
+@@ -144,8 +146,8 @@
+             address        <= '0;
+             march_complete <= 1'b0;
+             bist_request   <= 1'b1;
+-            bist_busy      <= 1'b1;
+-            bist_done      <= 1'b0;
++            run_busy       <= 1'b1;
++            run_done       <= 1'b0;
+           end
+         end
+ 
+@@ -153,7 +155,7 @@
+           if (!run_sync) begin
+             state        <= IDLE;
+             bist_request <= 1'b0;
+-            bist_busy    <= 1'b0;
++            run_busy     <= 1'b0;
+           end else if (bist_grant) begin
+             state <= ENTRY_IDLE;
+           end
+@@ -163,7 +165,7 @@
+           if (!run_sync) begin
+             state        <= IDLE;
+             bist_request <= 1'b0;
+-            bist_busy    <= 1'b0;
++            run_busy     <= 1'b0;
+           end else begin
+             state   <= ENABLE_IDLE;
+             bist_en <= 1'b1;
+@@ -209,9 +211,9 @@
+         end
+ 
+         FINISH: begin
+-          state     <= IDLE;
+-          bist_busy <= 1'b0;
+-          bist_done <= march_complete;
++          state    <= IDLE;
++          run_busy <= 1'b0;
++          run_done <= march_complete;
+         end
+       endcase
+     end
+@@ -253,16 +255,48 @@
+ 
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+-      mismatch  <= '0;
+-      bist_fail <= '0;
++      mismatch <= '0;
++      run_fail <= '0;
+     end else begin
+       mismatch <= read_differs;
+       if (state == IDLE && run_start) begin
+-        bist_fail <= '0;
++        run_fail <= '0;
+       end else begin
+-        bist_fail <= bist_fail | mismatch;
++        run_fail <= run_fail | mismatch;
+       end
+     end
+   end
+ 
++  // Status for the TAP
++  // The TAP passes each status bit through a synchronizer of its own, so the bits change one at a time, at least
++  // a cycle apart, and in an order where every state between reads true. Busy rises before done clears and before
++  // run shows, and done rises, once the fail flags are copied, before busy falls.
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      bist_run_core <= 1'b0;
++      bist_busy     <= 1'b0;
++      bist_done     <= 1'b0;
++    end else if (run_busy && !bist_busy) begin
++      bist_busy <= 1'b1;
++    end else if (bist_done && !run_done && (bist_busy || !bist_run_core)) begin
++      bist_done <= 1'b0;
++    end else if (run_done && !bist_done && bist_fail == run_fail) begin
++      bist_done <= 1'b1;
++    end else if (bist_run_core && !run_sync) begin
++      bist_run_core <= 1'b0;
++    end else if (!bist_run_core && run_sync && !run_start && bist_busy == run_busy && bist_done == run_done) begin
++      bist_run_core <= 1'b1;
++    end else if (bist_busy && !run_busy && !(run_done && !bist_done) && !(bist_run_core && !run_sync)) begin
++      bist_busy <= 1'b0;
++    end
++  end
++
++  // Copy the fail flags while done is low
++  // The copy has no reset, so a capture that still reads done as rst_n clears it reads the fail flags of that run.
++  always_ff @(posedge clk) begin
++    if (!bist_done) begin
++      bist_fail <= run_fail;
++    end
++  end
++
+ endmodule
 diff -ru a/rtl/gci_out_port.sv b/rtl/gci_out_port.sv
 --- a/rtl/gci_out_port.sv
 +++ b/rtl/gci_out_port.sv
@@ -22,3 +151,46 @@ diff -ru a/rtl/gci_tap.sv b/rtl/gci_tap.sv
  
    logic        tap_rst_n;
    logic [3:0]  state;
+@@ -48,8 +48,7 @@
+   logic        run_core_sync;
+   logic        busy_sync;
+   logic        done_sync;
+-  logic        done_seen;
+-  logic [9:0]  fail_hold;
++  logic [9:0]  fail_sync;
+   logic [15:0] bist_status;
+ 
+   // Reset with synchronized release
+@@ -107,27 +106,15 @@
+   end
+ 
+   // Status from the core domain
+-  // Fail flags are copied once when done rises, so they are stable whenever done reads 1.
+-  gci_sync #(.WIDTH(3)) u_status_sync (
++  // The core changes one status bit at a time, so the status is read from the synchronizer's last stage alone.
++  gci_sync #(.WIDTH(13)) u_status_sync (
+     .clk   (tck),
+     .rst_n (tap_rst_n),
+-    .d     ({bist_run_core, bist_busy, bist_done}),
+-    .q     ({run_core_sync, busy_sync, done_sync})
++    .d     ({bist_run_core, bist_busy, bist_done, bist_fail}),
++    .q     ({run_core_sync, busy_sync, done_sync, fail_sync})
+   );
+ 
+-  always_ff @(posedge tck or negedge tap_rst_n) begin
+-    if (!tap_rst_n) begin
+-      done_seen <= 1'b0;
+-      fail_hold <= '0;
+-    end else begin
+-      done_seen <= done_sync;
+-      if (done_sync && !done_seen) begin
+-        fail_hold <= bist_fail;
+-      end
+-    end
+-  end
+-
+-  assign bist_status = {3'b000, run_core_sync, busy_sync, done_seen, done_seen ? fail_hold : 10'd0};
++  assign bist_status = {3'b000, run_core_sync, busy_sync, done_sync, done_sync ? fail_sync : 10'd0};
+ 
+   // Data registers
+   always_ff @(posedge tck or negedge tap_rst_n) begin

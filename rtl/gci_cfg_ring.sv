@@ -44,7 +44,7 @@ module gci_cfg_ring (
   assign ring_sdo = ring[0];
 
   // Status copy in the ring domain
-  // The copy is refreshed on every handshake, so the status shown at a load is under 1 us old.
+  // A request and acknowledge round trip refreshes the copy, so at a load it is under seven ring_clk cycles old.
   gci_sync u_request_sync (
     .clk   (ring_clk),
     .rst_n (ring_rst_n),

@@ -142,17 +142,6 @@ from = ["u_core.u_cfg_ring.shadow*", "u_core.u_cfg_ring.status_hold*"]
 modes = ["func", "mbist"]
 reason = "The shadow and status words are held while their handshake toggle passes a synchroniser, which then enables their capture."
 
-# TAP and memory BIST
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_core.bist_run_reg", "u_core.bist_run_core_reg", "u_core.bist_busy_reg", "u_core.bist_done_reg"]
-reason = "The BIST run request enters core_clk, and the run, busy and done flags enter tck, each through a two-stage synchroniser."
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_core.bist_select*", "u_core.bist_last*", "u_core.bist_fail*"]
-reason = "Select and last address are held while the synchronised run flag enables their capture, and the fail flags while the synchronised done flag does."
-
 # Scan
 [[allow]]
 what = "latch"
