@@ -1,7 +1,7 @@
 # GNSS coherent integrator build
 #
-# make test       checks that CI runs: model, vectors, reset simulation, unit benches, release 2.1's BIST status proof,
-#                 bench, flow to placement, early sign-off
+# make test       checks that CI runs: model, vectors, reset simulation, unit benches, release 2.1's BIST status proof
+#                 and RTL BIST bench, bench, flow to placement, early sign-off
 # make place      the flow through placement into build/gci_chip
 # make signoff    the level from a clean checkout to GDS, the sign-off command and every own check, outside CI,
 #                 for release 2.0 and then release 2.1 (make signoff-eco alone)
@@ -45,8 +45,8 @@ xcheck:
 floorplan-check: $(GCI_BUILD)/7_stitch.odb
 	$(PYTHON) scripts/gci_check_floorplan.py $(GCI_BUILD)/7_stitch.odb
 
-test: model vectors-check xcheck tree-sim strobe-sim eco-status-proof eco-status-proof-bad bench place place-gate floorplan-check \
-  early
+test: model vectors-check xcheck tree-sim strobe-sim eco-status-proof eco-status-proof-bad eco-bist-sim-rtl bench place \
+  place-gate floorplan-check early
 
 # Cells of each unit, synthesized alone
 .PHONY: unit-cells
@@ -71,6 +71,8 @@ lanes-sim:
 	scripts/gci_lanes_sim.sh
 
 # Scan shift and memory BIST simulations of the final netlist
+# Release 2.0's IDCODE, since the netlist BIST bench expects release 2.1's by default
+BIST_NETLIST_OPTIONS ?= --idcode 16C1B001
 .PHONY: scan-sim bist-sim
 scan-sim: $(GCI_BUILD)/6_final.odb
 	scripts/gci_scan_shift_sim.sh $(GCI_BUILD)/6_final.v

@@ -6,7 +6,7 @@ ECO_RTL_FILES = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(GCI_RTL_FILES))
 ECO_IDCODE ?= 26C1B001
 ECO_SIGNOFF_CONFIG := signoff/gci_chip_eco.toml
 
-.PHONY: eco-src eco-synth eco-xcheck eco-status-proof eco-status-proof-bad eco-gds eco-checks eco-signoff signoff-eco
+.PHONY: eco-src eco-synth eco-xcheck eco-status-proof eco-status-proof-bad eco-bist-sim-rtl eco-gds eco-checks eco-signoff signoff-eco
 
 eco-src: $(ECO_SRC)/stamp
 
@@ -35,6 +35,10 @@ eco-xcheck: eco-src
 eco-status-proof: eco-src
 	GCI_STATUS_RTL=$(ECO_SRC)/rtl scripts/gci_status_proof.sh
 
+# BIST and TAP bench on the patched RTL
+eco-bist-sim-rtl: eco-src
+	GCI_BIST_OUT=build/bist_rtl_sim_eco scripts/gci_bist_netlist_sim.sh --rtl $(ECO_SRC)/rtl --idcode $(ECO_IDCODE)
+
 # Busy let fall before done rises must fail the same proof
 eco-status-proof-bad: eco-src
 	@GCI_STATUS_RTL=$(ECO_SRC)/rtl scripts/gci_status_proof.sh --bad | tee build/status_proof_bad.log; \
@@ -60,7 +64,7 @@ eco-signoff: eco-src
 # As in make signoff, every step runs after a failure, and the own checks build beside the sign-off command.
 signoff-eco:
 	status=0; \
-	for target in eco-src eco-xcheck eco-status-proof eco-status-proof-bad eco-gds; do \
+	for target in eco-src eco-xcheck eco-status-proof eco-status-proof-bad eco-bist-sim-rtl eco-gds; do \
 	  echo "signoff-eco: make $$target"; \
 	  $(MAKE) --no-print-directory $$target || { echo "signoff-eco: $$target failed"; status=1; }; \
 	done; \

@@ -1,6 +1,31 @@
-// Memory BIST bench for the chip netlist
+// Memory BIST bench for the chip
 
 `timescale 1ns/1ps
+
+// Macro instances, flattened with escaped names in the netlist
+`ifdef GCI_BIST_RTL
+`define GCI_MACRO_0 dut.u_core.u_sample_buffer.g_bank[0].u_bank_ram.u_sram
+`define GCI_MACRO_1 dut.u_core.u_sample_buffer.g_bank[1].u_bank_ram.u_sram
+`define GCI_MACRO_2 dut.u_core.u_sample_buffer.g_bank[2].u_bank_ram.u_sram
+`define GCI_MACRO_3 dut.u_core.u_sample_buffer.g_bank[3].u_bank_ram.u_sram
+`define GCI_MACRO_4 dut.u_core.u_sample_buffer.g_bank[4].u_bank_ram.u_sram
+`define GCI_MACRO_5 dut.u_core.u_sample_buffer.g_bank[5].u_bank_ram.u_sram
+`define GCI_MACRO_6 dut.u_core.u_sample_buffer.g_bank[6].u_bank_ram.u_sram
+`define GCI_MACRO_7 dut.u_core.u_sample_buffer.g_bank[7].u_bank_ram.u_sram
+`define GCI_MACRO_8 dut.u_core.u_result_buffer.g_result[0].u_result_ram.u_sram
+`define GCI_MACRO_9 dut.u_core.u_result_buffer.g_result[1].u_result_ram.u_sram
+`else
+`define GCI_MACRO_0 dut.\u_core.u_sample_buffer.g_bank[0].u_bank_ram.u_sram 
+`define GCI_MACRO_1 dut.\u_core.u_sample_buffer.g_bank[1].u_bank_ram.u_sram 
+`define GCI_MACRO_2 dut.\u_core.u_sample_buffer.g_bank[2].u_bank_ram.u_sram 
+`define GCI_MACRO_3 dut.\u_core.u_sample_buffer.g_bank[3].u_bank_ram.u_sram 
+`define GCI_MACRO_4 dut.\u_core.u_sample_buffer.g_bank[4].u_bank_ram.u_sram 
+`define GCI_MACRO_5 dut.\u_core.u_sample_buffer.g_bank[5].u_bank_ram.u_sram 
+`define GCI_MACRO_6 dut.\u_core.u_sample_buffer.g_bank[6].u_bank_ram.u_sram 
+`define GCI_MACRO_7 dut.\u_core.u_sample_buffer.g_bank[7].u_bank_ram.u_sram 
+`define GCI_MACRO_8 dut.\u_core.u_result_buffer.g_result[0].u_result_ram.u_sram 
+`define GCI_MACRO_9 dut.\u_core.u_result_buffer.g_result[1].u_result_ram.u_sram 
+`endif
 
 module gci_bist_tb;
 
@@ -8,7 +33,7 @@ module gci_bist_tb;
   localparam real CorePeriod = 9.775;
   localparam real TckPeriod = 100.0;
   localparam real RingPeriod = 100.0;
-  localparam logic [31:0] IdCode = 32'h16C1_B001;
+  localparam logic [31:0] IdCode = 32'h26C1_B001;
   localparam logic [3:0] IrIdcode = 4'b0001;
   localparam logic [3:0] IrBistCtrl = 4'b1000;
   localparam logic [3:0] IrBistStatus = 4'b1001;
@@ -38,7 +63,14 @@ module gci_bist_tb;
 
   // Ports
   logic clk = 1'b0;
+`ifdef GCI_BIST_RTL
+  // Assert rst_n 1 ns after time 0, because the RTL's asynchronous resets miss a level set at time 0 and the
+  // first clk edge would then meet unknown reset synchronizers.
+  logic rst_n;
+  initial #(1.0) rst_n = 1'b0;
+`else
   logic rst_n = 1'b0;
+`endif
   logic ring_clk = 1'b0;
   logic tap_tck = 1'b0;
   logic tap_tms = 1'b1;
@@ -69,163 +101,163 @@ module gci_bist_tb;
 
   // Port monitors on the ten macros
   gci_bist_monitor #(.Width(32), .Depth(1024), .Index(0), .Name("bank 0")) u_monitor_0 (
-    .clk     (dut.\u_core.u_sample_buffer.g_bank[0].u_bank_ram.u_sram .A_BIST_CLK),
-    .bist_en (dut.\u_core.u_sample_buffer.g_bank[0].u_bank_ram.u_sram .A_BIST_EN),
-    .men     (dut.\u_core.u_sample_buffer.g_bank[0].u_bank_ram.u_sram .A_BIST_MEN),
-    .wen     (dut.\u_core.u_sample_buffer.g_bank[0].u_bank_ram.u_sram .A_BIST_WEN),
-    .ren     (dut.\u_core.u_sample_buffer.g_bank[0].u_bank_ram.u_sram .A_BIST_REN),
-    .addr    (dut.\u_core.u_sample_buffer.g_bank[0].u_bank_ram.u_sram .A_BIST_ADDR),
-    .din     (dut.\u_core.u_sample_buffer.g_bank[0].u_bank_ram.u_sram .A_BIST_DIN),
-    .bm      (dut.\u_core.u_sample_buffer.g_bank[0].u_bank_ram.u_sram .A_BIST_BM),
-    .dout    (dut.\u_core.u_sample_buffer.g_bank[0].u_bank_ram.u_sram .A_DOUT),
-    .port_men  (dut.\u_core.u_sample_buffer.g_bank[0].u_bank_ram.u_sram .A_MEN),
-    .port_wen  (dut.\u_core.u_sample_buffer.g_bank[0].u_bank_ram.u_sram .A_WEN),
-    .port_addr (dut.\u_core.u_sample_buffer.g_bank[0].u_bank_ram.u_sram .A_ADDR),
-    .port_din  (dut.\u_core.u_sample_buffer.g_bank[0].u_bank_ram.u_sram .A_DIN)
+    .clk     (`GCI_MACRO_0 .A_BIST_CLK),
+    .bist_en (`GCI_MACRO_0 .A_BIST_EN),
+    .men     (`GCI_MACRO_0 .A_BIST_MEN),
+    .wen     (`GCI_MACRO_0 .A_BIST_WEN),
+    .ren     (`GCI_MACRO_0 .A_BIST_REN),
+    .addr    (`GCI_MACRO_0 .A_BIST_ADDR),
+    .din     (`GCI_MACRO_0 .A_BIST_DIN),
+    .bm      (`GCI_MACRO_0 .A_BIST_BM),
+    .dout    (`GCI_MACRO_0 .A_DOUT),
+    .port_men  (`GCI_MACRO_0 .A_MEN),
+    .port_wen  (`GCI_MACRO_0 .A_WEN),
+    .port_addr (`GCI_MACRO_0 .A_ADDR),
+    .port_din  (`GCI_MACRO_0 .A_DIN)
   );
 
   gci_bist_monitor #(.Width(32), .Depth(1024), .Index(1), .Name("bank 1")) u_monitor_1 (
-    .clk     (dut.\u_core.u_sample_buffer.g_bank[1].u_bank_ram.u_sram .A_BIST_CLK),
-    .bist_en (dut.\u_core.u_sample_buffer.g_bank[1].u_bank_ram.u_sram .A_BIST_EN),
-    .men     (dut.\u_core.u_sample_buffer.g_bank[1].u_bank_ram.u_sram .A_BIST_MEN),
-    .wen     (dut.\u_core.u_sample_buffer.g_bank[1].u_bank_ram.u_sram .A_BIST_WEN),
-    .ren     (dut.\u_core.u_sample_buffer.g_bank[1].u_bank_ram.u_sram .A_BIST_REN),
-    .addr    (dut.\u_core.u_sample_buffer.g_bank[1].u_bank_ram.u_sram .A_BIST_ADDR),
-    .din     (dut.\u_core.u_sample_buffer.g_bank[1].u_bank_ram.u_sram .A_BIST_DIN),
-    .bm      (dut.\u_core.u_sample_buffer.g_bank[1].u_bank_ram.u_sram .A_BIST_BM),
-    .dout    (dut.\u_core.u_sample_buffer.g_bank[1].u_bank_ram.u_sram .A_DOUT),
-    .port_men  (dut.\u_core.u_sample_buffer.g_bank[1].u_bank_ram.u_sram .A_MEN),
-    .port_wen  (dut.\u_core.u_sample_buffer.g_bank[1].u_bank_ram.u_sram .A_WEN),
-    .port_addr (dut.\u_core.u_sample_buffer.g_bank[1].u_bank_ram.u_sram .A_ADDR),
-    .port_din  (dut.\u_core.u_sample_buffer.g_bank[1].u_bank_ram.u_sram .A_DIN)
+    .clk     (`GCI_MACRO_1 .A_BIST_CLK),
+    .bist_en (`GCI_MACRO_1 .A_BIST_EN),
+    .men     (`GCI_MACRO_1 .A_BIST_MEN),
+    .wen     (`GCI_MACRO_1 .A_BIST_WEN),
+    .ren     (`GCI_MACRO_1 .A_BIST_REN),
+    .addr    (`GCI_MACRO_1 .A_BIST_ADDR),
+    .din     (`GCI_MACRO_1 .A_BIST_DIN),
+    .bm      (`GCI_MACRO_1 .A_BIST_BM),
+    .dout    (`GCI_MACRO_1 .A_DOUT),
+    .port_men  (`GCI_MACRO_1 .A_MEN),
+    .port_wen  (`GCI_MACRO_1 .A_WEN),
+    .port_addr (`GCI_MACRO_1 .A_ADDR),
+    .port_din  (`GCI_MACRO_1 .A_DIN)
   );
 
   gci_bist_monitor #(.Width(32), .Depth(1024), .Index(2), .Name("bank 2")) u_monitor_2 (
-    .clk     (dut.\u_core.u_sample_buffer.g_bank[2].u_bank_ram.u_sram .A_BIST_CLK),
-    .bist_en (dut.\u_core.u_sample_buffer.g_bank[2].u_bank_ram.u_sram .A_BIST_EN),
-    .men     (dut.\u_core.u_sample_buffer.g_bank[2].u_bank_ram.u_sram .A_BIST_MEN),
-    .wen     (dut.\u_core.u_sample_buffer.g_bank[2].u_bank_ram.u_sram .A_BIST_WEN),
-    .ren     (dut.\u_core.u_sample_buffer.g_bank[2].u_bank_ram.u_sram .A_BIST_REN),
-    .addr    (dut.\u_core.u_sample_buffer.g_bank[2].u_bank_ram.u_sram .A_BIST_ADDR),
-    .din     (dut.\u_core.u_sample_buffer.g_bank[2].u_bank_ram.u_sram .A_BIST_DIN),
-    .bm      (dut.\u_core.u_sample_buffer.g_bank[2].u_bank_ram.u_sram .A_BIST_BM),
-    .dout    (dut.\u_core.u_sample_buffer.g_bank[2].u_bank_ram.u_sram .A_DOUT),
-    .port_men  (dut.\u_core.u_sample_buffer.g_bank[2].u_bank_ram.u_sram .A_MEN),
-    .port_wen  (dut.\u_core.u_sample_buffer.g_bank[2].u_bank_ram.u_sram .A_WEN),
-    .port_addr (dut.\u_core.u_sample_buffer.g_bank[2].u_bank_ram.u_sram .A_ADDR),
-    .port_din  (dut.\u_core.u_sample_buffer.g_bank[2].u_bank_ram.u_sram .A_DIN)
+    .clk     (`GCI_MACRO_2 .A_BIST_CLK),
+    .bist_en (`GCI_MACRO_2 .A_BIST_EN),
+    .men     (`GCI_MACRO_2 .A_BIST_MEN),
+    .wen     (`GCI_MACRO_2 .A_BIST_WEN),
+    .ren     (`GCI_MACRO_2 .A_BIST_REN),
+    .addr    (`GCI_MACRO_2 .A_BIST_ADDR),
+    .din     (`GCI_MACRO_2 .A_BIST_DIN),
+    .bm      (`GCI_MACRO_2 .A_BIST_BM),
+    .dout    (`GCI_MACRO_2 .A_DOUT),
+    .port_men  (`GCI_MACRO_2 .A_MEN),
+    .port_wen  (`GCI_MACRO_2 .A_WEN),
+    .port_addr (`GCI_MACRO_2 .A_ADDR),
+    .port_din  (`GCI_MACRO_2 .A_DIN)
   );
 
   gci_bist_monitor #(.Width(32), .Depth(1024), .Index(3), .Name("bank 3")) u_monitor_3 (
-    .clk     (dut.\u_core.u_sample_buffer.g_bank[3].u_bank_ram.u_sram .A_BIST_CLK),
-    .bist_en (dut.\u_core.u_sample_buffer.g_bank[3].u_bank_ram.u_sram .A_BIST_EN),
-    .men     (dut.\u_core.u_sample_buffer.g_bank[3].u_bank_ram.u_sram .A_BIST_MEN),
-    .wen     (dut.\u_core.u_sample_buffer.g_bank[3].u_bank_ram.u_sram .A_BIST_WEN),
-    .ren     (dut.\u_core.u_sample_buffer.g_bank[3].u_bank_ram.u_sram .A_BIST_REN),
-    .addr    (dut.\u_core.u_sample_buffer.g_bank[3].u_bank_ram.u_sram .A_BIST_ADDR),
-    .din     (dut.\u_core.u_sample_buffer.g_bank[3].u_bank_ram.u_sram .A_BIST_DIN),
-    .bm      (dut.\u_core.u_sample_buffer.g_bank[3].u_bank_ram.u_sram .A_BIST_BM),
-    .dout    (dut.\u_core.u_sample_buffer.g_bank[3].u_bank_ram.u_sram .A_DOUT),
-    .port_men  (dut.\u_core.u_sample_buffer.g_bank[3].u_bank_ram.u_sram .A_MEN),
-    .port_wen  (dut.\u_core.u_sample_buffer.g_bank[3].u_bank_ram.u_sram .A_WEN),
-    .port_addr (dut.\u_core.u_sample_buffer.g_bank[3].u_bank_ram.u_sram .A_ADDR),
-    .port_din  (dut.\u_core.u_sample_buffer.g_bank[3].u_bank_ram.u_sram .A_DIN)
+    .clk     (`GCI_MACRO_3 .A_BIST_CLK),
+    .bist_en (`GCI_MACRO_3 .A_BIST_EN),
+    .men     (`GCI_MACRO_3 .A_BIST_MEN),
+    .wen     (`GCI_MACRO_3 .A_BIST_WEN),
+    .ren     (`GCI_MACRO_3 .A_BIST_REN),
+    .addr    (`GCI_MACRO_3 .A_BIST_ADDR),
+    .din     (`GCI_MACRO_3 .A_BIST_DIN),
+    .bm      (`GCI_MACRO_3 .A_BIST_BM),
+    .dout    (`GCI_MACRO_3 .A_DOUT),
+    .port_men  (`GCI_MACRO_3 .A_MEN),
+    .port_wen  (`GCI_MACRO_3 .A_WEN),
+    .port_addr (`GCI_MACRO_3 .A_ADDR),
+    .port_din  (`GCI_MACRO_3 .A_DIN)
   );
 
   gci_bist_monitor #(.Width(32), .Depth(1024), .Index(4), .Name("bank 4")) u_monitor_4 (
-    .clk     (dut.\u_core.u_sample_buffer.g_bank[4].u_bank_ram.u_sram .A_BIST_CLK),
-    .bist_en (dut.\u_core.u_sample_buffer.g_bank[4].u_bank_ram.u_sram .A_BIST_EN),
-    .men     (dut.\u_core.u_sample_buffer.g_bank[4].u_bank_ram.u_sram .A_BIST_MEN),
-    .wen     (dut.\u_core.u_sample_buffer.g_bank[4].u_bank_ram.u_sram .A_BIST_WEN),
-    .ren     (dut.\u_core.u_sample_buffer.g_bank[4].u_bank_ram.u_sram .A_BIST_REN),
-    .addr    (dut.\u_core.u_sample_buffer.g_bank[4].u_bank_ram.u_sram .A_BIST_ADDR),
-    .din     (dut.\u_core.u_sample_buffer.g_bank[4].u_bank_ram.u_sram .A_BIST_DIN),
-    .bm      (dut.\u_core.u_sample_buffer.g_bank[4].u_bank_ram.u_sram .A_BIST_BM),
-    .dout    (dut.\u_core.u_sample_buffer.g_bank[4].u_bank_ram.u_sram .A_DOUT),
-    .port_men  (dut.\u_core.u_sample_buffer.g_bank[4].u_bank_ram.u_sram .A_MEN),
-    .port_wen  (dut.\u_core.u_sample_buffer.g_bank[4].u_bank_ram.u_sram .A_WEN),
-    .port_addr (dut.\u_core.u_sample_buffer.g_bank[4].u_bank_ram.u_sram .A_ADDR),
-    .port_din  (dut.\u_core.u_sample_buffer.g_bank[4].u_bank_ram.u_sram .A_DIN)
+    .clk     (`GCI_MACRO_4 .A_BIST_CLK),
+    .bist_en (`GCI_MACRO_4 .A_BIST_EN),
+    .men     (`GCI_MACRO_4 .A_BIST_MEN),
+    .wen     (`GCI_MACRO_4 .A_BIST_WEN),
+    .ren     (`GCI_MACRO_4 .A_BIST_REN),
+    .addr    (`GCI_MACRO_4 .A_BIST_ADDR),
+    .din     (`GCI_MACRO_4 .A_BIST_DIN),
+    .bm      (`GCI_MACRO_4 .A_BIST_BM),
+    .dout    (`GCI_MACRO_4 .A_DOUT),
+    .port_men  (`GCI_MACRO_4 .A_MEN),
+    .port_wen  (`GCI_MACRO_4 .A_WEN),
+    .port_addr (`GCI_MACRO_4 .A_ADDR),
+    .port_din  (`GCI_MACRO_4 .A_DIN)
   );
 
   gci_bist_monitor #(.Width(32), .Depth(1024), .Index(5), .Name("bank 5")) u_monitor_5 (
-    .clk     (dut.\u_core.u_sample_buffer.g_bank[5].u_bank_ram.u_sram .A_BIST_CLK),
-    .bist_en (dut.\u_core.u_sample_buffer.g_bank[5].u_bank_ram.u_sram .A_BIST_EN),
-    .men     (dut.\u_core.u_sample_buffer.g_bank[5].u_bank_ram.u_sram .A_BIST_MEN),
-    .wen     (dut.\u_core.u_sample_buffer.g_bank[5].u_bank_ram.u_sram .A_BIST_WEN),
-    .ren     (dut.\u_core.u_sample_buffer.g_bank[5].u_bank_ram.u_sram .A_BIST_REN),
-    .addr    (dut.\u_core.u_sample_buffer.g_bank[5].u_bank_ram.u_sram .A_BIST_ADDR),
-    .din     (dut.\u_core.u_sample_buffer.g_bank[5].u_bank_ram.u_sram .A_BIST_DIN),
-    .bm      (dut.\u_core.u_sample_buffer.g_bank[5].u_bank_ram.u_sram .A_BIST_BM),
-    .dout    (dut.\u_core.u_sample_buffer.g_bank[5].u_bank_ram.u_sram .A_DOUT),
-    .port_men  (dut.\u_core.u_sample_buffer.g_bank[5].u_bank_ram.u_sram .A_MEN),
-    .port_wen  (dut.\u_core.u_sample_buffer.g_bank[5].u_bank_ram.u_sram .A_WEN),
-    .port_addr (dut.\u_core.u_sample_buffer.g_bank[5].u_bank_ram.u_sram .A_ADDR),
-    .port_din  (dut.\u_core.u_sample_buffer.g_bank[5].u_bank_ram.u_sram .A_DIN)
+    .clk     (`GCI_MACRO_5 .A_BIST_CLK),
+    .bist_en (`GCI_MACRO_5 .A_BIST_EN),
+    .men     (`GCI_MACRO_5 .A_BIST_MEN),
+    .wen     (`GCI_MACRO_5 .A_BIST_WEN),
+    .ren     (`GCI_MACRO_5 .A_BIST_REN),
+    .addr    (`GCI_MACRO_5 .A_BIST_ADDR),
+    .din     (`GCI_MACRO_5 .A_BIST_DIN),
+    .bm      (`GCI_MACRO_5 .A_BIST_BM),
+    .dout    (`GCI_MACRO_5 .A_DOUT),
+    .port_men  (`GCI_MACRO_5 .A_MEN),
+    .port_wen  (`GCI_MACRO_5 .A_WEN),
+    .port_addr (`GCI_MACRO_5 .A_ADDR),
+    .port_din  (`GCI_MACRO_5 .A_DIN)
   );
 
   gci_bist_monitor #(.Width(32), .Depth(1024), .Index(6), .Name("bank 6")) u_monitor_6 (
-    .clk     (dut.\u_core.u_sample_buffer.g_bank[6].u_bank_ram.u_sram .A_BIST_CLK),
-    .bist_en (dut.\u_core.u_sample_buffer.g_bank[6].u_bank_ram.u_sram .A_BIST_EN),
-    .men     (dut.\u_core.u_sample_buffer.g_bank[6].u_bank_ram.u_sram .A_BIST_MEN),
-    .wen     (dut.\u_core.u_sample_buffer.g_bank[6].u_bank_ram.u_sram .A_BIST_WEN),
-    .ren     (dut.\u_core.u_sample_buffer.g_bank[6].u_bank_ram.u_sram .A_BIST_REN),
-    .addr    (dut.\u_core.u_sample_buffer.g_bank[6].u_bank_ram.u_sram .A_BIST_ADDR),
-    .din     (dut.\u_core.u_sample_buffer.g_bank[6].u_bank_ram.u_sram .A_BIST_DIN),
-    .bm      (dut.\u_core.u_sample_buffer.g_bank[6].u_bank_ram.u_sram .A_BIST_BM),
-    .dout    (dut.\u_core.u_sample_buffer.g_bank[6].u_bank_ram.u_sram .A_DOUT),
-    .port_men  (dut.\u_core.u_sample_buffer.g_bank[6].u_bank_ram.u_sram .A_MEN),
-    .port_wen  (dut.\u_core.u_sample_buffer.g_bank[6].u_bank_ram.u_sram .A_WEN),
-    .port_addr (dut.\u_core.u_sample_buffer.g_bank[6].u_bank_ram.u_sram .A_ADDR),
-    .port_din  (dut.\u_core.u_sample_buffer.g_bank[6].u_bank_ram.u_sram .A_DIN)
+    .clk     (`GCI_MACRO_6 .A_BIST_CLK),
+    .bist_en (`GCI_MACRO_6 .A_BIST_EN),
+    .men     (`GCI_MACRO_6 .A_BIST_MEN),
+    .wen     (`GCI_MACRO_6 .A_BIST_WEN),
+    .ren     (`GCI_MACRO_6 .A_BIST_REN),
+    .addr    (`GCI_MACRO_6 .A_BIST_ADDR),
+    .din     (`GCI_MACRO_6 .A_BIST_DIN),
+    .bm      (`GCI_MACRO_6 .A_BIST_BM),
+    .dout    (`GCI_MACRO_6 .A_DOUT),
+    .port_men  (`GCI_MACRO_6 .A_MEN),
+    .port_wen  (`GCI_MACRO_6 .A_WEN),
+    .port_addr (`GCI_MACRO_6 .A_ADDR),
+    .port_din  (`GCI_MACRO_6 .A_DIN)
   );
 
   gci_bist_monitor #(.Width(32), .Depth(1024), .Index(7), .Name("bank 7")) u_monitor_7 (
-    .clk     (dut.\u_core.u_sample_buffer.g_bank[7].u_bank_ram.u_sram .A_BIST_CLK),
-    .bist_en (dut.\u_core.u_sample_buffer.g_bank[7].u_bank_ram.u_sram .A_BIST_EN),
-    .men     (dut.\u_core.u_sample_buffer.g_bank[7].u_bank_ram.u_sram .A_BIST_MEN),
-    .wen     (dut.\u_core.u_sample_buffer.g_bank[7].u_bank_ram.u_sram .A_BIST_WEN),
-    .ren     (dut.\u_core.u_sample_buffer.g_bank[7].u_bank_ram.u_sram .A_BIST_REN),
-    .addr    (dut.\u_core.u_sample_buffer.g_bank[7].u_bank_ram.u_sram .A_BIST_ADDR),
-    .din     (dut.\u_core.u_sample_buffer.g_bank[7].u_bank_ram.u_sram .A_BIST_DIN),
-    .bm      (dut.\u_core.u_sample_buffer.g_bank[7].u_bank_ram.u_sram .A_BIST_BM),
-    .dout    (dut.\u_core.u_sample_buffer.g_bank[7].u_bank_ram.u_sram .A_DOUT),
-    .port_men  (dut.\u_core.u_sample_buffer.g_bank[7].u_bank_ram.u_sram .A_MEN),
-    .port_wen  (dut.\u_core.u_sample_buffer.g_bank[7].u_bank_ram.u_sram .A_WEN),
-    .port_addr (dut.\u_core.u_sample_buffer.g_bank[7].u_bank_ram.u_sram .A_ADDR),
-    .port_din  (dut.\u_core.u_sample_buffer.g_bank[7].u_bank_ram.u_sram .A_DIN)
+    .clk     (`GCI_MACRO_7 .A_BIST_CLK),
+    .bist_en (`GCI_MACRO_7 .A_BIST_EN),
+    .men     (`GCI_MACRO_7 .A_BIST_MEN),
+    .wen     (`GCI_MACRO_7 .A_BIST_WEN),
+    .ren     (`GCI_MACRO_7 .A_BIST_REN),
+    .addr    (`GCI_MACRO_7 .A_BIST_ADDR),
+    .din     (`GCI_MACRO_7 .A_BIST_DIN),
+    .bm      (`GCI_MACRO_7 .A_BIST_BM),
+    .dout    (`GCI_MACRO_7 .A_DOUT),
+    .port_men  (`GCI_MACRO_7 .A_MEN),
+    .port_wen  (`GCI_MACRO_7 .A_WEN),
+    .port_addr (`GCI_MACRO_7 .A_ADDR),
+    .port_din  (`GCI_MACRO_7 .A_DIN)
   );
 
   gci_bist_monitor #(.Width(64), .Depth(512), .Index(8), .Name("result A")) u_monitor_8 (
-    .clk     (dut.\u_core.u_result_buffer.g_result[0].u_result_ram.u_sram .A_BIST_CLK),
-    .bist_en (dut.\u_core.u_result_buffer.g_result[0].u_result_ram.u_sram .A_BIST_EN),
-    .men     (dut.\u_core.u_result_buffer.g_result[0].u_result_ram.u_sram .A_BIST_MEN),
-    .wen     (dut.\u_core.u_result_buffer.g_result[0].u_result_ram.u_sram .A_BIST_WEN),
-    .ren     (dut.\u_core.u_result_buffer.g_result[0].u_result_ram.u_sram .A_BIST_REN),
-    .addr    (dut.\u_core.u_result_buffer.g_result[0].u_result_ram.u_sram .A_BIST_ADDR),
-    .din     (dut.\u_core.u_result_buffer.g_result[0].u_result_ram.u_sram .A_BIST_DIN),
-    .bm      (dut.\u_core.u_result_buffer.g_result[0].u_result_ram.u_sram .A_BIST_BM),
-    .dout    (dut.\u_core.u_result_buffer.g_result[0].u_result_ram.u_sram .A_DOUT),
-    .port_men  (dut.\u_core.u_result_buffer.g_result[0].u_result_ram.u_sram .A_MEN),
-    .port_wen  (dut.\u_core.u_result_buffer.g_result[0].u_result_ram.u_sram .A_WEN),
-    .port_addr (dut.\u_core.u_result_buffer.g_result[0].u_result_ram.u_sram .A_ADDR),
-    .port_din  (dut.\u_core.u_result_buffer.g_result[0].u_result_ram.u_sram .A_DIN)
+    .clk     (`GCI_MACRO_8 .A_BIST_CLK),
+    .bist_en (`GCI_MACRO_8 .A_BIST_EN),
+    .men     (`GCI_MACRO_8 .A_BIST_MEN),
+    .wen     (`GCI_MACRO_8 .A_BIST_WEN),
+    .ren     (`GCI_MACRO_8 .A_BIST_REN),
+    .addr    (`GCI_MACRO_8 .A_BIST_ADDR),
+    .din     (`GCI_MACRO_8 .A_BIST_DIN),
+    .bm      (`GCI_MACRO_8 .A_BIST_BM),
+    .dout    (`GCI_MACRO_8 .A_DOUT),
+    .port_men  (`GCI_MACRO_8 .A_MEN),
+    .port_wen  (`GCI_MACRO_8 .A_WEN),
+    .port_addr (`GCI_MACRO_8 .A_ADDR),
+    .port_din  (`GCI_MACRO_8 .A_DIN)
   );
 
   gci_bist_monitor #(.Width(64), .Depth(512), .Index(9), .Name("result B")) u_monitor_9 (
-    .clk     (dut.\u_core.u_result_buffer.g_result[1].u_result_ram.u_sram .A_BIST_CLK),
-    .bist_en (dut.\u_core.u_result_buffer.g_result[1].u_result_ram.u_sram .A_BIST_EN),
-    .men     (dut.\u_core.u_result_buffer.g_result[1].u_result_ram.u_sram .A_BIST_MEN),
-    .wen     (dut.\u_core.u_result_buffer.g_result[1].u_result_ram.u_sram .A_BIST_WEN),
-    .ren     (dut.\u_core.u_result_buffer.g_result[1].u_result_ram.u_sram .A_BIST_REN),
-    .addr    (dut.\u_core.u_result_buffer.g_result[1].u_result_ram.u_sram .A_BIST_ADDR),
-    .din     (dut.\u_core.u_result_buffer.g_result[1].u_result_ram.u_sram .A_BIST_DIN),
-    .bm      (dut.\u_core.u_result_buffer.g_result[1].u_result_ram.u_sram .A_BIST_BM),
-    .dout    (dut.\u_core.u_result_buffer.g_result[1].u_result_ram.u_sram .A_DOUT),
-    .port_men  (dut.\u_core.u_result_buffer.g_result[1].u_result_ram.u_sram .A_MEN),
-    .port_wen  (dut.\u_core.u_result_buffer.g_result[1].u_result_ram.u_sram .A_WEN),
-    .port_addr (dut.\u_core.u_result_buffer.g_result[1].u_result_ram.u_sram .A_ADDR),
-    .port_din  (dut.\u_core.u_result_buffer.g_result[1].u_result_ram.u_sram .A_DIN)
+    .clk     (`GCI_MACRO_9 .A_BIST_CLK),
+    .bist_en (`GCI_MACRO_9 .A_BIST_EN),
+    .men     (`GCI_MACRO_9 .A_BIST_MEN),
+    .wen     (`GCI_MACRO_9 .A_BIST_WEN),
+    .ren     (`GCI_MACRO_9 .A_BIST_REN),
+    .addr    (`GCI_MACRO_9 .A_BIST_ADDR),
+    .din     (`GCI_MACRO_9 .A_BIST_DIN),
+    .bm      (`GCI_MACRO_9 .A_BIST_BM),
+    .dout    (`GCI_MACRO_9 .A_DOUT),
+    .port_men  (`GCI_MACRO_9 .A_MEN),
+    .port_wen  (`GCI_MACRO_9 .A_WEN),
+    .port_addr (`GCI_MACRO_9 .A_ADDR),
+    .port_din  (`GCI_MACRO_9 .A_DIN)
   );
 
   // Run settings
@@ -291,9 +323,19 @@ module gci_bist_tb;
     end
   end
 
+  // Stop tap_tck low on its own grid while tck_hold is set
+  logic tck_hold = 1'b0;
+  logic tck_parked = 1'b0;
+
   initial begin : tap_clock
     #(61.7);
     forever begin
+      if (tck_hold) begin
+        tck_parked = 1'b1;
+        while (tck_hold)
+          #(TckPeriod);
+        tck_parked = 1'b0;
+      end
       tap_tck = 1'b1;
       #(TckPeriod / 2.0);
       tap_tck = 1'b0;
@@ -308,12 +350,22 @@ module gci_bist_tb;
   always @(posedge clk)
     clk_edge_ns = $realtime;
 
-  always @(posedge dut.\u_core.u_sample_buffer.g_bank[0].u_bank_ram.u_sram .A_BIST_EN) begin
+  always @(posedge `GCI_MACRO_0 .A_BIST_EN) begin
     if (!bist_en_timed && rst_n) begin
       bist_en_timed = 1'b1;
       $display("bist netlist: A_BIST_EN of bank 0 rose %0.3f ns after the clk edge at the port", $realtime - clk_edge_ns);
     end
   end
+
+  // Times of the last rise and fall of A_BIST_EN at bank 0
+  real bist_en_rise_ns = 0.0;
+  real bist_en_fall_ns = 0.0;
+
+  always @(posedge `GCI_MACRO_0 .A_BIST_EN)
+    bist_en_rise_ns = $realtime;
+
+  always @(negedge `GCI_MACRO_0 .A_BIST_EN)
+    bist_en_fall_ns = $realtime;
 
   // Watchdog on simulated time
   initial begin : watchdog
@@ -330,16 +382,16 @@ module gci_bist_tb;
     if ($value$plusargs("break_macro=%d", break_macro)) begin
       note($sformatf("forcing A_DOUT[0] of macro %0d to 0", break_macro));
       case (break_macro)
-        0: force dut.\u_core.u_sample_buffer.g_bank[0].u_bank_ram.u_sram .A_DOUT[0] = 1'b0;
-        1: force dut.\u_core.u_sample_buffer.g_bank[1].u_bank_ram.u_sram .A_DOUT[0] = 1'b0;
-        2: force dut.\u_core.u_sample_buffer.g_bank[2].u_bank_ram.u_sram .A_DOUT[0] = 1'b0;
-        3: force dut.\u_core.u_sample_buffer.g_bank[3].u_bank_ram.u_sram .A_DOUT[0] = 1'b0;
-        4: force dut.\u_core.u_sample_buffer.g_bank[4].u_bank_ram.u_sram .A_DOUT[0] = 1'b0;
-        5: force dut.\u_core.u_sample_buffer.g_bank[5].u_bank_ram.u_sram .A_DOUT[0] = 1'b0;
-        6: force dut.\u_core.u_sample_buffer.g_bank[6].u_bank_ram.u_sram .A_DOUT[0] = 1'b0;
-        7: force dut.\u_core.u_sample_buffer.g_bank[7].u_bank_ram.u_sram .A_DOUT[0] = 1'b0;
-        8: force dut.\u_core.u_result_buffer.g_result[0].u_result_ram.u_sram .A_DOUT[0] = 1'b0;
-        9: force dut.\u_core.u_result_buffer.g_result[1].u_result_ram.u_sram .A_DOUT[0] = 1'b0;
+        0: force `GCI_MACRO_0 .A_DOUT[0] = 1'b0;
+        1: force `GCI_MACRO_1 .A_DOUT[0] = 1'b0;
+        2: force `GCI_MACRO_2 .A_DOUT[0] = 1'b0;
+        3: force `GCI_MACRO_3 .A_DOUT[0] = 1'b0;
+        4: force `GCI_MACRO_4 .A_DOUT[0] = 1'b0;
+        5: force `GCI_MACRO_5 .A_DOUT[0] = 1'b0;
+        6: force `GCI_MACRO_6 .A_DOUT[0] = 1'b0;
+        7: force `GCI_MACRO_7 .A_DOUT[0] = 1'b0;
+        8: force `GCI_MACRO_8 .A_DOUT[0] = 1'b0;
+        9: force `GCI_MACRO_9 .A_DOUT[0] = 1'b0;
         default: begin
           fail($sformatf("no macro %0d to break", break_macro));
           finish_run();
@@ -366,101 +418,101 @@ module gci_bist_tb;
   for (genvar b = 0; b < 32; b++) begin : g_fault_0
     always @(u_monitor_0.fault_hit or u_monitor_0.fault_level)
       if (!u_monitor_0.fault_hit || fault_bit != b)
-        release dut.\u_core.u_sample_buffer.g_bank[0].u_bank_ram.u_sram .A_DOUT[b];
+        release `GCI_MACRO_0 .A_DOUT[b];
       else if (u_monitor_0.fault_level)
-        force dut.\u_core.u_sample_buffer.g_bank[0].u_bank_ram.u_sram .A_DOUT[b] = 1'b1;
+        force `GCI_MACRO_0 .A_DOUT[b] = 1'b1;
       else
-        force dut.\u_core.u_sample_buffer.g_bank[0].u_bank_ram.u_sram .A_DOUT[b] = 1'b0;
+        force `GCI_MACRO_0 .A_DOUT[b] = 1'b0;
   end
 
   for (genvar b = 0; b < 32; b++) begin : g_fault_1
     always @(u_monitor_1.fault_hit or u_monitor_1.fault_level)
       if (!u_monitor_1.fault_hit || fault_bit != b)
-        release dut.\u_core.u_sample_buffer.g_bank[1].u_bank_ram.u_sram .A_DOUT[b];
+        release `GCI_MACRO_1 .A_DOUT[b];
       else if (u_monitor_1.fault_level)
-        force dut.\u_core.u_sample_buffer.g_bank[1].u_bank_ram.u_sram .A_DOUT[b] = 1'b1;
+        force `GCI_MACRO_1 .A_DOUT[b] = 1'b1;
       else
-        force dut.\u_core.u_sample_buffer.g_bank[1].u_bank_ram.u_sram .A_DOUT[b] = 1'b0;
+        force `GCI_MACRO_1 .A_DOUT[b] = 1'b0;
   end
 
   for (genvar b = 0; b < 32; b++) begin : g_fault_2
     always @(u_monitor_2.fault_hit or u_monitor_2.fault_level)
       if (!u_monitor_2.fault_hit || fault_bit != b)
-        release dut.\u_core.u_sample_buffer.g_bank[2].u_bank_ram.u_sram .A_DOUT[b];
+        release `GCI_MACRO_2 .A_DOUT[b];
       else if (u_monitor_2.fault_level)
-        force dut.\u_core.u_sample_buffer.g_bank[2].u_bank_ram.u_sram .A_DOUT[b] = 1'b1;
+        force `GCI_MACRO_2 .A_DOUT[b] = 1'b1;
       else
-        force dut.\u_core.u_sample_buffer.g_bank[2].u_bank_ram.u_sram .A_DOUT[b] = 1'b0;
+        force `GCI_MACRO_2 .A_DOUT[b] = 1'b0;
   end
 
   for (genvar b = 0; b < 32; b++) begin : g_fault_3
     always @(u_monitor_3.fault_hit or u_monitor_3.fault_level)
       if (!u_monitor_3.fault_hit || fault_bit != b)
-        release dut.\u_core.u_sample_buffer.g_bank[3].u_bank_ram.u_sram .A_DOUT[b];
+        release `GCI_MACRO_3 .A_DOUT[b];
       else if (u_monitor_3.fault_level)
-        force dut.\u_core.u_sample_buffer.g_bank[3].u_bank_ram.u_sram .A_DOUT[b] = 1'b1;
+        force `GCI_MACRO_3 .A_DOUT[b] = 1'b1;
       else
-        force dut.\u_core.u_sample_buffer.g_bank[3].u_bank_ram.u_sram .A_DOUT[b] = 1'b0;
+        force `GCI_MACRO_3 .A_DOUT[b] = 1'b0;
   end
 
   for (genvar b = 0; b < 32; b++) begin : g_fault_4
     always @(u_monitor_4.fault_hit or u_monitor_4.fault_level)
       if (!u_monitor_4.fault_hit || fault_bit != b)
-        release dut.\u_core.u_sample_buffer.g_bank[4].u_bank_ram.u_sram .A_DOUT[b];
+        release `GCI_MACRO_4 .A_DOUT[b];
       else if (u_monitor_4.fault_level)
-        force dut.\u_core.u_sample_buffer.g_bank[4].u_bank_ram.u_sram .A_DOUT[b] = 1'b1;
+        force `GCI_MACRO_4 .A_DOUT[b] = 1'b1;
       else
-        force dut.\u_core.u_sample_buffer.g_bank[4].u_bank_ram.u_sram .A_DOUT[b] = 1'b0;
+        force `GCI_MACRO_4 .A_DOUT[b] = 1'b0;
   end
 
   for (genvar b = 0; b < 32; b++) begin : g_fault_5
     always @(u_monitor_5.fault_hit or u_monitor_5.fault_level)
       if (!u_monitor_5.fault_hit || fault_bit != b)
-        release dut.\u_core.u_sample_buffer.g_bank[5].u_bank_ram.u_sram .A_DOUT[b];
+        release `GCI_MACRO_5 .A_DOUT[b];
       else if (u_monitor_5.fault_level)
-        force dut.\u_core.u_sample_buffer.g_bank[5].u_bank_ram.u_sram .A_DOUT[b] = 1'b1;
+        force `GCI_MACRO_5 .A_DOUT[b] = 1'b1;
       else
-        force dut.\u_core.u_sample_buffer.g_bank[5].u_bank_ram.u_sram .A_DOUT[b] = 1'b0;
+        force `GCI_MACRO_5 .A_DOUT[b] = 1'b0;
   end
 
   for (genvar b = 0; b < 32; b++) begin : g_fault_6
     always @(u_monitor_6.fault_hit or u_monitor_6.fault_level)
       if (!u_monitor_6.fault_hit || fault_bit != b)
-        release dut.\u_core.u_sample_buffer.g_bank[6].u_bank_ram.u_sram .A_DOUT[b];
+        release `GCI_MACRO_6 .A_DOUT[b];
       else if (u_monitor_6.fault_level)
-        force dut.\u_core.u_sample_buffer.g_bank[6].u_bank_ram.u_sram .A_DOUT[b] = 1'b1;
+        force `GCI_MACRO_6 .A_DOUT[b] = 1'b1;
       else
-        force dut.\u_core.u_sample_buffer.g_bank[6].u_bank_ram.u_sram .A_DOUT[b] = 1'b0;
+        force `GCI_MACRO_6 .A_DOUT[b] = 1'b0;
   end
 
   for (genvar b = 0; b < 32; b++) begin : g_fault_7
     always @(u_monitor_7.fault_hit or u_monitor_7.fault_level)
       if (!u_monitor_7.fault_hit || fault_bit != b)
-        release dut.\u_core.u_sample_buffer.g_bank[7].u_bank_ram.u_sram .A_DOUT[b];
+        release `GCI_MACRO_7 .A_DOUT[b];
       else if (u_monitor_7.fault_level)
-        force dut.\u_core.u_sample_buffer.g_bank[7].u_bank_ram.u_sram .A_DOUT[b] = 1'b1;
+        force `GCI_MACRO_7 .A_DOUT[b] = 1'b1;
       else
-        force dut.\u_core.u_sample_buffer.g_bank[7].u_bank_ram.u_sram .A_DOUT[b] = 1'b0;
+        force `GCI_MACRO_7 .A_DOUT[b] = 1'b0;
   end
 
   for (genvar b = 0; b < 64; b++) begin : g_fault_8
     always @(u_monitor_8.fault_hit or u_monitor_8.fault_level)
       if (!u_monitor_8.fault_hit || fault_bit != b)
-        release dut.\u_core.u_result_buffer.g_result[0].u_result_ram.u_sram .A_DOUT[b];
+        release `GCI_MACRO_8 .A_DOUT[b];
       else if (u_monitor_8.fault_level)
-        force dut.\u_core.u_result_buffer.g_result[0].u_result_ram.u_sram .A_DOUT[b] = 1'b1;
+        force `GCI_MACRO_8 .A_DOUT[b] = 1'b1;
       else
-        force dut.\u_core.u_result_buffer.g_result[0].u_result_ram.u_sram .A_DOUT[b] = 1'b0;
+        force `GCI_MACRO_8 .A_DOUT[b] = 1'b0;
   end
 
   for (genvar b = 0; b < 64; b++) begin : g_fault_9
     always @(u_monitor_9.fault_hit or u_monitor_9.fault_level)
       if (!u_monitor_9.fault_hit || fault_bit != b)
-        release dut.\u_core.u_result_buffer.g_result[1].u_result_ram.u_sram .A_DOUT[b];
+        release `GCI_MACRO_9 .A_DOUT[b];
       else if (u_monitor_9.fault_level)
-        force dut.\u_core.u_result_buffer.g_result[1].u_result_ram.u_sram .A_DOUT[b] = 1'b1;
+        force `GCI_MACRO_9 .A_DOUT[b] = 1'b1;
       else
-        force dut.\u_core.u_result_buffer.g_result[1].u_result_ram.u_sram .A_DOUT[b] = 1'b0;
+        force `GCI_MACRO_9 .A_DOUT[b] = 1'b0;
   end
 
   // TAP driver
@@ -488,12 +540,26 @@ module gci_bist_tb;
     endcase
   endfunction
 
+  real capture_ns = 0.0;
+  real update_ns = 0.0;
+
+  // A stopped tap_tck is low, so tap_tms and tap_tdi are set before it starts again and its first edge takes them.
   task automatic tap_step(input logic tms, input logic tdi, output logic tdo);
-    @(negedge tap_tck);
-    #(TckPeriod / 10.0);
-    tap_tms = tms;
-    tap_tdi = tdi;
+    if (tck_parked) begin
+      tap_tms = tms;
+      tap_tdi = tdi;
+      tck_hold = 1'b0;
+    end else begin
+      @(negedge tap_tck);
+      #(TckPeriod / 10.0);
+      tap_tms = tms;
+      tap_tdi = tdi;
+    end
     @(posedge tap_tck);
+    if (tap_state == TapCaptureDr)
+      capture_ns = $realtime;
+    if (tap_state == TapUpdateDr)
+      update_ns = $realtime;
     if (!tap_trst_n)
       tap_state = TapReset;
     tdo = tap_tdo;
@@ -504,6 +570,11 @@ module gci_bist_tb;
       fail($sformatf("tap_tdo is driven (%b) in TAP state %0d", tdo, tap_state));
     end
     tap_state = tap_trst_n ? tap_next(tap_state, tms) : TapReset;
+  endtask
+
+  task automatic tck_stop();
+    tck_hold = 1'b1;
+    wait (tck_parked);
   endtask
 
   task automatic tap_idle(input int cycles);
@@ -869,6 +940,218 @@ module gci_bist_tb;
       fail($sformatf("%0d macro checks failed", macro_problems));
   endtask
 
+  // Status crossing
+  // Every capture is judged against the run last requested. A done read while the core sees run but before that
+  // run's A_BIST_EN has fallen is the previous run's result.
+  localparam logic [9:0] StatusSelect = 10'h001;
+  localparam logic [9:0] StatusLongLast = 10'd200;
+  localparam logic [9:0] StatusShortLast = 10'd63;
+  localparam int StatusStopCycles = 3000;
+  localparam int StatusResetCycles = 4;
+  localparam int StatusResetWaitCycles = 1200;
+
+  real march_extra_ns = 0.0;
+  real request_ns = 0.0;
+  logic [9:0] flags_expected = '0;
+  logic [9:0] flags_previous = '0;
+  logic result_held = 1'b0;
+  logic [9:0] flags_held = '0;
+  int status_captures = 0;
+  int status_errors = 0;
+
+  function automatic logic [9:0] flags_for(input logic [9:0] select, input logic forced);
+    logic [9:0] broken;
+    broken = {9'h0, forced};
+    if (break_macro >= 0)
+      broken[break_macro] = 1'b1;
+    return broken & select;
+  endfunction
+
+  function automatic logic run_ended();
+    return bist_en_fall_ns > request_ns && bist_en_fall_ns < capture_ns;
+  endfunction
+
+  function automatic void status_fail(input logic [15:0] status, input string text);
+    status_errors++;
+    fail($sformatf("BIST_STATUS %04h captured at %0.3f us: %s", status, capture_ns / 1000.0, text));
+  endfunction
+
+  task automatic status_poll(output logic [15:0] status);
+    bist_status_read(status);
+    status_captures++;
+  endtask
+
+  task automatic check_capture(input logic [15:0] status);
+    logic ended;
+    logic [9:0] flags;
+    ended = run_ended();
+    flags = ended ? flags_expected : flags_previous;
+    if ((^status) === 1'bx)
+      status_fail(status, "unknown bits");
+    else if (status[12] && !status[11] && !status[10])
+      status_fail(status, "run seen, neither busy nor done");
+    else if (status[10] && status[12] && !ended)
+      status_fail(status, "done of the previous run while the new run is seen and has not ended");
+    else if (status[10] && status[9:0] !== flags)
+      status_fail(status, $sformatf("done with fail flags %03h, expected %03h of the %s run", status[9:0], flags,
+                                    ended ? "current" : "previous"));
+    else if (result_held && (status[10] !== 1'b1 || status[9:0] !== flags_held))
+      status_fail(status, $sformatf("done with fail flags %03h read earlier, not held", flags_held));
+    if (ended && status[10] === 1'b1 && !result_held) begin
+      result_held = 1'b1;
+      flags_held = status[9:0];
+    end
+  endtask
+
+  // Request a run through BIST_CTRL and select BIST_STATUS
+  task automatic status_request(input logic [9:0] last, input logic [20:0] previous, input logic forced);
+    plan_all(last);
+    flags_previous = flags_expected;
+    flags_expected = flags_for(StatusSelect, forced);
+    tap_ir(IrBistCtrl);
+    if (previous[20])
+      bist_ctrl_load(1'b0, previous[19:10], previous[9:0], previous);
+    bist_ctrl_load(1'b1, last, StatusSelect, {1'b0, previous[19:0]});
+    request_ns = update_ns;
+    result_held = 1'b0;
+    tap_ir(IrBistStatus);
+  endtask
+
+  // Poll with tap_tck stopped in Run-Test/Idle across the end of a run
+  task automatic status_tck_stopped();
+    logic [15:0] status;
+    logic [15:0] expected;
+    logic tdo;
+    repeat (5) tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    note("TAP reset by tap_tms, in Run-Test/Idle");
+    status_request(StatusLongLast, 21'h0, 1'b0);
+    status_poll(status);
+    note($sformatf("status with tck stopped: first poll BIST_STATUS %04h", status));
+    if (status[12:10] !== 3'b110)
+      status_fail(status, "expected run seen, busy, not done, just after the request");
+
+    tck_stop();
+    note($sformatf("tap_tck stopped in Run-Test/Idle for %0d clk cycles", StatusStopCycles));
+    repeat (StatusStopCycles) @(posedge clk);
+    status_poll(status);
+    expected = {3'b000, 3'b101, flags_expected};
+    $display("bist netlist: status with tck stopped: BIST_STATUS %04h at the first poll after the run, expected %04h",
+             status, expected);
+    if (!run_ended())
+      status_fail(status, $sformatf("the run to address %0d had not ended", StatusLongLast));
+    else if (status !== expected)
+      status_fail(status, $sformatf("first poll after the run's end, expected %04h", expected));
+    result_held = status === expected;
+    flags_held = status[9:0];
+
+    // Keep the run's length for aiming the polls of the next step
+    march_extra_ns = bist_en_fall_ns - bist_en_rise_ns - 10.0 * (StatusLongLast + 1) * core_period;
+    note($sformatf("A_BIST_EN high for %0.1f clk cycles on a run to address %0d", (bist_en_fall_ns - bist_en_rise_ns)
+                   / core_period, StatusLongLast));
+    status_poll(status);
+    check_capture(status);
+    note($sformatf("status with tck stopped: next poll BIST_STATUS %04h", status));
+  endtask
+
+  // Poll with tap_tck running until the run's result has been read three times
+  // One capture is aimed at a chosen TCK edge after the expected fall of busy, two clk cycles after A_BIST_EN falls,
+  // because a gap at the end of a run may last a single TCK, which a poll every 21 TCK would mostly miss.
+  task automatic status_poll_across_end(input logic [9:0] last, input int edge_index, input string name);
+    logic [15:0] status;
+    int polls;
+    int after_done;
+    logic aimed;
+    real busy_fall_ns;
+    int edges;
+    int pad;
+    aimed = 1'b0;
+    polls = 0;
+    after_done = -1;
+    while (after_done < 2 && polls < 60) begin
+      if (!aimed && bist_en_rise_ns > request_ns) begin
+        busy_fall_ns = bist_en_rise_ns + 10.0 * (last + 1) * core_period + march_extra_ns + 2.0 * core_period;
+        edges = int'($floor((busy_fall_ns - $realtime) / TckPeriod));
+        pad = edges + edge_index - 3;
+        if (pad < 0) begin
+          aimed = 1'b1;
+          note($sformatf("%s: too late to aim a capture at TCK edge %0d after %0.3f us", name, edge_index,
+                         busy_fall_ns / 1000.0));
+        end else if (pad < 21) begin
+          aimed = 1'b1;
+          tap_idle(pad);
+          note($sformatf("%s: capture aimed at TCK edge %0d after the expected fall of busy at %0.3f us", name,
+                         edge_index, busy_fall_ns / 1000.0));
+        end
+      end
+      status_poll(status);
+      polls++;
+      check_capture(status);
+      if (result_held)
+        after_done++;
+      note($sformatf("%s: poll %0d: BIST_STATUS %04h captured at %0.3f us (run %b busy %b done %b)", name, polls,
+                     status, capture_ns / 1000.0, status[12], status[11], status[10]));
+    end
+    if (!result_held)
+      status_fail(status, $sformatf("%s: no done with the run's fail flags after %0d polls", name, polls));
+    $display("bist netlist: %s: BIST_STATUS %04h after %0d polls, fail flags %03h, expected %03h", name, status, polls,
+             status[9:0], flags_expected);
+  endtask
+
+  // Read the status after rst_n pulsed with tap_tck stopped, so rst_n cleared the result
+  task automatic status_after_core_reset();
+    logic [15:0] status;
+    tck_stop();
+    @(posedge clk);
+    #(3.0);
+    rst_n = 1'b0;
+    repeat (StatusResetCycles) @(posedge clk);
+    #(3.0);
+    rst_n = 1'b1;
+    note($sformatf("rst_n low for %0d clk cycles with tap_tck stopped, first poll %0d clk cycles later",
+                   StatusResetCycles, StatusResetWaitCycles));
+    repeat (StatusResetWaitCycles) @(posedge clk);
+    status_poll(status);
+    $display("bist netlist: status after rst_n: BIST_STATUS %04h at the first poll (run %b busy %b done %b)", status,
+             status[12], status[11], status[10]);
+    if (status[11:0] !== 12'h000)
+      status_fail(status, "first poll after rst_n, expected neither busy nor done and no fail flags");
+    status_poll(status);
+    note($sformatf("status after rst_n: next poll BIST_STATUS %04h", status));
+    if (status !== 16'h1000)
+      status_fail(status, "second poll after rst_n, expected 1000 with the request still set");
+
+    // Clear the request, which must leave nothing behind
+    tap_ir(IrBistCtrl);
+    bist_ctrl_load(1'b0, StatusShortLast, StatusSelect, {1'b1, StatusShortLast, StatusSelect});
+    tap_ir(IrBistStatus);
+    status_poll(status);
+    note($sformatf("status after rst_n: BIST_STATUS %04h with run cleared", status));
+    if (status !== 16'h0000)
+      status_fail(status, "with run cleared after rst_n, expected 0000");
+  endtask
+
+  // Status checks across the end of runs, a new request and rst_n
+  // The second run has A_DOUT[0] of bank 0 stuck at 0, so its done must carry fail flag 0.
+  task automatic status_crossing();
+    note("status crossing: select 001, tap_tck stopped across the end of a run to address 200");
+    status_tck_stopped();
+
+    status_request(StatusShortLast, {1'b1, StatusLongLast, StatusSelect}, 1'b0);
+    status_poll_across_end(StatusShortLast, 3, "status run A");
+
+    if (break_macro != 0)
+      force `GCI_MACRO_0 .A_DOUT[0] = 1'b0;
+    note("status run B: A_DOUT[0] of bank 0 stuck at 0, run cleared and set again");
+    status_request(StatusShortLast, {1'b1, StatusShortLast, StatusSelect}, 1'b1);
+    status_poll_across_end(StatusShortLast, 2, "status run B");
+    if (break_macro != 0)
+      release `GCI_MACRO_0 .A_DOUT[0];
+
+    status_after_core_reset();
+    $display("bist netlist: status crossing: %0d captures, %0d errors", status_captures, status_errors);
+  endtask
+
   // Test sequence
   initial begin : test_sequence
     logic [15:0] status;
@@ -963,6 +1246,9 @@ module gci_bist_tb;
     note($sformatf("after run cleared: BIST_STATUS %04h", status));
     if (status[10] !== 1'b1 || status[12] !== 1'b0 || status[11] !== 1'b0)
       fail($sformatf("BIST_STATUS %04h after run cleared, expected done, not busy, run not seen", status));
+
+    // Read BIST_STATUS across the end of runs, a new request and rst_n
+    status_crossing();
 
     // Load IDCODE by instruction
     tap_ir(IrIdcode);
