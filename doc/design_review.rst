@@ -8,7 +8,9 @@ to D3) from the plan of release 2.0, which recovers area and turnaround. A
 fourth (E1 to E4) came from a review of the requirements, the plan's section
 on the metal-only ECO of release 2.1, and release 2.0's RTL, testbench and
 flow, in which cases were worked through the new ``out_irq`` rule, the IDCODE
-change, the spare cells and the frozen layers. Each row gives the failing case, its severity, the fix now in the specification,
+change, the spare cells and the frozen layers. Release 2.1 is now laid out
+anew, so E1 and E3 hold only for the metal-only ECO, whose scripts run at
+commit ``1c41776``. Each row gives the failing case, its severity, the fix,
 and the test or run that covers it. Bench runs are named by their plusargs.
 
 Findings
@@ -210,7 +212,7 @@ Findings
        sees, a buffer cut short by BIST entry or reset included, and starts
        the count again after each reset.
      - ``+test=bist`` and ``+test=reset_core`` of the patched testbench on the
-       patched RTL and the ECO's netlists, and the back-to-back part of
+       patched RTL and release 2.1's netlists, and the back-to-back part of
        ``+test=backpressure``, which fails on release 2.0
    * - E3
      - Metal5 carries signal wires in release 2.0. An ECO that removes the
@@ -235,7 +237,7 @@ Findings
      - The interface gives the low time at the pad (at least 27.1 ns) and
        requires the host to sample ``out_irq`` on ``link_clk`` or to read it
        again one link cycle after the byte with ``out_last``.
-     - the output port timing in the ECO's sign-off (clock-to-out within
+     - the output port timing in release 2.1's sign-off (clock-to-out within
        12 ns), and the patched testbench's check of the low cycle
 
 Budgets

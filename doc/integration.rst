@@ -88,7 +88,9 @@ of ``rst_n``:
    on. The correlator launches each beat from one of these edges and changes
    its outputs inside the link window given in *Board conditions*.
 4. Wait 1,100 ``clk`` cycles for the sample banks to be cleared before the
-   first ``link_strobe``. Beats and strobes before then are dropped.
+   first ``link_strobe``. Strobes sampled before E0 + 1,024 are ignored and
+   beats are dropped until the first strobe taken, so 1,100 cycles leave a
+   margin.
 
 Every reset gives the same phase, so a correlator that keeps its own link
 phase across the chip's resets stays aligned. The phase is described in
@@ -101,7 +103,10 @@ After ``rst_n`` give ``ring_clk`` at least two edges before the first frame.
 Shift the 96-bit frame in bit 0 first, then pulse ``ring_load`` for one
 ``ring_clk`` cycle. The configuration takes effect at the next
 ``link_strobe``, so load it at least 400 link cycles before the strobe at
-which it is to apply. Reset leaves no bins configured and searches off.
+which it is to apply. A load whose ``ring_clk`` edge comes up to 19 ns after
+the link edge that samples a strobe applies at that strobe, one 20 ns or more
+after it applies at the next, and one in between may apply at either. Reset
+leaves no bins configured and searches off.
 
 The same load captures the status counters into bits 64 to 95 of the ring.
 Shift the next frame in, or shift 96 bits of any value if you only read, and
@@ -151,18 +156,26 @@ them apart by IDCODE, whose version field (bits 31:28) is 1 or 2:
    * - release
      - IDCODE
      - ``out_irq`` when the next buffer is ready before the last byte is taken
+     - BIST_STATUS
    * - 2.0
      - ``32'h16C1_B001``
      - stays high, with no rising edge for the second buffer
+     - the first poll after a run's end or after ``rst_n`` can be stale
    * - 2.1
      - ``32'h26C1_B001``
      - low for exactly one link cycle, then high again
+     - every poll shows a state that the core held
 
 To read IDCODE, reset the TAP (``tap_trst_n`` low, or ``tap_tms`` high for
-five ``tap_tck`` cycles) and clock 32 bits out in Shift-DR. IDCODE is
-selected after Test-Logic-Reset, so no instruction needs to be loaded.
-Nothing else at the ports or registers changes, and software needs no other
-change.
+five ``tap_tck`` cycles) and clock 32 bits out in Shift-DR. The TAP's reset
+synchronizer takes the first two ``tap_tck`` rising edges after
+``tap_trst_n`` rises, so hold ``tap_tms`` high over them. IDCODE is selected
+after Test-Logic-Reset, so no instruction needs to be loaded. Nothing else at
+the ports or registers changes. A BIST driver written for release 2.1 that
+polls BIST_STATUS once and acts on it needs, on release 2.0, a second poll
+before it restarts a run that reads as cancelled or takes a ``done`` read
+just after ``rst_n`` (see *GNSS coherent integrator interface*, section
+*TAP*).
 
 A driver that takes one buffer for each rising edge of ``out_irq`` works on
 release 2.1. It must sample ``out_irq`` on ``link_clk``, or read it again one

@@ -4,8 +4,9 @@ GNSS coherent integrator interface
 This document gives what is seen at the ports and registers of ``gci_chip``,
 fully enough to verify the chip from outside. The function behind it is in
 *GNSS coherent integrator specification*. Releases 2.0 and 2.1 differ only
-in ``out_irq`` after the last byte of a buffer (see *Output port*) and in the
-IDCODE (see *TAP*).
+in ``out_irq`` after the last byte of a buffer (see *Output port*), in the
+IDCODE and in how BIST_STATUS reads around the end of a run and after
+``rst_n`` (see *TAP*).
 
 Ports
 -----
@@ -199,8 +200,10 @@ edges after the release, so give at least two edges before the first frame.
 At a rising edge with ``ring_load`` high nothing shifts. ``R[63:0]`` is copied
 to the pending configuration, ``R[63:0]`` keeps its value, and ``R[95:64]`` is
 loaded with the status. The pending configuration becomes active at the next
-accepted ``link_strobe``. The status shown is at most 1 us old. Two loads must
-be at least two ``ring_clk`` cycles apart.
+accepted ``link_strobe``. The status shown at a load was sampled after the
+sixth ``ring_clk`` rising edge before it, so while ``ring_clk`` runs at 10 MHz
+it is at most 0.58 us old. Two loads must be at least two ``ring_clk`` cycles
+apart.
 
 .. list-table:: Configuration, ``R[63:0]``
    :header-rows: 1
@@ -250,7 +253,8 @@ be at least two ``ring_clk`` cycles apart.
    * - [87:80]
      - ``result_overruns``
    * - [88]
-     - ``receiving``, a strobe has been seen since the last clear
+     - ``receiving``, sums are being taken: from the first strobe after a
+       clear until ``rst_n`` or BIST entry
    * - [89]
      - ``bist_active``
    * - [95:90]
@@ -261,7 +265,9 @@ TAP
 
 The TAP follows the IEEE 1149.1 state machine with a 4-bit instruction
 register. Capture-IR loads ``4'b0001``. ``tap_tdo`` changes on the falling
-edge of ``tap_tck``. Unused codes select BYPASS.
+edge of ``tap_tck``. Unused codes select BYPASS. The TAP's reset synchronizer
+takes the first two ``tap_tck`` rising edges after ``tap_trst_n`` rises, and
+the TAP ignores ``tap_tms`` at them, so hold ``tap_tms`` high over them.
 
 .. list-table:: Instructions
    :header-rows: 1
@@ -312,7 +318,7 @@ without an instruction being loaded.
    * - [9:0]
      - fail flag of each macro of the last run
    * - [10]
-     - ``done``, the last run finished
+     - ``done``, the last run finished, 0 after a cancelled run
    * - [11]
      - ``busy``, a run is in progress
    * - [12]
@@ -322,11 +328,34 @@ without an instruction being loaded.
 
 A run starts on a rising edge of ``run``. Keep select and ``last`` unchanged
 while ``run`` is 1. ``done`` and the fail flags hold until the next run
-starts. A run with ``run`` still 1 but neither ``busy`` nor ``done`` was
-cancelled by ``rst_n``; clear ``run`` and set it again.
+starts or ``rst_n``. A run with ``run`` still 1 but neither ``busy`` nor
+``done`` was cancelled, or its result cleared, by ``rst_n``. Clear ``run`` and
+set it again.
+
+In release 2.1 the core changes the status bits one at a time, at least one
+core cycle apart, and the TAP reads all of them from the last stage of its
+synchronizer, so every capture shows a true state. After a rising edge of
+``run``, bit 12 reads 1 only once ``busy`` is 1 and the previous ``done`` is
+cleared. At the end of a run ``done`` rises with the run's fail flags while
+``busy`` is still 1, and ``busy`` falls a cycle later. Read a capture with
+both ``busy`` and ``done`` set as busy. Capture-DR shows the status that the
+first ``tap_tck`` edge of the poll sampled, so you may stop ``tap_tck``
+between polls.
+
+Release 2.0 takes ``done`` through one ``tap_tck`` register more than
+``busy``. A capture at the end of a run can read ``run`` 1, ``busy`` 0 and
+``done`` 0, and with ``tap_tck`` stopped between polls the first poll after
+the end always reads it. The first poll after ``rst_n`` can still show the
+previous ``done`` and fail flags. On release 2.0, poll again before you act on
+either reading.
 
 Where requests meet
 -------------------
+
+Times below are in core cycles from the link edge that samples a strobe.
+``w`` is the number of link writes during the commit, ``l`` the last active
+lane of the last pass (7 with eight lanes, 3 with six) and P the number of
+passes a bin takes (8 with eight lanes, 11 with six).
 
 .. list-table::
    :header-rows: 1
@@ -345,7 +374,12 @@ Where requests meet
        cycles prevents it.
    * - strobe during a search
      - The search is aborted, its buffer is marked incomplete and becomes
-       ready, ``search_overruns`` advances, and the commit starts.
+       ready, ``search_overruns`` advances, and the commit starts. The
+       strobe keeps bin ``b`` when its link edge comes at least
+       81 + ``l`` + (``b`` + 1)(40P + 1) + ``w`` cycles after the link edge
+       of the strobe that started the commit, and loses it if the edge comes
+       earlier. If that strobe itself aborted a search, add 11 cycles, and
+       the link writes of those 11 cycles do not count in ``w``.
    * - beat in the same link cycle as a strobe
      - The beat belongs to the new sub-epoch.
    * - ring load during a search
@@ -362,6 +396,14 @@ Where requests meet
    * - host back-pressure against the next search
      - A buffer being drained is never written. With the other buffer free
        the search uses it. Otherwise the search overwrites the buffer that is
-       waiting and sets ``result_overrun`` in its header.
+       waiting and sets ``result_overrun`` in its header. A buffer whose last
+       byte is taken at a link edge up to 78 + ``w`` cycles after the link
+       edge of the strobe that started the commit is free for that search,
+       and one taken later is not. If that strobe aborted a search, add 11
+       cycles, as above.
+   * - BIST request during a drain
+     - A last byte due up to 88 ns (nine core cycles) after the Update-DR
+       edge that sets ``run`` is taken, and one due more than 98 ns after it
+       is cut. Between the two the order is free.
    * - two ready buffers
      - The older one is drained first.

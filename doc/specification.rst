@@ -127,8 +127,9 @@ synchronizer in the ``tck`` domain. A TAP reset is also reached by holding
      - ``core_clk``, ``link_clk``, ``ring_clk``
      - Search, commit and drain stop at once. Configuration returns to zero
        (no bins, searches off). Result buffers are empty, status counters are
-       zero, a BIST run in progress is cancelled. The TAP keeps its state and
-       its BIST request.
+       zero, a BIST run in progress is cancelled, and the last run's ``done``
+       and fail flags are cleared. The TAP keeps its state and its BIST
+       request.
    * - ``tap_trst_n``
      - ``tck``
      - The TAP goes to Test-Logic-Reset with IDCODE selected and the BIST
@@ -142,13 +143,18 @@ values: ``out_valid``, ``out_last``, ``out_irq``, ``out_data`` and
 After ``rst_n`` releases, the sequencer clears every word of the eight sample
 banks to zero (1,024 cycles, all banks in parallel). The link receiver accepts
 nothing until the clear has finished and a ``link_strobe`` has then been seen.
-Beats dropped before that are counted in the status. The same clear and wait
-follow every exit from memory BIST.
+A strobe sampled at a link edge before E0 + 1,024 is ignored, and one sampled
+from E0 + 1,024 on is taken. Beats dropped before the first strobe taken are
+counted in the status. The same clear and wait follow every exit from memory
+BIST.
 
 Cancelling a BIST run by ``rst_n`` leaves the TAP's request set but the core
-does not act on it: a run starts only on a rising edge of the request seen by
+does not act on it. A run starts only on a rising edge of the request seen by
 the core, so the TAP user must clear the request and set it again. The BIST
-status then reads neither busy nor done, which marks the run as cancelled.
+status then reads neither busy nor done, which marks the run as cancelled or
+its result cleared. Release 2.0 can still show the previous ``done`` and fail
+flags at the first poll after ``rst_n`` (see *GNSS coherent integrator
+interface*, section *TAP*).
 
 Input link
 ----------
@@ -504,7 +510,9 @@ Result buffers
 The two result memories A and B (512 words of 64 bits) are used in ping-pong.
 Each buffer is in one of four states: free, filling, ready or draining. A
 search fills a free buffer, taking A if both are free. The output port drains
-the oldest ready buffer. A buffer that is being drained is never written. When
+the oldest ready buffer. A ready buffer becomes draining in the next cycle
+unless the other buffer is draining, so at most one buffer waits. A buffer
+that is being drained is never written. When
 no buffer is free at the start of a search, the search overwrites the buffer
 that is waiting to be drained and sets ``result_overrun`` in its header.
 
@@ -632,6 +640,11 @@ address):
 
 A 0 is a word of zeros and a 1 a word of ones. A macro fails when any read
 differs from the expected word. The run is started and read through the TAP.
+March C- takes ten core cycles a word, so a run takes 10 x (``last`` + 1)
+cycles plus 19 cycles of entry and exit in release 2.0 and 20 in release 2.1
+(21 when the last read fails), from the ``core_clk`` edge at which the
+synchronized request rises to ``done``. Searches, drains and commits in
+progress do not lengthen it. The bank clear after the run comes on top.
 
 BIST takes the macros only through a handshake with the sequencer. On a
 rising edge of the BIST request, as seen in ``core_clk``:
@@ -652,6 +665,27 @@ rising edge of the BIST request, as seen in ``core_clk``:
 ``A_BIST_EN`` is driven from a ``core_clk`` register. A falling edge of the
 request during a run cancels it at once through steps 4 and 5. ``out_valid``
 stays low after BIST until a search completes.
+
+BIST status
+~~~~~~~~~~~
+
+The TAP reads the request as seen by the core, ``busy``, ``done`` and the fail
+flags through a two-stage synchronizer in the ``tck`` domain, one for each
+bit. In release 2.1 the core drives them from registers of their own, which
+change one at a time, at least one ``core_clk`` cycle apart, in this order:
+
+- At a rising edge of the request, ``busy`` rises, then ``done`` clears, then
+  the request bit rises.
+- At the end of a run, ``done`` rises once the fail flags are copied, then
+  ``busy`` falls.
+- At a falling edge of the request, the request bit falls before ``busy``.
+
+The copy of the fail flags changes only while ``done`` is 0 and has no reset,
+so a capture that sees ``done`` as ``rst_n`` clears it reads the flags of
+that run. The TAP reads every bit from the synchronizer's last stage, so a
+capture always shows a state that the core held. Release 2.0 changes
+``busy`` and ``done`` on one edge and takes ``done`` through one more ``tck``
+register, which loads the fail flags.
 
 Status and counters
 -------------------
@@ -886,87 +920,34 @@ than 250 um from one. Each group contains an ``sg13g2_nand2_2``, an
 flip-flop ``sg13g2_sdfrbp_1``, with their inputs on a tie-low and a tie-high
 cell of the group.
 
-Metal-only ECO of release 2.1
------------------------------
+Release 2.1
+-----------
 
-Release 2.1 is release 2.0's final database with two changes of function,
-the ``out_irq`` rule (see *Output port* under *Results*) and the IDCODE
-version, from 1 to 2. Only the wiring layers below Metal5 change:
+Release 2.1 is laid out anew from release 2.0's RTL with three changes of
+function. The floorplan, pads, clocks, modes, limits and flow scripts are
+release 2.0's, so both releases have the same pinout and die, and the
+spare-cell groups are placed in the same way.
 
 .. list-table::
    :header-rows: 1
 
-   * - layers
-     - in release 2.1
-   * - base layers (every cell, its place and its size, fill cells included)
-     - frozen
-   * - Metal1 to Metal4, Via1 to Via3
-     - changed
-   * - Metal5, Via4, TopMetal1, TopVia1, TopMetal2, TopVia2
-     - frozen
-
-No cell is added, removed, moved or resized, and no antenna diode is placed.
-
-``out_irq``
-~~~~~~~~~~~
-
-The change takes one spare mux, ``spare_5_3_sg13g2_mux2_2``, the nearest
-free one. Its select takes ``buffer_end``, input A0 takes the release 2.0
-next-state term, A1 stays on the tie-low net, and its output drives the first
-hold delay cell ahead of the ``out_irq`` register. The next state becomes
-``buffer_end ? 0 : (drain_ready || (drain_active && !buffer_end))``, which
-equals the release 2.1 equation. The mux is about 235 um from the two drivers
-and 247 um from the hold cell. The ``out_irq`` flip-flop keeps its place on
-its scan chain, and only its functional input changes.
-
-IDCODE
-~~~~~~
-
-The IDCODE change needs no spare cell. Synthesis built the next state of
-``data_shift[28]`` as an a21o (shift and ``data_shift[29]``, or the IDCODE
-capture term) and that of ``data_shift[29]`` as an and2 (shift and
-``data_shift[30]``). Version 2 moves the capture term from bit 28 to bit 29,
-so the two gates swap registers. The a21o then takes ``data_shift[30]`` and
-drives bit 29, and the and2 takes ``data_shift[29]`` and drives bit 28. This
-is a change of Metal1 to Metal4 wiring alone. The TAP's flip-flops are on no
-scan chain.
-
-Routing of the changed nets
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The ECO script (``flow/gci_metal_eco.tcl``) finds the driver, sink and spare
-pins by query, releases the spare's inputs from the tie net and reconnects
-the pins. It then removes the wires of the touched nets and routes them again
-incrementally on Metal1 to Metal4. A net with a Metal5 or Via4 wire is never
-rerouted.
-
-The detailed router runs only its first two passes. On release 2.0's database
-it reads 265 spacing markers on Metal1 and Metal2, most of them between clock
-nets with the tree's non-default spacing and the supply rails, which the
-kit's deck does not find in the GDS. Its later passes would reroute the nets
-of those markers, some with Metal5 wires, so they are not run (run 037). The
-stage fails on any router marker on a touched net, on any net that has or gets
-a wire on a frozen layer, and on any antenna violation. After the stage every
-net's wire is compared with release 2.0's, and the stage fails if any net
-whose wire changed has a wire on a frozen layer.
-
-With no diode and no jumper above Metal4, a long ECO net on a low layer is an
-antenna hazard. A 300 um Metal2 run from a spare input of 0.2262 um2 gate
-area reaches a cumulative ratio of about 265 against the limit of 200 before
-Metal3 joins it to its driver. Every ECO net longer than 30 um is therefore
-guided onto Metal4. A sink far from its driver gets a Metal4 trunk up its
-own gcell column to the driver's row and a Metal3 run along that row to the
-driver, with a stub on Metal1 to Metal4 at each pin. Until Metal4 joins the
-net, a sink's gate sees only its stub, and the Metal3 run is already joined
-to the driver's diffusion. Where the change allows, a long run ends on a
-larger gate, such as a mux select.
-
-Building the ECO
-~~~~~~~~~~~~~~~~
+   * - function
+     - release 2.0
+     - release 2.1
+   * - ``out_irq`` (see *Output port* under *Results*)
+     - high through the gap between two ready buffers
+     - low for one link cycle after each last byte
+   * - IDCODE version field
+     - 1
+     - 2
+   * - BIST status (see *Memory BIST*)
+     - ``done`` one ``tck`` register behind ``busy``
+     - bits changed one at a time and read from one synchronizer stage
 
 Release 2.0's RTL, testbench and scripts are left as they are, so ``make``
-still rebuilds release 2.0's database exactly. The RTL and testbench changes
-are kept as patches (``eco/gci_rtl.patch`` and ``eco/gci_tb.patch``).
+still rebuilds release 2.0's database. The changes are kept as patches
+(``eco/gci_rtl.patch`` and ``eco/gci_tb.patch``), and the build applies them
+to a copy.
 
 .. list-table::
    :header-rows: 1
@@ -974,26 +955,21 @@ are kept as patches (``eco/gci_rtl.patch`` and ``eco/gci_tb.patch``).
    * - target
      - step
    * - ``make eco-src``
-     - copies the RTL and testbench and applies the patches to the copy
-   * - ``make eco-synth``
-     - synthesizes the patched RTL with the frozen synthesis script, giving
-       the reference netlist of the equivalence checks
-   * - ``make metal-eco``
-     - makes the change on release 2.0's final database and routes the
-       touched nets
-   * - ``make eco-frozen``
-     - runs the sign-off command's frozen check on the ECO database before
-       the fill
+     - copies the RTL and testbench to ``build/eco_src`` and applies the
+       patches
+   * - ``make eco-gds``
+     - runs the flow on the patched RTL into ``build/gci_chip_eco``, from
+       synthesis to the GDS and the timing report
+   * - ``make eco-status-proof``
+     - proves the order of the BIST status bits on the patched RTL
+   * - ``make eco-checks``
+     - the own checks on release 2.1's database
+   * - ``make eco-signoff``
+     - the sign-off command on ``signoff/gci_chip_eco.toml``
+   * - ``make signoff-eco``
+     - all of the above in one run, as ``make signoff`` does after release
+       2.0
 
-The seal ring and density fill are drawn again on the result. The ECO has
-its own sign-off configuration (``signoff/gci_chip_eco.toml``) with the same
-limits as release 2.0. Its frozen table compares the ports, pins, pin order,
-outline, placement, base layers, clock tree and the layers Metal5, TopMetal1
-and TopMetal2 with release 2.0's final database. Its goals hold cells added,
-removed, moved and resized at 0 and record the rerouted nets. The antenna
-check of OpenROAD and the strict deck (``make antenna-strict``) run on the
-ECO database.
-
-The rerouted nets with their layers and lengths, the antenna ratio of each
-ECO net and the timing of the touched paths before and after the change are
-given in the ECO's run record.
+The sign-off configuration of release 2.1 has the same limits as release
+2.0's and the same crossing entries, except that the BIST status entry gives
+the new structure.

@@ -283,8 +283,16 @@ Other checks
    * - ``make bist-sim``
      - the memory BIST of the final netlist driven through the TAP: IDCODE,
        BYPASS, a TMS reset and a ``tap_trst_n`` reset during a running BIST,
-       a full March C- on all ten macros, the fail flags, and every macro
-       access against the March C- sequence at its pins
+       a full March C- on all ten macros, the fail flags, every macro access
+       against the March C- sequence at its pins, and BIST_STATUS across the
+       end of a run with ``tap_tck`` stopped and running, across a new
+       request and after ``rst_n``. ``--rtl`` runs the same bench on the RTL,
+       and ``make eco-bist-sim-rtl`` on release 2.1's
+   * - ``make eco-status-proof``, ``make eco-status-proof-bad``
+     - a PDR proof on release 2.1's BIST that its status bits change one at
+       a time, that ``done`` shows the finished run's fail flags, and that
+       ``run`` without ``busy`` or ``done`` follows only a reset, and that the
+       same proof fails when ``busy`` may fall before ``done`` rises
    * - ``make bist-sim-sdf``, ``make scan-sim-sdf``
      - the same two simulations with cell delays from the final database's
        SDF at the slow and fast corners
@@ -322,7 +330,9 @@ measured clock and hold figures, a flipped bit in one expected record of the
 sign tree bench, and the RTL of commit cdec278 in the strobe bench. That RTL
 flushes the tree at an abort and fails at offsets 0 to 4 of bin 1, where the
 bin is lost, and at offsets 0 to 10 of the last bin, where the finished search
-counts as aborted.
+counts as aborted. The BIST status steps fail on release 2.0's RTL, which
+reads ``run`` 1 with neither ``busy`` nor ``done`` after a run's end and the
+previous ``done`` after ``rst_n``.
 
 Without SDF the two netlist simulations are functional. The kit's Icarus
 models pass a new value through a zero-delay clock tree before the flip-flop
