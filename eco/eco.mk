@@ -19,8 +19,8 @@ $(ECO_SRC)/stamp: eco/gci_rtl.patch eco/gci_tb.patch $(wildcard rtl/*.sv) tb/gci
 	[ ! -s eco/gci_tb.patch ] || patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch < eco/gci_tb.patch
 	touch $@
 
-# Flow rules on the patched RTL, in a build folder of their own
-ECO_MAKE = $(MAKE) --no-print-directory GCI_BUILD=$(ECO_BUILD) GCI_RTL_FILES="$(ECO_RTL_FILES)"
+# Flow rules on the patched RTL, in a build folder of their own, with the setup mend before the final database
+ECO_MAKE = $(MAKE) --no-print-directory GCI_BUILD=$(ECO_BUILD) GCI_RTL_FILES="$(ECO_RTL_FILES)" GCI_FINAL_FROM=10_mend
 
 eco-synth: eco-src
 	$(ECO_MAKE) synth

@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] gci_load.tcl]
 source [file join [file dirname [info script]] gci_names.tcl]
-load_stage 10_close.odb
+load_stage [expr {[info exists ::env(GCI_FINAL_FROM)] ? $::env(GCI_FINAL_FROM) : "10_close"}].odb
 load_constraints
 set_propagated_clock [all_clocks]
 

@@ -4,12 +4,13 @@ KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KLAYOUT_KIT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz
 DRC_THREADS ?= $(NUM_CORES)
 
-.PHONY: route eco antenna-close close final gds drc-klayout fill-check extract timing-report
+.PHONY: route eco antenna-close close mend final gds drc-klayout fill-check extract timing-report
 
 route: $(GCI_BUILD)/10_droute.odb
 eco: $(GCI_BUILD)/10_eco.odb
 antenna-close: $(GCI_BUILD)/10_antenna.odb
 close: $(GCI_BUILD)/10_close.odb
+mend: $(GCI_BUILD)/10_mend.odb
 final: $(GCI_BUILD)/6_final.odb
 gds: $(GCI_BUILD)/6_final.gds $(GCI_BUILD)/6_final.png
 drc-klayout: $(GCI_BUILD)/drc_klayout/summary.txt
@@ -37,8 +38,19 @@ $(GCI_BUILD)/10_close.odb: $(STAMPS)/eco.sha $(STAMPS)/capacitance.sha $(STAMPS)
 	GCI_ECO_PASS=close $(OPENROAD) flow/gci_eco.tcl > $(GCI_BUILD)/logs/10_close.log 2>&1 || (tail -20 $(GCI_BUILD)/logs/10_close.log; exit 1)
 	grep "GCI:" $(GCI_BUILD)/logs/10_close.log
 
-$(GCI_BUILD)/6_final.odb: $(STAMPS)/final.sha $(STAMPS)/names.sha $(GCI_BUILD)/10_close.odb $(STAMPS)/sdc.sha
-	$(OPENROAD) flow/gci_final.tcl > $(GCI_BUILD)/logs/11_final.log 2>&1 || (tail -20 $(GCI_BUILD)/logs/11_final.log; exit 1)
+# Upsize cells on paths under the setup margin on the closing repair's extraction, where a build asks for it
+$(GCI_BUILD)/10_mend.odb: $(STAMPS)/mend.sha $(STAMPS)/antennas.sha $(STAMPS)/unrouted.sha $(STAMPS)/extract.sha $(STAMPS)/names.sha $(GCI_BUILD)/10_close.odb $(STAMPS)/sdc.sha
+	GCI_EXTRACT_STAGE=10_close $(OPENROAD) flow/gci_extract.tcl > $(GCI_BUILD)/logs/10_mend_extract.log 2>&1 \
+	  || (tail -20 $(GCI_BUILD)/logs/10_mend_extract.log; exit 1)
+	$(OPENROAD) flow/gci_mend.tcl > $(GCI_BUILD)/logs/10_mend.log 2>&1 || (tail -20 $(GCI_BUILD)/logs/10_mend.log; exit 1)
+	grep "GCI:" $(GCI_BUILD)/logs/10_mend.log
+
+# Stage that the final database starts from, 10_mend where a build adds the setup mend
+GCI_FINAL_FROM ?= 10_close
+
+$(GCI_BUILD)/6_final.odb: $(STAMPS)/final.sha $(STAMPS)/names.sha $(GCI_BUILD)/$(GCI_FINAL_FROM).odb $(STAMPS)/sdc.sha
+	GCI_FINAL_FROM=$(GCI_FINAL_FROM) $(OPENROAD) flow/gci_final.tcl > $(GCI_BUILD)/logs/11_final.log 2>&1 \
+	  || (tail -20 $(GCI_BUILD)/logs/11_final.log; exit 1)
 	grep "GCI:" $(GCI_BUILD)/logs/11_final.log
 
 # Extract the final database, then time each mode at each corner in a session of its own

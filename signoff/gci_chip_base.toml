@@ -172,6 +172,13 @@ top = "gci_tb"
 files = ["$bench/gci_tb.sv", "tests/bist_fault/gci_read_fault.sv"]
 plusargs = ["+test=bist_fault +fault_bank=5 +fault_address=677 +fault_bit=19"]
 
+# The same fault on bank 6, so that a second fail flag is seen through the TAP's status synchroniser, whose bit 6
+# stuck at 0 survived release 2.1's first mutant run
+[[extra_bench]]
+top = "gci_tb"
+files = ["$bench/gci_tb.sv", "tests/bist_fault/gci_read_fault.sv"]
+plusargs = ["+test=bist_fault +fault_bank=6 +fault_address=300 +fault_bit=7"]
+
 # Sign tree unit bench at 8 lanes, against the model's records
 [[extra_bench]]
 top = "gci_sign_tree_tb"

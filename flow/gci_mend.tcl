@@ -1,0 +1,194 @@
+# Last timing mend of the routed database
+# The closing repair times its changed nets on placement estimates, and the wires that the router then gives them can
+# be slower. Run 038's closing repair read +0.040 ns and its final database -0.048 ns at one bank write enable. This
+# stage reads the closing repair's own extraction and upsizes cells on every path under the margin, so each changed
+# net keeps its routed parasitics in the timing, and it buffers any flip-flop clock pin whose routed edge is slow.
+# Only the nets of changed cells and of the cells that legalisation moves are routed again. Where nothing is under a
+# margin or over a limit, nothing changes and nothing is routed.
+
+source [file join [file dirname [info script]] gci_load.tcl]
+source [file join [file dirname [info script]] gci_names.tcl]
+source [file join [file dirname [info script]] gci_antennas.tcl]
+source [file join [file dirname [info script]] gci_unrouted.tcl]
+load_stage 10_close.odb
+rename_clashing_nets
+load_constraints
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set stage_start [clock seconds]
+set mend_setup_margin 0.1
+
+proc report_slack {label} {
+  puts "GCI: $label setup WNS [sta::format_time [sta::worst_slack_cmd max] 3] ns, TNS [sta::format_time [sta::total_negative_slack_cmd max] 3] ns, hold WNS [sta::format_time [sta::worst_slack_cmd min] 3] ns, TNS [sta::format_time [sta::total_negative_slack_cmd min] 3] ns"
+}
+
+# Time on the routed parasitics of each corner
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/10_close.$corner.spef
+}
+report_slack routed
+set paths [find_timing_paths -path_delay max -slack_max $mend_setup_margin -group_path_count 100000 -endpoint_path_count 1]
+puts "GCI: [llength $paths] endpoints under the setup margin of $mend_setup_margin ns on the routed parasitics"
+
+# Note each cell's master and place
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Open the incremental global route ahead of every edit, with the fill taken out
+set_routing_layers -signal $signal_layers
+remove_fillers
+global_route -start_incremental
+
+# Give a flip-flop whose clock edge is slow a clock buffer of its own
+# The tree builder can hang a flip-flop on a leaf net far from the net's other sinks. Run 038 put
+# u_core.g_lane[5].u_lane.phase_step[23]_reg about 600 um from its leaf buffer, and sign-off read 187.8 ps of clock
+# slew there at the typical corner, against 150, and 230 ps at the slow corner. A small buffer beside the flip-flop
+# takes the slow edge at the end of the wire and drives the clock pin alone. The limit is the typical corner's 150 ps
+# scaled by that pin's ratio of typical to slow slew (0.82). The port register trees keep their buffers, since the
+# port budgets rest on them, and clock gates keep their place.
+set clock_master [[ord::get_db] findMaster sg13g2_buf_2]
+set clock_slew_limit 0.180
+set clock_buffers 0
+foreach inst [$block getInsts] {
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL" || [string match *lgcp* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[string match *clock_pad_* [[$clock_pin getNet] getName]]} {
+    continue
+  }
+  set name [$inst getName]
+  set slew [get_property [get_pins $name/CLK] slew_max]
+  if {$slew <= $clock_slew_limit} {
+    continue
+  }
+  set net [$clock_pin getNet]
+  puts "GCI: $name/CLK on [$net getName] has a routed clock slew of $slew ns at the slow corner"
+  set buffer [odb::dbInst_create $block $clock_master ${name}_clkbuf]
+  set buffer_net [odb::dbNet_create $block ${name}_clk]
+  $buffer_net setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $buffer_net
+  $clock_pin disconnect
+  $clock_pin connect $buffer_net
+  set box [$clock_pin getBBox]
+  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $buffer setPlacementStatus PLACED
+  incr clock_buffers
+}
+puts "GCI: $clock_buffers flip-flops given a clock buffer of their own"
+global_connect
+
+# Upsize cells on the paths under the margin
+# Every net gets a placement estimate and the extraction is read over it, so only new nets are estimated.
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/10_close.$corner.spef
+}
+report_slack edited
+if {[llength $paths] > 0} {
+  set start [clock seconds]
+  repair_timing -setup -setup_margin $mend_setup_margin -repair_tns 100 -max_passes 10 -sequence "sizeup"
+  puts "GCI: setup mend [expr {[clock seconds] - $start}] s"
+}
+
+# Give each endpoint under the hold margin a delay cell at its pin
+# A clock buffer delays its flip-flop, and sizing speeds paths, so hold is read again on the extraction. As in the
+# repair stages, the smallest delay cell that lifts the endpoint over the margin is kept, where setup has room.
+set hold_delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set hold_mend_setup_room 1.0
+set short_endpoints {}
+foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max $eco_hold_margin] {
+  lappend short_endpoints [list [get_full_name [$path_end pin]] [$path_end slack]]
+}
+set hold_mends 0
+foreach endpoint $short_endpoints {
+  lassign $endpoint name slack
+  set pin [get_pins -quiet $name]
+  if {$pin eq "" || [get_property $pin slack_max] < $hold_mend_setup_room} {
+    puts "GCI: hold at $name left at [sta::format_time $slack 3] ns"
+    continue
+  }
+  set box [[sta::sta_to_db_pin $pin] getBBox]
+  set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  insert_buffer -buffer_cell [lindex $hold_delay_cells 0] -net [get_nets -of_objects $pin] -load_pins $pin \
+    -location [list $x $y] -buffer_name hold_mend_last_$hold_mends -net_name hold_mend_last_net_$hold_mends
+  set delay_cell [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]]
+  foreach master [lrange $hold_delay_cells 1 end] {
+    if {[get_property $pin slack_min] >= $eco_hold_margin} {
+      break
+    }
+    replace_cell $delay_cell $master
+  }
+  puts "GCI: hold at $name mended from [sta::format_time $slack 3] ns to [format %.3f [get_property $pin slack_min]] ns by\
+    [get_full_name $delay_cell] ([get_property $delay_cell ref_name])"
+  incr hold_mends
+}
+puts "GCI: $hold_mends delay cells at endpoints under the hold margin"
+detailed_placement
+report_slack mended
+
+# Strip the wires of every net whose cells changed or moved
+set touched [dict create]
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "GCI: $changed cells changed or moved, [dict size $touched] nets to route again"
+
+# Fill the row gaps again and route the changed nets
+filler_placement [concat $decap_cells $fill_cells]
+check_placement
+global_connect
+global_route -end_incremental -allow_congestion
+set drc_report $build_dir/reports/10_mend_drc.rpt
+if {[dict size $touched] > 0} {
+  set start [clock seconds]
+  detailed_route -droute_end_iter $droute_end_iteration -output_drc $drc_report -verbose 1
+  puts "GCI: detailed route [expr {[clock seconds] - $start}] s, [count_router_markers $drc_report] violations"
+} else {
+  file delete $drc_report
+  puts "GCI: no net changed, detailed route not run"
+}
+
+# Repair antennas on the new wires, in up to four rounds
+for {set round 1} {$round <= 4} {incr round} {
+  repair_routed_antennas "the setup mend's route, round $round" mend_antenna_$round \
+    $build_dir/reports/10_mend_antennas.rpt $drc_report
+  if {$::antenna_near_pins == 0} {
+    break
+  }
+}
+if {$::antenna_near_pins > 0} {
+  recount_near_antenna_pins "the setup mend's route, round 4" $build_dir/reports/10_mend_antennas.rpt
+}
+if {$::antenna_near_pins > 0} {
+  puts "GCI: FAIL $::antenna_near_pins pins still over or near their antenna limit after 4 rounds"
+  exit 1
+}
+
+# Stop on a net that has pins to join and no wire
+check_unrouted_nets $block
+
+puts "GCI: setup mend stage [expr {[clock seconds] - $stage_start}] s"
+save_stage 10_mend.odb
