@@ -191,7 +191,9 @@ Pad map
 -------
 
 Pads are listed west to east on the north and south edges and south to north
-on the east and west edges. ``clk`` is the southernmost pad of the west edge,
+on the east and west edges. The table gives release 2.0's bond-pad centres.
+Release 2.1 has the same pads in the same order on a die 2,671 um square, and
+its hand-off lists its own centres (``gci_chip.pads.csv``). ``clk`` is the southernmost pad of the west edge,
 next to the southwest corner.
 
 .. pad map begin

@@ -925,8 +925,14 @@ Release 2.1
 
 Release 2.1 is laid out anew from release 2.0's RTL with three changes of
 function. The floorplan, pads, clocks, modes, limits and flow scripts are
-release 2.0's, so both releases have the same pinout and die, and the
-spare-cell groups are placed in the same way.
+release 2.0's, so both releases have the same pinout and pad order, and the
+spare-cell groups are placed in the same way. The floorplan sizes the die
+from the synthesized cell area, so release 2.1's die is 2,671 um square
+against release 2.0's 2,667 um. After the closing repair, release 2.1 adds
+one stage, the last timing mend (``make mend``), which upsizes cells on paths
+under 0.1 ns of setup slack, buffers a flip-flop clock pin with a slow routed
+edge and puts a delay cell at each endpoint under the hold margin, all on the
+closing repair's extraction.
 
 .. list-table::
    :header-rows: 1

@@ -7,7 +7,7 @@ corner (1.08 V, 125 C) with 5% derates and 0.3 ns of setup uncertainty; before
 the clock tree, clocks are ideal. Hold is at the fast corner. ``signoff.csv``
 is written by ``signoff run signoff/gci_chip.toml --record`` (runs 012, 014,
 019, 028 and 036), and later whole runs are compared with it. Its gci_chip_eco
-rows come from run 037's ECO configuration run with ``--record``.
+rows come from run 038's sign-off run of release 2.1 with ``--record``.
 
 .. list-table::
    :header-rows: 1
@@ -318,6 +318,15 @@ rows come from run 037's ECO configuration run with ``--record``.
      - 265 router markers of release 2.0, 0 on touched nets; 0 DRC; strict
        deck 0 markers
      - 917,440 (cells)
+   * - 038 release 2.1 laid out anew, continued from the last timing mend
+     - GDS, whole sign-off (OPEN: routing tool row); own checks miss clock
+       skew and row fill
+     - +0.106
+     - 0
+     - +0.051
+     - 0
+     - 0 router; 0 DRC; strict deck 0 markers
+     - 919,736 (cells)
 
 History of the releases
 -----------------------

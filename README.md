@@ -14,42 +14,41 @@ and a memory BIST behind an IEEE 1149.1 TAP, and its GDS carries the kit's
 seal ring and density fill. The *GNSS coherent integrator specification*
 defines its function.
 
-<img src="runs/gci_final.png" width="400" alt="Routed gci_chip, release 2.0">
+<img src="runs/gci_038_release_2_1.png" width="400" alt="Routed gci_chip, release 2.1">
 
 ## Targets and results
 
-Release 2.0's figures come from run 036, one uninterrupted `make signoff
-NUM_CORES=14` in a clean clone of commit `27a1106`, and its sign-off run.
-Slacks are in ns (setup, then hold), with 0.3 ns of setup uncertainty and 5%
-derates.
+Release 2.1's figures come from run 038: `make signoff-eco NUM_CORES=14` in a
+clean clone of commit `26ab7c8`, continued in the same clone at commit
+`d06dc3e`, whose new last timing mend mended the first pass's misses (make
+redid the stages from that mend on), and a sign-off run with `--record` on
+the result. Release 2.0's figures come from run 036, one uninterrupted `make
+signoff NUM_CORES=14` in a clean clone of commit `27a1106`. Slacks are in ns
+(setup, then hold), with 0.3 ns of setup uncertainty and 5% derates.
 
-| figure | target | release 2.0 | ECO of release 2.1, run 037 | made by |
-|---|---|---|---|---|
-| sign-off verdict | `SIGNOFF PASS` | `SIGNOFF OPEN`, 29 passed, routing open | `SIGNOFF OPEN`, 29 passed, routing open (the `--record` run; the first run failed routing before its pending row existed, and record) | run 036, sign-off |
-| own checks | every one passes | every one passes | every ECO check passes (scan-sim on its rerun) | run 036 |
-| slack func, slow / typical / fast | 0, 0 | +0.164, +0.107 / +2.994, +0.074 / +3.266, +0.013 | unchanged | run 036, `make timing-report` |
-| slack shift, slow / typical / fast | 0, 0 | +5.191, +0.107 / +7.675, +0.074 / +8.953, +0.013 | unchanged | run 036, `make timing-report` |
-| slack mbist, slow / typical / fast | 0, 0 | +0.164, +0.107 / +2.994, +0.074 / +3.266, +0.013 | unchanged | run 036, `make timing-report` |
-| placed standard cells | about 33,000 planned, at most 66,000 | 45,411 | 45,411 (0 added, removed, moved or resized) | run 036, sign-off |
-| standard-cell area | | 917,437 um2 | 917,440 um2 | run 036, sign-off |
-| die area | at most 7,274,000 um2 | 7,112,889 um2 (2,667 um square) | unchanged | run 036 |
-| power at the workload | | 61.61 mW | 61.61 mW | run 036, sign-off |
-| static IR drop | 1.6% at the workload | 0.42% VDD, 0.40% VSS | 0.42% VDD, 0.40% VSS | run 036, sign-off |
-| clock insertion from the pad, slow | 3.5 ns | 2.767 ns | 2.765 ns | run 036, `make clock-report` |
-| clock skew, slow | 0.6 ns | 0.527 ns | 0.527 ns | run 036, `make clock-report` |
-| DRC, sign-off deck | clean | clean | clean | run 036, sign-off |
-| DRC, extra rule tables | clean | clean (4499 s at `-j 8`, run 037) | clean | `make drc-extra` on run 036 |
-| LVS | clean | clean | clean | run 036, sign-off |
-| antennas, sign-off and strict deck | clean | clean, 0 markers | clean, 0 markers | run 036, sign-off and `make antenna-strict` |
+| figure | target | release 2.0, run 036 | release 2.1, run 038 |
+|---|---|---|---|
+| sign-off verdict | `SIGNOFF PASS` | `SIGNOFF OPEN gci_chip`, 29 passed, routing open | `SIGNOFF OPEN gci_chip_eco`, 28 passed, routing open (the `--record` run; the second pass failed record alone, on power against the metal-only ECO's figure) |
+| own checks | every one passes | every one passes | every one passes but `make clock-report` (skew) and `make fill-check` (6 gaps), both in `tb/pending` |
+| slack func, slow / typical / fast | 0, 0 | +0.164, +0.107 / +2.994, +0.074 / +3.266, +0.013 | +0.106, +0.137 / +2.888, +0.097 / +3.207, +0.051 |
+| slack shift, slow / typical / fast | 0, 0 | +5.191, +0.107 / +7.675, +0.074 / +8.953, +0.013 | +5.107, +0.137 / +7.621, +0.097 / +8.921, +0.051 |
+| slack mbist, slow / typical / fast | 0, 0 | +0.164, +0.107 / +2.994, +0.074 / +3.266, +0.013 | +0.106, +0.137 / +2.888, +0.097 / +3.207, +0.051 |
+| placed standard cells | about 33,000 planned, at most 66,000 | 45,411 | 45,539 |
+| standard-cell area | | 917,437 um2 | 919,736 um2 |
+| die area | at most 7,274,000 um2 | 7,112,889 um2 (2,667 um square) | 7,134,241 um2 (2,671 um square) |
+| power at the workload | | 61.61 mW | 64.77 mW |
+| static IR drop | 1.6% at the workload | 0.42% VDD, 0.40% VSS | 0.43% (5.19 mV) |
+| clock insertion from the pad, slow | 3.5 ns | 2.767 ns | 2.809 ns |
+| clock skew, slow | 0.6 ns | 0.527 ns | 0.660 ns (miss) |
+| DRC, sign-off deck | clean | clean | clean |
+| DRC, extra rule tables | clean | clean (4499 s at `-j 8`, run 037) | not run |
+| LVS | clean | clean | clean |
+| antennas, sign-off and strict deck | clean | clean, 0 markers | clean, 0 markers |
 
-The ECO column comes from run 037, the metal-only ECO of release 2.1 built
-on run 036's kept database (not from a clean `make signoff`, so release 2.1
-is not made yet), with its own sign-off configuration and checks, with the ECO
-scripts of commit `7711942`; the commits after it change records, documents
-and the list of the ECO's own checks.
-"Unchanged" means the same figure as release 2.0 in that run. The bench, coverage,
-mutant and port figures of run 036 are in *Runs* (`runs/README.rst`),
-section *History of the releases*, with the history of every release.
+Release 2.1's timing rows come from `make timing-report`, the clock rows
+from `make clock-report`, and the rest from the sign-off report. The bench,
+coverage, mutant and port figures of each run are in *Runs*
+(`runs/README.rst`), with the history of every release.
 
 ## Releases
 
@@ -60,17 +59,19 @@ Releases are named by commit. The repository carries no release tags.
 | 1.0 | `179b9f3` | 021 | `SIGNOFF OPEN`, routing open (`tool:` row) |
 | 1.1 | `c83f37d` | 023, and 024 from a clean clone of `0a7e193` | `SIGNOFF OPEN gci_chip (not signed off): 29 passed; open: routing` |
 | 2.0 | `27a1106` | 036 | `SIGNOFF OPEN gci_chip (not signed off): 29 passed; open: routing`, every own check passes |
-| 2.1 | not yet made | not yet run | not yet run |
+| 2.1 | `d06dc3e` | 038, from a clean clone of `26ab7c8` continued at `d06dc3e` | `SIGNOFF OPEN gci_chip_eco (not signed off): 28 passed; open: routing` with `--record`; own checks miss clock skew and row fill |
 
 Release 2.0 keeps release 1.1's function, pinout, clocks, modes and limits,
-and its sign tree takes two sign patterns a cycle. Release 2.1 wires spare
-cells into release 2.0's final database on Metal1 to Metal4 alone, and no
-cell is added, removed, moved or resized. It changes two functions:
+and its sign tree takes two sign patterns a cycle. Release 2.1 is laid out
+anew from release 2.0's RTL with the patches in `eco/`, by the same flow with
+one more stage (the last timing mend), and keeps the pinout and pad order.
+It changes three functions:
 
 | function | release 2.0 | release 2.1 |
 |---|---|---|
 | `out_irq` | high while any result buffer is ready or draining | one rising edge for every result buffer, low for exactly one link cycle after the edge that takes a buffer's last byte |
 | IDCODE | `0x16C1B001` | `0x26C1B001` (version 2) |
+| BIST_STATUS | a capture at a run's end can read run 1, busy 0, done 0, and the first poll after `rst_n` can show the previous result | every capture shows a state the core held |
 
 ## Building and checking
 
@@ -81,8 +82,9 @@ pytest, and the IHP SG13G2 PDK under `$PDK_ROOT`. Results go to `build/`.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI checks (`.ci/run`): model, vectors, reset simulation, unit benches, bench with coverage and mutants, flow to scan stitching, early sign-off (about 16 minutes at `NUM_CORES=8`) |
-| `make signoff` | release 2.0 from a clean checkout to the GDS, then the ECO, with the sign-off command and the own checks on both (outside CI, 3 h 40 min for release 2.0 in run 036) |
+| `make test` | the CI checks (`.ci/run`): model, vectors, reset simulation, unit benches, release 2.1's BIST status proof and RTL BIST bench, bench with coverage and mutants, flow to scan stitching, early sign-off (about 16 minutes at `NUM_CORES=8`) |
+| `make signoff` | release 2.0 from a clean checkout to the GDS with the sign-off command and its own checks, then `make signoff-eco` (outside CI, 3 h 40 min for release 2.0 in run 036) |
+| `make signoff-eco` | release 2.1 alone: the patched RTL's reset simulation, BIST status proof and RTL BIST bench, the flow to the GDS in `build/gci_chip_eco`, the sign-off command on `signoff/gci_chip_eco.toml` and the own checks |
 | `make place cts route eco antenna-close close final gds` | the flow's stages from synthesis to the GDS with seal ring and fill |
 | `make timing-report` | each mode at each corner on the extracted parasitics |
 | `make drc-extra` | the kit's deck with its extra rule tables on the final GDS. The sign-off command splits the tables into parts that run side by side, and `DRC_EXTRA_JOBS` (default 8) sets how many. |
@@ -92,11 +94,16 @@ pytest, and the IHP SG13G2 PDK under `$PDK_ROOT`. Results go to `build/`.
 | `make tree-sim strobe-sim lanes-sim unit-cells cell-breakdown` | the sign tree and strobe benches, the core at 6, 7 and 8 lanes, and cell counts by unit and by cause |
 | `make handoff pad-map vectors bench` | hand-off views, pad table, model vectors, and the sign-off command's bench |
 | `make eco-src` | copies the frozen RTL and bench into `build/eco_src` and applies the patches in `eco/` |
-| `make eco-synth` | synthesizes the patched RTL with the frozen synthesis script |
-| `make metal-eco` | the metal-only ECO on release 2.0's final database, into `build/gci_chip_eco` |
-| `make eco-frozen` | the sign-off command's frozen check and cell goals on the ECO database before fill |
-| `make eco-gds`, `make eco-timing` | the ECO's GDS, and the touched nets timed before and after |
-| `make eco-checks`, `make eco-signoff` | the own checks, and the sign-off command on `signoff/gci_chip_eco.toml` |
+| `make eco-synth`, `make eco-gds` | the flow's own rules on the patched RTL, into `build/gci_chip_eco` |
+| `make eco-status-proof`, `make eco-bist-sim-rtl`, `make eco-xcheck` | the BIST status proof (with its `-bad` twin), the BIST and TAP bench and the reset simulation on the patched RTL |
+| `make eco-checks`, `make eco-signoff` | the own checks on release 2.1's database, and the sign-off command on `signoff/gci_chip_eco.toml` |
+
+The metal-only ECO that release 2.1 was first built as (run 037) is no longer
+part of the build. Its scripts (`flow/gci_metal_eco.tcl`,
+`flow/gci_metal_eco_timing.tcl`, `flow/gci_wire_dump.tcl`,
+`scripts/gci_rerouted_nets.py` and `flow/gci_eco_picture.py`) stay in the
+tree, and they run through `make metal-eco`, `make eco-frozen` and `make
+eco-timing` at commit `1c41776`, with that commit's patches.
 
 ## Open items
 
@@ -104,11 +111,15 @@ The sign-off command's open checks are listed with their figures in
 `tb/pending`, and the figures behind the items below are in *Runs*, section
 *History of the releases*. Also open:
 
-- The chip is not signed off. The routing check counts the 44 signal bond pads, which the kit draws on TopMetal2, as nets above Metal5, so its `tool:` row stays, with `make top-layer` in its place. The release run failed on this row alone at release 1.1 and was not made on release 2.0.
-- Release 2.1 has not yet been built by a clean `make signoff`. Run 037 built the ECO on run 036's kept database, and its sign-off run with `--record` gives `SIGNOFF OPEN gci_chip_eco (not signed off): 29 passed; open: routing`.
-- The ECO's detailed route runs only the router's first two passes, because on release 2.0's database the router reads 265 Metal1 and Metal2 spacing markers (mostly clock nets with the tree's non-default spacing beside the rails) that the kit's deck does not find, and its later passes reroute those nets, some with Metal5 wires. The two passes still rewrite 111 of those nets without the `TAPER` mark on their pin segments (same shapes), so the sign-off command counts 108 rerouted nets where 8 changed.
+- The chip is not signed off. The routing check counts the 44 signal bond pads, which the kit draws on TopMetal2, as nets above Metal5, so its `tool:` row stays for both configurations, with `make top-layer` in its place. Run 038 tried it again with the command's version 1.6d and got the same 44 ports. The release run (`--release`) failed on this row alone at release 1.1 and was not made on releases 2.0 and 2.1.
+- Release 2.1 was not built by one uninterrupted run. Run 038's first pass (commit `26ab7c8`) failed slack, clocks and record, and the same clone continued at `d06dc3e` from the new mend stage. Its clock skew is 0.660 ns against 0.600, because the tree hangs one leaf at the far end of a long net, and no stage moves a leaf. The last mend's second antenna round left 6 row gaps beside its diodes, since that round places no fill in what a diode leaves of a wider fill cell. The power at the workload is 64.77 mW against release 2.0's 61.61, and its cause was not looked for. The extra DRC rule tables were not run on its GDS.
+- The last timing mend's route and antenna part repeats the repair stage's code, and its clock slew limit (0.18 ns at the slow corner) is scaled from one pin. The stage runs only in release 2.1's build.
+- `make mutant-equiv-mbist` proves survivor 24 on release 2.0's RTL only. On release 2.1's patched RTL its bounded step fails, because the BIST's fail flag copy has no reset, so the proof's free start states differ there. Release 2.1's mutant run leaves survivors 20, 24 and 30.
+- Release 2.0 keeps its BIST status defect, and the netlist BIST bench's status steps fail on its RTL, so `make bist-sim` and `make bist-sim-sdf` are expected to fail on its netlist (row in `tb/pending`; not run on that netlist).
+- The BIST status proof assumes that `run` holds for eight core cycles after each change, which a TAP update at 10 MHz gives. The order of the status bits needs the skew between their synchronizer inputs to stay under one core cycle, which is not timed.
+- The metal-only ECO of run 037 no longer builds release 2.1, and its items (two router passes, 265 router markers of release 2.0's database, 111 nets that lose the `TAPER` mark) stand only at commit `1c41776`.
 - The bench's back-to-back drain is the second part of the backpressure run, because the sign-off command takes at most twelve runs. The exact one-cycle low of `out_irq` is checked only there, and the rule for a rise whose buffer has not started by the end of a run is never exercised.
-- Hold at the fast corner is +0.013 ns. The hold repair judges placement estimates and the delay cells a split net's old parasitics, so the repair stage's own figures are not the routed ones. The capacitance mend reads capacitance, not slew, and nets routed again after it are not read again.
+- Hold at the fast corner is +0.013 ns in release 2.0 and +0.051 ns in release 2.1. The hold repair judges placement estimates and the delay cells a split net's old parasitics, so the repair stage's own figures are not the routed ones. The capacitance mend reads capacitance, not slew, and nets routed again after it are not read again.
 - The flow removes no hold buffer or diode that a later stage made needless (619 buffers and 1,539 of the 1,789 diodes in run 036). `make cell-breakdown` cannot match the antenna diodes and the repair's hold buffers to the logs, and OpenROAD's own hold buffer count is short.
 - One antenna round leaves a few nets that the router moved, so the closing stage, meant as a guard, still routes some. Nothing places a diode so that it joins below the wire piece it protects (`net8358`, run 029). A pin whose two antenna counts differ by more than the flow's 5% margin would fail the strict deck. Gates driven by macros get no diode, and a second closing round has not been seen since DRT-1231 (run 023).
 - Every pad breaks Pad.fR, a recommended rule of the SG13G2 Layout Rules (section 6.9, Pad Dimensions), which sign-off does not count.
