@@ -161,7 +161,39 @@ diff -ru a/rtl/gci_tap.sv b/rtl/gci_tap.sv
    logic [15:0] bist_status;
  
    // Reset with synchronized release
-@@ -107,27 +106,15 @@
+@@ -91,54 +90,51 @@
+   end
+ 
+   // Instruction register
++  // The shift stage captures and shifts on the rising tck edge. The instruction takes its new value on the falling
++  // edge in Update-IR, and IDCODE on the falling edge in Test-Logic-Reset, as IEEE 1149.1 has it.
+   always_ff @(posedge tck or negedge tap_rst_n) begin
+     if (!tap_rst_n) begin
+-      instruction       <= INSTRUCTION_IDCODE;
+       instruction_shift <= '0;
+     end else begin
+       case (state)
+-        TEST_LOGIC_RESET: instruction       <= INSTRUCTION_IDCODE;
+-        CAPTURE_IR:       instruction_shift <= 4'b0001;
+-        SHIFT_IR:         instruction_shift <= {tdi, instruction_shift[3:1]};
+-        UPDATE_IR:        instruction       <= instruction_shift;
++        CAPTURE_IR: instruction_shift <= 4'b0001;
++        SHIFT_IR:   instruction_shift <= {tdi, instruction_shift[3:1]};
++        default:    ;
++      endcase
++    end
++  end
++
++  always_ff @(negedge tck or negedge tap_rst_n) begin
++    if (!tap_rst_n) begin
++      instruction <= INSTRUCTION_IDCODE;
++    end else begin
++      case (state)
++        TEST_LOGIC_RESET: instruction <= INSTRUCTION_IDCODE;
++        UPDATE_IR:        instruction <= instruction_shift;
+         default:          ;
+       endcase
+     end
    end
  
    // Status from the core domain
@@ -193,4 +225,45 @@ diff -ru a/rtl/gci_tap.sv b/rtl/gci_tap.sv
 +  assign bist_status = {3'b000, run_core_sync, busy_sync, done_sync, done_sync ? fail_sync : 10'd0};
  
    // Data registers
++  // The shift stage captures and shifts on the rising tck edge. BIST_CTRL takes its new value on the falling edge in
++  // Update-DR, and is cleared on the falling edge in Test-Logic-Reset, so a run starts or stops with no further edge.
    always_ff @(posedge tck or negedge tap_rst_n) begin
+     if (!tap_rst_n) begin
+-      data_shift   <= '0;
+-      bist_control <= '0;
++      data_shift <= '0;
+     end else begin
+       case (state)
+-        TEST_LOGIC_RESET: begin
+-          bist_control <= '0;
+-        end
+         CAPTURE_DR: begin
+           case (instruction)
+             INSTRUCTION_IDCODE:      data_shift <= IDCODE;
+@@ -155,16 +151,21 @@
+             default:                 data_shift[0]     <= tdi;
+           endcase
+         end
+-        UPDATE_DR: begin
+-          if (instruction == INSTRUCTION_BIST_CTRL) begin
+-            bist_control <= data_shift[20:0];
+-          end
+-        end
+         default: ;
+       endcase
+     end
+   end
+ 
++  always_ff @(negedge tck or negedge tap_rst_n) begin
++    if (!tap_rst_n) begin
++      bist_control <= '0;
++    end else if (state == TEST_LOGIC_RESET) begin
++      bist_control <= '0;
++    end else if (state == UPDATE_DR && instruction == INSTRUCTION_BIST_CTRL) begin
++      bist_control <= data_shift[20:0];
++    end
++  end
++
+   assign bist_select = bist_control[9:0];
+   assign bist_last   = bist_control[19:10];
+   assign bist_run    = bist_control[20];

@@ -6,6 +6,11 @@ load_stage [expr {[info exists ::env(GCI_FINAL_FROM)] ? $::env(GCI_FINAL_FROM) :
 load_constraints
 set_propagated_clock [all_clocks]
 
+# Fill the row gaps left by the last antenna round
+# A round puts each diode in the place of a fill or decap cell and fills what is left in the same session, and in
+# run 038 the mend's last round left 6 gaps that way, which a fresh session fills.
+filler_placement [concat $decap_cells $fill_cells]
+
 # Connect the supply pins of every cell, the dont-touch ones too
 # global_connect passes over a dont-touch cell. The repair stage gives each tie cell that it adds for a spare gate the
 # gate's dont-touch flag, and in run 018 eight such tie cells reached the final database with VDD and VSS unconnected,

@@ -2,7 +2,8 @@
 # The closing repair times its changed nets on placement estimates, and the wires that the router then gives them can
 # be slower. Run 038's closing repair read +0.040 ns and its final database -0.048 ns at one bank write enable. This
 # stage reads the closing repair's own extraction and upsizes cells on every path under the margin, so each changed
-# net keeps its routed parasitics in the timing, and it buffers any flip-flop clock pin whose routed edge is slow.
+# net keeps its routed parasitics in the timing, buffers any flip-flop clock pin whose routed edge is slow, and pads
+# the earliest clock sinks to bring the skew under its goal.
 # Only the nets of changed cells and of the cells that legalisation moves are routed again. Where nothing is under a
 # margin or over a limit, nothing changes and nothing is routed.
 
@@ -80,6 +81,91 @@ foreach inst [$block getInsts] {
 }
 puts "GCI: $clock_buffers flip-flops given a clock buffer of their own"
 global_connect
+
+# Pad the earliest clock sinks
+# The tree stage balances each clock tree on placement estimates, and a leaf at the far end of a long routed net can
+# come out later than the rest. Run 038 read 0.660 ns of skew on the routed parasitics against 0.600. Register clock
+# pins that arrive more than the skew goal ahead of the latest sink are moved behind a clock buffer placed among them,
+# one buffer for each clock net's early pins, for up to four rounds. The sinks and arrivals are those of the clock
+# report, and the macros are left alone.
+set skew_goal 0.55
+set skew_master [[ord::get_db] findMaster sg13g2_buf_2]
+set skew_clocks {core_clk link_clk}
+set skew_buffers 0
+for {set round 1} {$round <= 4} {incr round} {
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/10_close.$corner.spef
+  }
+  set arrivals {}
+  foreach pin [all_registers -clock_pins] {
+    foreach clock [get_property $pin clocks] {
+      if {[get_name $clock] in $skew_clocks} {
+        lappend arrivals [list [get_property $pin arrival_max_rise] [get_full_name $pin]]
+        break
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ne "CLOCK" && ![$iterm isInputSignal]} {
+        continue
+      }
+      set pin [sta::find_pin [$iterm getName]]
+      if {$pin ne "NULL" && [llength [get_property $pin clocks]] > 0} {
+        lappend arrivals [list [get_property $pin arrival_max_rise] [get_full_name $pin] macro]
+      }
+    }
+  }
+  set arrivals [lsort -real -index 0 $arrivals]
+  set latest [lindex $arrivals end 0]
+  set skew [expr {$latest - [lindex $arrivals 0 0]}]
+  puts "GCI: clock skew [format %.3f $skew] ns over [llength $arrivals] sinks ahead of padding round $round"
+  set early [dict create]
+  foreach sink $arrivals {
+    lassign $sink arrival name kind
+    if {$arrival >= $latest - $skew_goal} {
+      break
+    }
+    if {$kind eq "macro"} {
+      puts "GCI: macro clock pin $name arrives [format %.3f [expr {$latest - $arrival}]] ns ahead of the latest sink"
+      continue
+    }
+    set iterm [$block findITerm $name]
+    dict lappend early [[$iterm getNet] getName] $iterm
+  }
+  if {[dict size $early] == 0} {
+    break
+  }
+  dict for {net_name iterms} $early {
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+      set box [$iterm getBBox]
+      incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set buffer [odb::dbInst_create $block $skew_master skew_pad_$skew_buffers]
+    set buffer_net [odb::dbNet_create $block skew_pad_net_$skew_buffers]
+    $buffer_net setSigType CLOCK
+    [$buffer findITerm A] connect [$block findNet $net_name]
+    [$buffer findITerm X] connect $buffer_net
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $buffer_net
+    }
+    $buffer setLocation [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
+    $buffer setPlacementStatus PLACED
+    puts "GCI: [llength $iterms] clock pins of $net_name padded by skew_pad_$skew_buffers, among them\
+      [[[lindex $iterms 0] getInst] getName]"
+    incr skew_buffers
+  }
+  global_connect
+}
+puts "GCI: $skew_buffers clock buffers pad the earliest sinks"
 
 # Upsize cells on the paths under the margin
 # Every net gets a placement estimate and the extraction is read over it, so only new nets are estimated.
