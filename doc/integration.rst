@@ -157,14 +157,17 @@ them apart by IDCODE, whose version field (bits 31:28) is 1 or 2:
      - IDCODE
      - ``out_irq`` when the next buffer is ready before the last byte is taken
      - BIST_STATUS
+     - TAP update in Update-IR, Update-DR and Test-Logic-Reset
    * - 2.0
      - ``32'h16C1_B001``
      - stays high, with no rising edge for the second buffer
      - the first poll after a run's end or after ``rst_n`` can be stale
+     - on the rising ``tap_tck`` edge in the state
    * - 2.1
      - ``32'h26C1_B001``
      - low for exactly one link cycle, then high again
      - every poll shows a state that the core held
+     - on the falling ``tap_tck`` edge in the state
 
 To read IDCODE, reset the TAP (``tap_trst_n`` low, or ``tap_tms`` high for
 five ``tap_tck`` cycles) and clock 32 bits out in Shift-DR. The TAP's reset
@@ -175,7 +178,11 @@ the ports or registers changes. A BIST driver written for release 2.1 that
 polls BIST_STATUS once and acts on it needs, on release 2.0, a second poll
 before it restarts a run that reads as cancelled or takes a ``done`` read
 just after ``rst_n`` (see *GNSS coherent integrator interface*, section
-*TAP*).
+*TAP*). A driver that stops ``tap_tck`` in Update-IR or Update-DR, or right
+after five cycles with ``tap_tms`` high, works on release 2.1. On release 2.0
+it must give one more ``tap_tck`` cycle before it stops the clock, because
+the new instruction, the BIST request and the clearing of the request wait
+for the next rising edge.
 
 A driver that takes one buffer for each rising edge of ``out_irq`` works on
 release 2.1. It must sample ``out_irq`` on ``link_clk``, or read it again one

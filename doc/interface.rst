@@ -5,7 +5,8 @@ This document gives what is seen at the ports and registers of ``gci_chip``,
 fully enough to verify the chip from outside. The function behind it is in
 *GNSS coherent integrator specification*. Releases 2.0 and 2.1 differ only
 in ``out_irq`` after the last byte of a buffer (see *Output port*), in the
-IDCODE and in how BIST_STATUS reads around the end of a run and after
+IDCODE, in the ``tap_tck`` edge on which the TAP updates its instruction and
+BIST_CTRL, and in how BIST_STATUS reads around the end of a run and after
 ``rst_n`` (see *TAP*).
 
 Ports
@@ -284,7 +285,7 @@ the TAP ignores ``tap_tms`` at them, so hold ``tap_tms`` high over them.
      - 1 bit, captures 0
    * - ``4'b1000``
      - BIST_CTRL
-     - 21 bits, captures its current value, writes on Update-DR
+     - 21 bits, captures its current value, written in Update-DR
    * - ``4'b1001``
      - BIST_STATUS
      - 16 bits, captures the status, read only
@@ -293,6 +294,38 @@ The version field of IDCODE (bits 31:28) is 1 in release 2.0 and 2 in release
 2.1, so only bits 28 and 29 differ. Because IDCODE is selected in
 Test-Logic-Reset, 32 ``tap_tck`` cycles in Shift-DR after a TAP reset read it
 without an instruction being loaded.
+
+The TAP captures and shifts on the rising edge of ``tap_tck`` and updates on
+the edges below. ``tap_trst_n`` low selects IDCODE and clears BIST_CTRL at
+once in both releases.
+
+.. list-table:: TAP updates
+   :header-rows: 1
+
+   * - state
+     - update
+     - release 2.0
+     - release 2.1
+   * - Update-IR
+     - the shifted instruction takes effect
+     - rising edge in the state, which leaves it
+     - falling edge in the state
+   * - Update-DR
+     - BIST_CTRL is written when it is the instruction
+     - rising edge in the state, which leaves it
+     - falling edge in the state
+   * - Test-Logic-Reset
+     - IDCODE is selected and BIST_CTRL is cleared
+     - every rising edge in the state
+     - every falling edge in the state
+
+In release 2.1 you may stop ``tap_tck`` low in any of these states, and the
+update has already been made. Five cycles with ``tap_tms`` high therefore
+clear the BIST request from any state. In release 2.0 the update waits for
+the next rising edge. On that release, give one more ``tap_tck`` cycle after
+Update-IR or Update-DR before you stop the clock, and six cycles with
+``tap_tms`` high for a TMS reset, because five reach Test-Logic-Reset only on
+their last rising edge when they start in a Capture, Shift or Pause state.
 
 .. list-table:: BIST_CTRL
    :header-rows: 1
@@ -402,8 +435,10 @@ passes a bin takes (8 with eight lanes, 11 with six).
        and one taken later is not. If that strobe aborted a search, add 11
        cycles, as above.
    * - BIST request during a drain
-     - A last byte due up to 88 ns (nine core cycles) after the Update-DR
-       edge that sets ``run`` is taken, and one due more than 98 ns after it
-       is cut. Between the two the order is free.
+     - A last byte due up to 88 ns (nine core cycles) after the falling
+       ``tap_tck`` edge in Update-DR that sets ``run`` is taken, and one due
+       more than 98 ns after it is cut. Between the two the order is free.
+       In release 2.0 the same figures count from the rising edge that leaves
+       Update-DR.
    * - two ready buffers
      - The older one is drained first.

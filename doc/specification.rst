@@ -115,7 +115,11 @@ Resets
 a two-stage synchronizer in each of the ``core_clk`` and ``ring_clk`` domains.
 ``tap_trst_n`` resets the TAP alone, asynchronously, and is released through a
 synchronizer in the ``tck`` domain. A TAP reset is also reached by holding
-``tap_tms`` high for five ``tck`` cycles.
+``tap_tms`` high for five ``tck`` cycles. Release 2.1 selects IDCODE and
+clears the BIST request on each falling ``tck`` edge in Test-Logic-Reset, so
+the five cycles clear the request from any state even if ``tck`` then stops.
+Release 2.0 does so on each rising edge in Test-Logic-Reset and needs a
+sixth cycle when the five start in a Capture, Shift or Pause state.
 
 .. list-table:: What each reset alone does
    :header-rows: 1
@@ -923,7 +927,7 @@ cell of the group.
 Release 2.1
 -----------
 
-Release 2.1 is laid out anew from release 2.0's RTL with three changes of
+Release 2.1 is laid out anew from release 2.0's RTL with four changes of
 function. The floorplan, pads, clocks, modes, limits and flow scripts are
 release 2.0's, so both releases have the same pinout and pad order, and the
 spare-cell groups are placed in the same way. The floorplan sizes the die
@@ -949,6 +953,11 @@ closing repair's extraction.
    * - BIST status (see *Memory BIST*)
      - ``done`` one ``tck`` register behind ``busy``
      - bits changed one at a time and read from one synchronizer stage
+   * - TAP updates in Update-IR, Update-DR and Test-Logic-Reset (see
+       *GNSS coherent integrator interface*, section *TAP*)
+     - on the rising ``tck`` edge in the state, which leaves Update-IR and
+       Update-DR
+     - on the falling ``tck`` edge in the state
 
 Release 2.0's RTL, testbench and scripts are left as they are, so ``make``
 still rebuilds release 2.0's database. The changes are kept as patches

@@ -72,6 +72,8 @@ module gci_bist_tb;
   logic rst_n = 1'b0;
 `endif
   logic ring_clk = 1'b0;
+  logic ring_load = 1'b0;
+  wire  ring_sdo;
   logic tap_tck = 1'b0;
   logic tap_tms = 1'b1;
   logic tap_tdi = 1'b0;
@@ -88,7 +90,8 @@ module gci_bist_tb;
     .out_ready       (1'b1),
     .ring_clk        (ring_clk),
     .ring_sdi        (1'b0),
-    .ring_load       (1'b0),
+    .ring_load       (ring_load),
+    .ring_sdo        (ring_sdo),
     .tap_tck         (tap_tck),
     .tap_tms         (tap_tms),
     .tap_tdi         (tap_tdi),
@@ -267,7 +270,7 @@ module gci_bist_tb;
   int fault_bit = 0;
   int expect_address = -1;
   real poll_us = 10.0;
-  real limit_us = 600.0;
+  real limit_us = 800.0;
   real core_period = CorePeriod;
   logic [31:0] expect_idcode = IdCode;
   int expect_bypass_delay = 1;
@@ -599,7 +602,8 @@ module gci_bist_tb;
       fail($sformatf("Capture-IR shifted out %b, not 0001", captured));
   endtask
 
-  task automatic tap_dr(input int length, input logic [31:0] data_in, output logic [31:0] data_out);
+  // Shift a data register and stay in Update-DR
+  task automatic tap_dr_to_update(input int length, input logic [31:0] data_in, output logic [31:0] data_out);
     logic tdo;
     data_out = '0;
     tap_step(1'b1, 1'b0, tdo);
@@ -610,6 +614,11 @@ module gci_bist_tb;
       data_out[index] = tdo;
     end
     tap_step(1'b1, 1'b0, tdo);
+  endtask
+
+  task automatic tap_dr(input int length, input logic [31:0] data_in, output logic [31:0] data_out);
+    logic tdo;
+    tap_dr_to_update(length, data_in, data_out);
     tap_step(1'b0, 1'b0, tdo);
   endtask
 
@@ -726,7 +735,6 @@ module gci_bist_tb;
   task automatic check_cancelled(input string reset);
     logic [31:0] value;
     logic [15:0] status;
-    int problems;
     check_idcode($sformatf("after the %s, without an instruction", reset));
 
     // Read the status ahead of BIST_CTRL, whose Update-DR writes the zeros shifted in
@@ -743,6 +751,12 @@ module gci_bist_tb;
 
     // Leave time for the bank clear that follows the exit
     tap_idle(int'(2.0 * 1024 * core_period / TckPeriod) + 10);
+    check_exits(reset);
+  endtask
+
+  // Check that every macro left BIST through its exit since note_exits, and every bank was cleared
+  task automatic check_exits(input string reset);
+    int problems;
     problems = 0;
     u_monitor_0.report_cancel(reset, cancel_exits[0], 1'b1, problems);
     u_monitor_1.report_cancel(reset, cancel_exits[1], 1'b1, problems);
@@ -1152,6 +1166,130 @@ module gci_bist_tb;
     $display("bist netlist: status crossing: %0d captures, %0d errors", status_captures, status_errors);
   endtask
 
+  // Configuration ring status
+  // ring_load is set and ring_sdo sampled at the falling ring_clk edge, half a period away from the edges that load
+  // and shift. The zeros shifted in behind the status word leave the configuration at its reset value.
+  real ring_load_ns = 0.0;
+
+  task automatic ring_status_read(output logic [31:0] status);
+    logic [95:0] ring;
+    @(negedge ring_clk);
+    ring_load = 1'b1;
+    @(posedge ring_clk);
+    ring_load_ns = $realtime;
+    @(negedge ring_clk);
+    ring_load = 1'b0;
+    for (int index = 0; index < 96; index++) begin
+      if (index > 0)
+        @(negedge ring_clk);
+      ring[index] = ring_sdo;
+    end
+    status = ring[95:64];
+  endtask
+
+  // Check bist_active, R[89], in the ring status
+  // The link stays idle, so every other status bit must read 0.
+  task automatic check_ring_status(input logic [31:0] status, input logic active, input string when);
+    logic [31:0] expected;
+    expected = {6'd0, active, 25'd0};
+    $display("bist netlist: %s: ring status %08h loaded at %0.3f us, bist_active %b, expected %08h", when, status,
+             ring_load_ns / 1000.0, status[25], expected);
+    if (status !== expected)
+      fail($sformatf("ring status %08h in %s, expected %08h", status, when, expected));
+  endtask
+
+  // TAP updates with tap_tck stopped
+  // BIST_CTRL takes its value at the falling tck edge in Update-DR and is cleared at the falling edge in
+  // Test-Logic-Reset, so with tap_tck parked low right after that edge the run must still start or stop.
+  localparam logic [9:0] UpdateStopLast = 10'd900;
+  localparam int UpdateStopCycles = 4110;
+  localparam int ResetStopCycles = 2000;
+
+  // Request a run and stop tap_tck in Update-DR
+  task automatic update_dr_tck_stopped(input logic [20:0] previous);
+    logic [31:0] value;
+    logic [31:0] status;
+    logic [20:0] control;
+    logic tdo;
+    control = {1'b1, UpdateStopLast, AllMacros};
+    plan_all(UpdateStopLast);
+    tap_ir(IrBistCtrl);
+
+    // Shift the request in and stop after the falling edge in Update-DR
+    tap_dr_to_update(21, {11'h0, control}, value);
+    if (value[20:0] !== previous)
+      fail($sformatf("BIST_CTRL captured %06h, expected %06h", value[20:0], previous));
+    tck_stop();
+    note($sformatf("BIST_CTRL shifted with run 1, last %0d, select %03h, tap_tck stopped low in Update-DR",
+                   UpdateStopLast, AllMacros));
+
+    // Read the ring with no tck edge after the one in Update-DR
+    // The read comes 4,110 clk cycles after the stop, well inside the 9,030 cycles of a run to address 900.
+    repeat (UpdateStopCycles) @(posedge clk);
+    ring_status_read(status);
+    check_ring_status(status, 1'b1, "Update-DR with tck stopped");
+
+    // Leave Update-DR by one more edge, which starts the run where the update waits for the rising edge
+    tap_step(1'b0, 1'b0, tdo);
+    tap_idle(20);
+    ring_status_read(status);
+    check_ring_status(status, 1'b1, "Run-Test/Idle after Update-DR");
+
+    // Clear the request, then wait out the exit and the bank clear
+    bist_ctrl_load(1'b0, UpdateStopLast, AllMacros, control);
+    tap_idle(int'(1024 * core_period / TckPeriod) + 20);
+  endtask
+
+  // Cancel a run by a TMS reset and stop tap_tck in Test-Logic-Reset
+  task automatic tms_reset_tck_stopped(input logic [20:0] previous);
+    logic [31:0] status;
+    logic tdo;
+    plan_all(LastAddress);
+    bist_ctrl_load(1'b1, LastAddress, AllMacros, previous);
+    note_exits();
+
+    // Check that the run has started, some 1,200 clk cycles into it
+    tap_idle(20);
+    ring_status_read(status);
+    check_ring_status(status, 1'b1, "Run-Test/Idle before the TMS reset");
+    note($sformatf("March accesses %0d/%0d on bank 0, %0d clk cycles after Update-DR, before the TMS reset",
+                   u_monitor_0.seen, u_monitor_0.expected, int'(($realtime - update_ns) / core_period)));
+
+    // Go from Run-Test/Idle to Shift-IR
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+
+    // Hold tap_tms high into Test-Logic-Reset and stop there
+    repeat (tms_reset_cycles) tap_step(1'b1, 1'b0, tdo);
+    tck_stop();
+    note($sformatf("tap_tms high for %0d TCK from Shift-IR, then tap_tck stopped low", tms_reset_cycles));
+
+    // Read the ring with tck still stopped
+    // 2,000 clk cycles leave some 900 beyond the exit, the 1,024-cycle bank clear and the ring's status delay, and
+    // 7,000 before an uncancelled run would end.
+    repeat (ResetStopCycles) @(posedge clk);
+    ring_status_read(status);
+    check_ring_status(status, 1'b0, "Test-Logic-Reset with tck stopped");
+    check_exits("TMS reset with tck stopped");
+
+    // Restart tap_tck, then wait out a late cancel and its bank clear
+    tap_to_idle();
+    tap_idle(int'(1024 * core_period / TckPeriod) + 20);
+  endtask
+
+  // Run both cases and count their errors
+  task automatic tck_stopped_updates();
+    int errors_before;
+    errors_before = errors;
+    note("TAP updates with tck stopped: select 3ff, Update-DR of a run to address 900");
+    update_dr_tck_stopped({1'b0, StatusShortLast, StatusSelect});
+    note("TAP updates with tck stopped: TMS reset from Shift-IR during a run to address 1023");
+    tms_reset_tck_stopped({1'b0, UpdateStopLast, AllMacros});
+    $display("bist netlist: TAP updates with tck stopped: %0d errors", errors - errors_before);
+  endtask
+
   // Test sequence
   initial begin : test_sequence
     logic [15:0] status;
@@ -1249,6 +1387,9 @@ module gci_bist_tb;
 
     // Read BIST_STATUS across the end of runs, a new request and rst_n
     status_crossing();
+
+    // Start and cancel runs with tap_tck stopped right after the update
+    tck_stopped_updates();
 
     // Load IDCODE by instruction
     tap_ir(IrIdcode);
