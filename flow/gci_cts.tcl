@@ -32,6 +32,21 @@ foreach iterm [$tap_clock_net getITerms] {
     lappend tap_clock_nets [[[$iterm getInst] findITerm GCLK] getNet]
   }
 }
+
+# Add the inverted TAP clock where it drives more than a leaf takes
+# The falling-edge registers of the TAP share one inverter on tap_tck. Release 2.1 updates its instruction and
+# BIST_CTRL on that edge, which gave the inverter 27 loads and a routed clock slew of 0.95 ns in run 039.
+foreach iterm [$tap_clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {![$iterm isInputSignal] || ![string match sg13g2_inv_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set inverted_net [[output_iterm $inst] getNet]
+  if {[llength [$inverted_net getITerms]] - 1 > $cts_cluster_size} {
+    lappend tap_clock_nets $inverted_net
+  }
+}
+
 set index 0
 foreach net $tap_clock_nets {
   build_reset_tree $net tap_clock_tree_$index {sg13g2_buf_4 sg13g2_buf_8} CLOCK
