@@ -933,10 +933,11 @@ release 2.0's, so both releases have the same pinout and pad order, and the
 spare-cell groups are placed in the same way. The floorplan sizes the die
 from the synthesized cell area, so release 2.1's die is 2,671 um square
 against release 2.0's 2,667 um. After the closing repair, release 2.1 adds
-one stage, the last timing mend (``make mend``), which upsizes cells on paths
-under 0.1 ns of setup slack, buffers a flip-flop clock pin with a slow routed
-edge and puts a delay cell at each endpoint under the hold margin, all on the
-closing repair's extraction.
+one stage, the last timing mend (``make mend``). On the closing repair's
+extraction it buffers a flip-flop clock pin with a slow routed edge, moves the
+register clock pins that arrive more than 0.55 ns ahead of the latest sink
+behind a clock buffer, upsizes cells on paths under 0.1 ns of setup slack and
+puts a delay cell at each endpoint under the hold margin.
 
 .. list-table::
    :header-rows: 1
