@@ -937,7 +937,12 @@ one stage, the last timing mend (``make mend``). On the closing repair's
 extraction it buffers a flip-flop clock pin with a slow routed edge, moves the
 register clock pins that arrive more than 0.55 ns ahead of the latest sink
 behind a clock buffer, upsizes cells on paths under 0.1 ns of setup slack and
-puts a delay cell at each endpoint under the hold margin.
+puts a delay cell at each endpoint under the hold margin. The final stage
+fills any row gap that the mend's diodes leave. Release 2.1's TAP clocks 27
+registers on the falling ``tck`` edge, through one inverter, and the tree
+stage builds a tree under that inverter, as it does wherever an inverted TAP
+clock has more than eight loads. Release 2.0's inverter clocks two registers
+and gets none.
 
 .. list-table::
    :header-rows: 1

@@ -7,7 +7,8 @@ corner (1.08 V, 125 C) with 5% derates and 0.3 ns of setup uncertainty; before
 the clock tree, clocks are ideal. Hold is at the fast corner. ``signoff.csv``
 is written by ``signoff run signoff/gci_chip.toml --record`` (runs 012, 014,
 019, 028 and 036), and later whole runs are compared with it. Its gci_chip_eco
-rows come from run 038's sign-off run of release 2.1 with ``--record``.
+rows come from the sign-off run with ``--record`` on run 041's build of
+release 2.1.
 
 .. list-table::
    :header-rows: 1
@@ -327,6 +328,33 @@ rows come from run 038's sign-off run of release 2.1 with ``--record``.
      - 0
      - 0 router; 0 DRC; strict deck 0 markers
      - 919,736 (cells)
+   * - 039 release 2.1 with the falling-edge TAP updates
+     - GDS, sign-off stopped after the electrical check failed (fanout of the
+       inverted TAP clock); skew and fill own checks pass
+     - +0.102
+     - 0
+     - +0.050
+     - 0
+     - not reached
+     -
+   * - 040 release 2.1 with the inverted TAP clock tree, cut off
+     - closing repair (cut off: its machine was shut down; nothing kept)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 041 release 2.1: clean make signoff-eco
+     - GDS, whole sign-off (FAIL: record, on power against run 038's
+       figure; OPEN: routing tool row); every own check passes; extra DRC
+       rules clean
+     - +0.222
+     - 0
+     - +0.050
+     - 0
+     - 0 router; 0 DRC; 0 extra DRC; strict deck 0 markers
+     - 926,282 (cells)
 
 History of the releases
 -----------------------
@@ -780,12 +808,36 @@ out.
 Release 2.1
 ~~~~~~~~~~~
 
-Release 2.1 is a metal-only ECO on release 2.0's final database, and it has
-not yet been built by a clean ``make signoff``. It changes ``out_irq`` to give
-one rising edge for every result buffer, low for exactly one link cycle after
-the edge that takes a buffer's last byte, and the IDCODE to ``0x26C1B001``
-(version 2) from ``0x16C1B001``. Run 037 built the ECO on run 036's kept
-database: one spare mux for ``out_irq``, the two IDCODE capture gates of the
-TAP swapped, 8 nets routed again on Metal2 to Metal4 in the router's first two
-passes, and the frozen check passing with no cell added, removed, moved or
-resized. Its record is ``037_metal_eco_release_2_1.rst``.
+Release 2.1 is commit ``ca439ab``, built by run 041, one uninterrupted ``make
+signoff-eco NUM_CORES=14`` in a clean clone of that commit. It is laid out
+anew from release 2.0's RTL with the patches in ``eco/``, which change four
+functions: ``out_irq`` gives one rising edge for every result buffer, the
+IDCODE version is 2, the BIST status shows only states that the core held,
+and the TAP updates its instruction and BIST_CTRL on the falling ``tck`` edge
+in Update-IR and Update-DR and resets them on the falling edge in
+Test-Logic-Reset. The flow is release 2.0's with one more stage, the last
+timing mend. The commits after the release change only the README,
+``runs/``, ``tb/pending`` and the documents.
+
+- Run 037 built the first two changes as a metal-only ECO on run 036's
+  database (``037_metal_eco_release_2_1.rst``). Its scripts stay in the tree
+  and run at commit ``1c41776``.
+- Run 038 laid release 2.1 out anew with the BIST status repair, in two passes
+  in one clone (commits ``26ab7c8`` and ``d06dc3e``), and gave ``SIGNOFF OPEN
+  gci_chip_eco`` with ``--record``. Its clock skew was 0.660 ns and the mend's
+  second antenna round left 6 row gaps (``038_release_2_1_new_layout.rst``).
+- Commit ``ffe8c01`` moves the TAP updates to the falling edge. Its mend pads
+  the earliest register clock pins behind a clock buffer, and its final stage
+  fills the row gaps in a fresh session. Run 039, of commit ``b6154f1``, met
+  skew and fill and failed the electrical check on the inverted TAP clock's 27
+  loads (``039_release_2_1_tap_update_fanout.rst``). Commit ``4bd103e`` builds
+  a tree for that clock.
+- Run 040, of commit ``4bd103e``, was cut off after its closing repair began,
+  when its machine was shut down, and nothing of it was kept.
+- Run 041, of commit ``ca439ab``, is the release run
+  (``041_release_2_1_clean_run.rst``). It took 3 h 19 min. Every own check
+  passed, among them clock skew (0.516 ns) and row fill (0 gaps), and the
+  kit's extra DRC rule tables passed on its GDS. The sign-off command failed
+  record alone, on power (67.23 mW against run 038's 64.77), and a run with
+  ``--record`` on the same build gave ``SIGNOFF OPEN gci_chip_eco``, 27
+  passed, routing open. The cause of the power rise was not found.
