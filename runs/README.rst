@@ -355,6 +355,15 @@ release 2.1.
      - 0
      - 0 router; 0 DRC; 0 extra DRC; strict deck 0 markers
      - 926,282 (cells)
+   * - 042 release 2.0's flow to the tree stage at commit 67ae3f7
+     - clock tree (stopped there by choice): the inverted TAP clock has 2
+       loads and gets no tree
+     - -0.034 (after the tree's repair)
+     - -0.045
+     - +0.041
+     -
+     -
+     -
 
 History of the releases
 -----------------------
@@ -841,3 +850,8 @@ timing mend. The commits after the release change only the README,
   record alone, on power (67.23 mW against run 038's 64.77), and a run with
   ``--record`` on the same build gave ``SIGNOFF OPEN gci_chip_eco``, 27
   passed, routing open. The cause of the power rise was not found.
+- Run 042 ran release 2.0's flow in a clean clone of commit ``67ae3f7`` to
+  the tree stage alone (``make cts NUM_CORES=14``), to see whether the tree
+  rule for the inverted TAP clock reaches release 2.0. Its inverter
+  (``_36184_``, ``sg13g2_inv_1``) drives 2 loads, and the stage built trees
+  for the TAP clock pad net and its 7 clock gates only, as the rule intends.

@@ -114,7 +114,7 @@ The sign-off command's open checks are listed with their figures in
 *History of the releases*. Also open:
 
 - The chip is not signed off. The routing check counts the 44 signal bond pads, which the kit draws on TopMetal2, as nets above Metal5, so its `tool:` row stays for both configurations, with `make top-layer` in its place. Run 041 tried it again with the command's version 1.6d and got the same 44 ports. The release run (`--release`) failed on this row alone at release 1.1 and was not made on releases 2.0 and 2.1.
-- `make signoff` as a whole was not run at commit `ca439ab`: run 041 ran its release 2.1 part, `make signoff-eco`, and release 2.0's part was last run in run 036. Two flow changes since then reach release 2.0's build: the tree stage builds a tree for an inverted TAP clock only where it has more than 8 loads (release 2.0's has 2), and the final stage fills row gaps again (run 036's final database had none). Both should leave release 2.0's database as it was, but no run has shown it.
+- `make signoff` as a whole was not run at commit `ca439ab`: run 041 ran its release 2.1 part, `make signoff-eco`, and release 2.0's part was last run in run 036. Two flow changes since then reach release 2.0's build: the tree stage builds a tree for an inverted TAP clock only where it has more than 8 loads (release 2.0's has 2), and the final stage fills row gaps again (run 036's final database had none). Run 042 ran release 2.0's flow to the tree stage at commit `67ae3f7`: its inverted TAP clock has 2 loads, and the stage built no tree under it. The final stage's fill was not run on release 2.0 since run 036.
 - Release 2.1 draws 67.23 mW at the workload in run 041, against 64.77 mW in run 038 and release 2.0's 61.61 mW (run 036). The clock network takes 20.46 mW of it. The cause of the rise was not found, and run 041's clean sign-off failed its record check on it (the record held run 038's figure). The `--record` run on the same build then wrote run 041's figures to `runs/signoff.csv`.
 - The last timing mend's route and antenna part repeats the repair stage's code, and its clock slew limit (0.18 ns at the slow corner) is scaled from one pin. Its skew padding aims at 0.55 ns on the closing repair's extraction, moves only register clock pins and leaves the macros alone. The stage runs only in release 2.1's build.
 - `make mutant-equiv-mbist` proves survivor 24 on release 2.0's RTL only. On release 2.1's patched RTL its bounded step fails, because the BIST's fail flag copy has no reset, so the proof's free start states differ there. Release 2.1's mutant run leaves survivors 20, 24 and 30.
