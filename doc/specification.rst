@@ -910,7 +910,9 @@ Signal routing uses Metal1 to Metal5. Macros block Metal1 to Metal4, so only
 Metal5 passes over them. The power grid uses Metal1 rails, Metal5 straps
 across every macro to reach its Metal4 supply pins, TopMetal1 and TopMetal2
 straps, and a core ring on the two top metals fed from the six VDD and six VSS
-pads. Metal5 runs parallel to the Metal1 rails on this kit, so Metal5 straps
+pads. The ring is two 10 um wide rings 5 um apart, so that the kit's
+recommended TopMetal2 rule TM2.bR (5.0 um beside a line wider than 5.0 um over
+a parallel run of more than 50 um) holds along each core side. Metal5 runs parallel to the Metal1 rails on this kit, so Metal5 straps
 over the standard cells could not reach the rails. The rails are fed from
 TopMetal1 by via stacks instead, and Metal5 straps are kept to the macros.
 

@@ -116,7 +116,9 @@ set top_strap_width 5.0
 set top1_strap_pitch 37.8
 set top2_strap_pitch 75.6
 set core_ring_width 10.0
-set core_ring_spacing 2.0
+# The kit's recommended TopMetal2 rule TM2.bR asks 5.0 um beside a line wider than 5.0 um over a parallel run of more
+# than 50 um: the two 10 um rings run the whole core side, so they stand 5.0 um apart on both top metals.
+set core_ring_spacing 5.0
 set core_ring_offset 5.0
 
 # Placement
