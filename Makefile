@@ -1,7 +1,7 @@
 # GNSS coherent integrator build
 #
-# make test       checks that CI runs: model, vectors, reset simulation, unit benches, release 2.1's BIST status proof
-#                 and RTL BIST bench, bench, flow to placement, early sign-off
+# make test       checks that CI runs: model, vectors, reset simulation, the TopMetal2 check's own cases, unit benches,
+#                 release 2.1's BIST status proof and RTL BIST bench, bench, flow to placement, early sign-off
 # make place      the flow through placement into build/gci_chip
 # make signoff    the level from a clean checkout to GDS, the sign-off command and every own check, outside CI,
 #                 for release 2.0 and then release 2.1 (make signoff-eco alone)
@@ -45,7 +45,7 @@ xcheck:
 floorplan-check: $(GCI_BUILD)/7_stitch.odb
 	$(PYTHON) scripts/gci_check_floorplan.py $(GCI_BUILD)/7_stitch.odb
 
-test: model vectors-check xcheck tree-sim strobe-sim eco-status-proof eco-status-proof-bad eco-bist-sim-rtl bench place \
+test: model vectors-check xcheck tm2-wide-space-bad tree-sim strobe-sim eco-status-proof eco-status-proof-bad eco-bist-sim-rtl bench place \
   place-gate floorplan-check early
 
 # Cells of each unit, synthesized alone
@@ -95,7 +95,7 @@ drc-extra:
 # The flow runs to GDS first. The own checks and the hand-off views then build in one make of their own beside the
 # sign-off command, which runs the bench, coverage and mutants too. Every step runs even after a failure, and the
 # target fails if any step did.
-OWN_CHECKS := clock-report capture-timing fill-check top-layer antenna-strict scan-sim bist-sim bist-fault-sim \
+OWN_CHECKS := clock-report capture-timing fill-check top-layer antenna-strict tm2-wide-space scan-sim bist-sim bist-fault-sim \
   bist-fault-sim-netlist bist-fault-sim-netlist-bad mutant-equiv mutant-equiv-bad mutant-equiv-mbist \
   mutant-equiv-mbist-bad mutant-equiv-core mutant-equiv-core-bad bist-sim-sdf scan-sim-sdf handoff pad-map
 OWN_CHECK_JOBS ?= 4

@@ -320,11 +320,19 @@ Other checks
    * - ``make antenna-strict``
      - the kit's antenna deck on the final GDS, made stricter so that a
        driver's diffusion counts only from the metal that joins it
+   * - ``make tm2-wide-space``, ``make tm2-wide-space-bad``
+     - the kit's recommended rule TM2.bR on the final GDS's TopMetal2, drawn
+       and fill: 5.0 um of space beside a line wider than 5.0 um where the two
+       run parallel for more than 50 um, wide lines against each other too;
+       the second target runs the same deck on five small layouts, two of
+       which must fail (two 10 um lines 2.0 um apart, and a 4 um line 2.0 um
+       from a 10 um line, each over 100 um) and three pass
 
 Each of these own checks was seen to fail on a bad input: a register
 without reset (``tests/xcheck``), a misspelt port in the SDC
 (``tests/gate``), a moved and mirrored bank (``--break-bank``), an empty row
-gap (``--break-fill``), a flip-flop skipped in a chain (``--break-chain``), a
+gap (``--break-fill``), two 10 um TopMetal2 lines 2.0 um apart
+(``make tm2-wide-space-bad``), a flip-flop skipped in a chain (``--break-chain``), a
 stuck read bit in one macro (``--break-macro``), limits below the
 measured clock and hold figures, a flipped bit in one expected record of the
 sign tree bench, and the RTL of commit cdec278 in the strobe bench. That RTL

@@ -51,7 +51,7 @@ eco-status-proof-bad: eco-src
 	fi
 
 # Own checks on the release 2.1 database, with its IDCODE in the netlist BIST bench
-ECO_OWN_CHECKS := clock-report capture-timing fill-check top-layer antenna-strict scan-sim scan-sim-sdf bist-sim \
+ECO_OWN_CHECKS := clock-report capture-timing fill-check top-layer antenna-strict tm2-wide-space scan-sim scan-sim-sdf bist-sim \
   bist-sim-sdf bist-fault-sim-netlist bist-fault-sim-netlist-bad handoff
 eco-checks: eco-src
 	$(ECO_MAKE) -k -j $(OWN_CHECK_JOBS) NUM_CORES=2 ANTENNA_THREADS=4 BIST_NETLIST_OPTIONS="--idcode $(ECO_IDCODE)" \
