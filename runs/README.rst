@@ -364,6 +364,35 @@ release 2.1.
      -
      -
      -
+   * - 043 core ring against TM2.bR, power grid stage of both releases at
+       0d51a52 and of release 2.0 at a39ea54
+     - power grid (streamed with pads, macros and seal ring): 2 TM2.bR
+       markers in each release with the rings 2.0 um apart, 0 with 5.0 um
+     -
+     -
+     -
+     -
+     - 2 TM2.bR at 0d51a52; 0 at a39ea54
+     -
+   * - 044 release 2.0 laid out with the ring 5.0 um apart, a39ea54
+     - GDS, whole sign-off (FAIL: slew on 7 BIST data pins of bank 2;
+       OPEN: routing tool row); own checks pass but the expected bist-sim
+       misses; 0 TM2.bR markers
+     - +0.005
+     - 0
+     - +0.049
+     - 0
+     - 0 router; 0 DRC; strict deck 0 markers; 0 TM2.bR
+     - 917,303 (cells)
+   * - 045 release 2.1 laid out with the ring 5.0 um apart, a39ea54
+     - antenna closing stage: failed, 1 pin over its limit after 4 rounds
+       (``_36093_/B``, Metal2, 267.82 against 200)
+     -
+     -
+     -
+     -
+     - 0 router
+     -
 
 History of the releases
 -----------------------
@@ -855,3 +884,29 @@ timing mend. The commits after the release change only the README,
   rule for the inverted TAP clock reaches release 2.0. Its inverter
   (``_36184_``, ``sg13g2_inv_1``) drives 2 loads, and the stage built trees
   for the TAP clock pad net and its 7 clock gates only, as the rule intends.
+
+Core ring spacing
+~~~~~~~~~~~~~~~~~
+
+The core ring's two 10 um rings stood 2.0 um apart on TopMetal1 and
+TopMetal2 in every release up to 2.1. On TopMetal2 that breaks TM2.bR, a
+recommended rule of the SG13G2 Layout Rules (section 5.25): 5.0 um beside a
+line wider than 5.0 um over a parallel run of more than 50 um. The sign-off
+command's DRC runs no recommended rule, and the kit's own deck and the flow
+platform's maximal deck, which do run TM2.bR, pass a pair of wide lines.
+
+- Run 043 (``043_tm2_ring_probe.rst``) streamed the power grid stage of
+  both releases at commit ``0d51a52`` and of release 2.0 at ``a39ea54`` with
+  pads, macros and the seal ring. The project's deck (``make
+  tm2-wide-space``, commit ``95d2013``) found the two ring gaps at 2.0 um,
+  south and north, over 1,976.88 um in release 2.0 and 1,980.24 um in
+  release 2.1, and none at 5.0 um.
+- Commit ``a39ea54`` sets the rings 5.0 um apart. Run 044 laid release 2.0
+  out from it: 0 TM2.bR markers on its GDS, DRC, LVS, IR and record passed,
+  and the sign-off command failed its slew check on 7 BIST data pins of bank
+  2 (0.635 ns against 0.595 ns). Run 045 laid release 2.1 out from it and
+  stopped at the antenna closing stage, with one pin over its limit after four
+  rounds (``044_045_ring_relayout.rst``).
+- Neither layout replaces its release, so the GDS of releases 2.0 (run 036)
+  and 2.1 (run 041) keep the two TM2.bR markers each.
+

@@ -45,9 +45,24 @@ then hold), with 0.3 ns of setup uncertainty and 5% derates.
 | DRC, extra rule tables | clean | clean (4499 s at `-j 8`, run 037) | clean (2601 s at `-j 6`, run 041) |
 | LVS | clean | clean | clean |
 | antennas, sign-off and strict deck | clean | clean, 0 markers | clean, 0 markers |
+| TopMetal2 space beside a wide line (TM2.bR, `make tm2-wide-space`) | clean | 2 markers: the core ring's gaps, south and north (see *Open items*) | 2 markers: the core ring's gaps, south and north (see *Open items*) |
 
 Release 2.1's timing rows come from `make timing-report`, the clock rows
-from `make clock-report`, and the rest from the sign-off report. The bench,
+from `make clock-report`, and the rest from the sign-off report. The TM2.bR
+row counts the core ring of each release's flow at commit `0d51a52`, whose
+flow settings are those of both releases, streamed from its power grid stage
+with the pads, macros and seal ring (run 043).
+
+Commit `a39ea54` sets the core ring's two rings 5.0 um apart, and both
+releases were laid out from it at 7 threads, side by side (runs 044 and 045).
+Release 2.0's layout (run 044) has 0 TM2.bR markers, and DRC, LVS, IR and the
+record check pass, but the sign-off command fails its slew check on 7 BIST
+data pins of bank 2 (0.635 ns against 0.595 ns at the slow corner): `SIGNOFF
+FAIL gci_chip (not signed off): 27 passed; failed: electrical; open:
+routing`. Its setup slack is +0.005 ns at the slow corner, hold +0.049 ns at
+the fast corner, clock skew 0.577 ns, power 61.61 mW. Release 2.1's flow
+(run 045) stopped at the antenna closing stage, with one pin over its limit
+after four rounds, and gave no GDS. Neither layout replaces its release. The bench,
 coverage, mutant and port figures of each run are in *Runs*
 (`runs/README.rst`), with the history of every release.
 
@@ -84,13 +99,14 @@ pytest, and the IHP SG13G2 PDK under `$PDK_ROOT`. Results go to `build/`.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI checks (`.ci/run`): model, vectors, reset simulation, unit benches, release 2.1's BIST status proof and RTL BIST bench, bench with coverage and mutants, flow to scan stitching, early sign-off (about 16 minutes at `NUM_CORES=8`) |
-| `make signoff` | release 2.0 from a clean checkout to the GDS with the sign-off command and its own checks, then `make signoff-eco` (outside CI; 3 h 40 min for release 2.0 in run 036, and 3 h 19 min for `make signoff-eco` in run 041) |
+| `make test` | the CI checks (`.ci/run`): model, vectors, reset simulation, the TM2.bR deck's own cases, unit benches, release 2.1's BIST status proof and RTL BIST bench, bench with coverage and mutants, flow to scan stitching, early sign-off (about 16 minutes at `NUM_CORES=8`) |
+| `make signoff` | release 2.0 from a clean checkout to the GDS with the sign-off command and its own checks, then `make signoff-eco` (outside CI; 3 h 40 min for release 2.0 in run 036 at `NUM_CORES=14`, and 4 h 10 min in run 044 at `NUM_CORES=7` beside run 045; 3 h 19 min for `make signoff-eco` in run 041) |
 | `make signoff-eco` | release 2.1 alone: the patched RTL's reset simulation, BIST status proof and RTL BIST bench, the flow to the GDS in `build/gci_chip_eco`, the sign-off command on `signoff/gci_chip_eco.toml` and the own checks |
 | `make place cts route eco antenna-close close final gds` | the flow's stages from synthesis to the GDS with seal ring and fill |
 | `make timing-report` | each mode at each corner on the extracted parasitics |
 | `make drc-extra` | the kit's deck with its extra rule tables on the final GDS. The sign-off command splits the tables into parts that run side by side, and `DRC_EXTRA_JOBS` (default 8) sets how many. |
-| `make clock-report capture-timing fill-check top-layer antenna-strict` | clock insertion and skew, scan capture timing, row-gap fill, no signal wiring above Metal5, and the kit's antenna deck made stricter |
+| `make clock-report capture-timing fill-check top-layer antenna-strict tm2-wide-space` | clock insertion and skew, scan capture timing, row-gap fill, no signal wiring above Metal5, the kit's antenna deck made stricter, and the kit's recommended TopMetal2 rule TM2.bR (5.0 um beside a line wider than 5.0 um over a parallel run of more than 50 um), which the sign-off command's DRC does not run |
+| `make tm2-wide-space-bad` | the TM2.bR deck on five small layouts, two of which must fail (part of `make test`) |
 | `make scan-sim bist-sim scan-sim-sdf bist-sim-sdf bist-fault-sim bist-fault-sim-netlist bist-fault-sim-netlist-bad` | scan, BIST and fault simulations of the RTL and the final netlist |
 | `make mutant-equiv mutant-equiv-core mutant-equiv-mbist` | proofs for the surviving mutants, each with a `-bad` target that must fail |
 | `make tree-sim strobe-sim lanes-sim unit-cells cell-breakdown` | the sign tree and strobe benches, the core at 6, 7 and 8 lanes, and cell counts by unit and by cause |
@@ -113,12 +129,18 @@ The sign-off command's open checks are listed with their figures in
 `tb/pending`, and the figures behind the items below are in *Runs*, section
 *History of the releases*. Also open:
 
+- `gci_chip:drc:rule/TM2.bR` and `gci_chip_eco:drc:rule/TM2.bR`: the GDS of releases 2.0 (run 036) and 2.1 (run 041) break TM2.bR, a recommended rule of the SG13G2 Layout Rules (section 5.25): 5.0 um beside a TopMetal2 line wider than 5.0 um over a parallel run of more than 50 um. The core ring's two 10 um rings stand 2.0 um apart there, on the south and north core sides: gaps of 2.0 um over 1,976.88 um at (1333.44, 343.10) and (1333.44, 2321.80) um in release 2.0, and over 1,980.24 um at (1335.60, 343.10) and (1335.60, 2325.58) um in release 2.1 (run 043, on the power grid stage of each release's flow streamed with pads, macros and seal ring). Commit `a39ea54` sets them 5.0 um apart. Its release 2.0 layout (run 044) has 0 markers and fails the sign-off command's slew check, and its release 2.1 flow (run 045) stopped at the antenna closing stage, so no release GDS is clear of the rule yet.
+- Release 2.0's layout at commit `a39ea54` (run 044) fails the sign-off command's electrical check: 7 pins of bank 2's BIST data input have 0.635 ns of slew at the slow corner against the macro's 0.595 ns. Release 2.0's flow has no stage that reads slew on the routed parasitics after the closing repair, and the cause on this layout was not looked for.
+- Release 2.1's flow at commit `a39ea54` (run 045) stops at the antenna closing stage: after four rounds, the input `_36093_/B` of `net3833` stays at a Metal2 ratio of 267.82 against 200. The stage gave the same figures for its first two rounds at 7 and at 14 threads, and the cause was not found.
+- The sign-off command's DRC runs none of the kit's recommended rules. `make tm2-wide-space` runs the project's deck for TM2.bR on the final GDS and stands in for that rule alone. The kit's own deck (`run_drc.py`, table `topmetal2`) and the flow platform's maximal deck both run TM2.bR but pass two 10 um lines 2.0 um apart over 100 um, and flag a narrow line beside a wide one only (run 043). Of the kit's other recommended rules, Pad.fR is listed below, and MIM.gR and the npn substrate-tie rules were not run.
+- After a failed flow step, `make signoff` and `make signoff-eco` go on to the sign-off command, which then errs for want of the final files, and to the own checks, whose targets start the failed stage again at 2 threads beside it (run 045).
+
 - The chip is not signed off. The routing check counts the 44 signal bond pads, which the kit draws on TopMetal2, as nets above Metal5, so its `tool:` row stays for both configurations, with `make top-layer` in its place. Run 041 tried it again with the command's version 1.6d and got the same 44 ports. The release run (`--release`) failed on this row alone at release 1.1 and was not made on releases 2.0 and 2.1.
-- `make signoff` as a whole was not run at commit `ca439ab`: run 041 ran its release 2.1 part, `make signoff-eco`, and release 2.0's part was last run in run 036. Two flow changes since then reach release 2.0's build: the tree stage builds a tree for an inverted TAP clock only where it has more than 8 loads (release 2.0's has 2), and the final stage fills row gaps again (run 036's final database had none). Run 042 ran release 2.0's flow to the tree stage at commit `67ae3f7`: its inverted TAP clock has 2 loads, and the stage built no tree under it. The final stage's fill was not run on release 2.0 since run 036.
+- `make signoff` as a whole has not run to its end since run 036. At commit `a39ea54` it ran its release 2.0 part (run 044), with the tree stage's rule for an inverted TAP clock (release 2.0's has 2 loads and got no tree) and the final stage's fill (0 fill cells placed, 0 row gaps), and its release 2.1 part was stopped at its first step, since `make signoff-eco` ran in a clone of its own beside it (run 045).
 - Release 2.1 draws 67.23 mW at the workload in run 041, against 64.77 mW in run 038 and release 2.0's 61.61 mW (run 036). The clock network takes 20.46 mW of it. The cause of the rise was not found, and run 041's clean sign-off failed its record check on it (the record held run 038's figure). The `--record` run on the same build then wrote run 041's figures to `runs/signoff.csv`.
 - The last timing mend's route and antenna part repeats the repair stage's code, and its clock slew limit (0.18 ns at the slow corner) is scaled from one pin. Its skew padding aims at 0.55 ns on the closing repair's extraction, moves only register clock pins and leaves the macros alone. The stage runs only in release 2.1's build.
 - `make mutant-equiv-mbist` proves survivor 24 on release 2.0's RTL only. On release 2.1's patched RTL its bounded step fails, because the BIST's fail flag copy has no reset, so the proof's free start states differ there. Release 2.1's mutant run leaves survivors 20, 24 and 30.
-- Release 2.0 keeps its BIST status defect and its TAP updates on the rising edge that leaves Update-IR and Update-DR, and the netlist BIST bench's status and TAP update steps fail on its RTL, so `make bist-sim` and `make bist-sim-sdf` are expected to fail on its netlist (row in `tb/pending`; not run on that netlist).
+- Release 2.0 keeps its BIST status defect and its TAP updates on the rising edge that leaves Update-IR and Update-DR, and the netlist BIST bench's status and TAP update steps fail on its RTL, so `make bist-sim` and `make bist-sim-sdf` fail on its netlist (row in `tb/pending`; run 044: 6 errors each).
 - With `tap_tck` stopped, the instruction loaded in Update-IR and the instruction reset in Test-Logic-Reset cannot be seen at the ports, since only a later scan shows them, so the bench checks the falling-edge updates through BIST_CTRL alone. No bench step drains a buffer against a BIST request: the drain-cut window (88 to 98 ns from the falling `tap_tck` edge in Update-DR) is counted from the RTL, and one RTL simulation outside the bench saw a last byte due 136.8 ns after that edge cut.
 - The BIST status proof assumes that `run` holds for eight core cycles after each change, which a TAP update at 10 MHz gives. The order of the status bits needs the skew between their synchronizer inputs to stay under one core cycle, which is not timed.
 - The metal-only ECO of run 037 no longer builds release 2.1, and its items (two router passes, 265 router markers of release 2.0's database, 111 nets that lose the `TAPER` mark) stand only at commit `1c41776`.
