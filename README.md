@@ -62,8 +62,9 @@ FAIL gci_chip (not signed off): 27 passed; failed: electrical; open:
 routing`. Its setup slack is +0.005 ns at the slow corner, hold +0.049 ns at
 the fast corner, clock skew 0.577 ns, power 61.61 mW. Release 2.1's flow
 (run 045) stopped at the antenna closing stage, with one pin over its limit
-after four rounds, and gave no GDS. Neither layout replaces its release. The bench,
-coverage, mutant and port figures of each run are in *Runs*
+after four rounds, and gave no GDS. Neither layout replaces its release.
+
+The bench, coverage, mutant and port figures of each run are in *Runs*
 (`runs/README.rst`), with the history of every release.
 
 ## Releases
@@ -134,9 +135,8 @@ The sign-off command's open checks are listed with their figures in
 - Release 2.1's flow at commit `a39ea54` (run 045) stops at the antenna closing stage: after four rounds, the input `_36093_/B` of `net3833` stays at a Metal2 ratio of 267.82 against 200. The stage gave the same figures for its first two rounds at 7 and at 14 threads, and the cause was not found.
 - The sign-off command's DRC runs none of the kit's recommended rules. `make tm2-wide-space` runs the project's deck for TM2.bR on the final GDS and stands in for that rule alone. The kit's own deck (`run_drc.py`, table `topmetal2`) and the flow platform's maximal deck both run TM2.bR but pass two 10 um lines 2.0 um apart over 100 um, and flag a narrow line beside a wide one only (run 043). Of the kit's other recommended rules, Pad.fR is listed below, and MIM.gR and the npn substrate-tie rules were not run.
 - After a failed flow step, `make signoff` and `make signoff-eco` go on to the sign-off command, which then errs for want of the final files, and to the own checks, whose targets start the failed stage again at 2 threads beside it (run 045).
-
 - The chip is not signed off. The routing check counts the 44 signal bond pads, which the kit draws on TopMetal2, as nets above Metal5, so its `tool:` row stays for both configurations, with `make top-layer` in its place. Run 041 tried it again with the command's version 1.6d and got the same 44 ports. The release run (`--release`) failed on this row alone at release 1.1 and was not made on releases 2.0 and 2.1.
-- `make signoff` as a whole has not run to its end since run 036. At commit `a39ea54` it ran its release 2.0 part (run 044), with the tree stage's rule for an inverted TAP clock (release 2.0's has 2 loads and got no tree) and the final stage's fill (0 fill cells placed, 0 row gaps), and its release 2.1 part was stopped at its first step, since `make signoff-eco` ran in a clone of its own beside it (run 045).
+- `make signoff` was not run to its end at commit `a39ea54`. It ran its release 2.0 part (run 044), with the tree stage's rule for an inverted TAP clock (release 2.0's has 2 loads and got no tree) and the final stage's fill (0 fill cells placed, 0 row gaps), and its release 2.1 part was stopped at its first step, since `make signoff-eco` ran in a clone of its own beside it (run 045).
 - Release 2.1 draws 67.23 mW at the workload in run 041, against 64.77 mW in run 038 and release 2.0's 61.61 mW (run 036). The clock network takes 20.46 mW of it. The cause of the rise was not found, and run 041's clean sign-off failed its record check on it (the record held run 038's figure). The `--record` run on the same build then wrote run 041's figures to `runs/signoff.csv`.
 - The last timing mend's route and antenna part repeats the repair stage's code, and its clock slew limit (0.18 ns at the slow corner) is scaled from one pin. Its skew padding aims at 0.55 ns on the closing repair's extraction, moves only register clock pins and leaves the macros alone. The stage runs only in release 2.1's build.
 - `make mutant-equiv-mbist` proves survivor 24 on release 2.0's RTL only. On release 2.1's patched RTL its bounded step fails, because the BIST's fail flag copy has no reset, so the proof's free start states differ there. Release 2.1's mutant run leaves survivors 20, 24 and 30.
