@@ -1,6 +1,6 @@
 # Last timing mend of the routed database
 # The closing repair times its changed nets on placement estimates, and the wires that the router then gives them can
-# be slower. Run 038's closing repair read +0.040 ns and its final database -0.048 ns at one bank write enable. This
+# be slower, at a path's end or at a macro input's slew. Run 038's closing repair read +0.040 ns and its final database -0.048 ns at one bank write enable. This
 # stage reads the closing repair's own extraction and upsizes cells on every path under the margin, so each changed
 # net keeps its routed parasitics in the timing, buffers any flip-flop clock pin whose routed edge is slow, and pads
 # the earliest clock sinks to bring the skew under its goal.
@@ -215,6 +215,57 @@ foreach endpoint $short_endpoints {
   incr hold_mends
 }
 puts "GCI: $hold_mends delay cells at endpoints under the hold margin"
+
+# Upsize the driver of each macro input whose routed slew comes near its limit
+# The kit's SRAM Liberty gives every input of both macros a max_transition of 0.5952 ns at the slow corner. Release
+# 2.0's final database of run 044 read 0.635 ns at seven BIST data inputs of bank 2, on two nets of eight macro pins,
+# each driven by an sg13g2_buf_1. A driver is stepped up through the sizes of its family until each of its macro
+# inputs reads under 90% of the limit on the closing repair's extraction, or the family has no larger size.
+set macro_input_slew_limit 0.5952
+set macro_input_slew_goal [expr {0.9 * $macro_input_slew_limit}]
+set slew_mends 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set pin [sta::find_pin [$iterm getName]]
+    if {$pin eq "NULL"} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if {$slew <= $macro_input_slew_goal} {
+      continue
+    }
+    set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    if {[llength $drivers] != 1} {
+      puts "GCI: [$iterm getName] reads a slew of [format %.3f $slew] ns and has no single driving cell pin; left"
+      continue
+    }
+    set cell [get_cells -of_objects $drivers]
+    set master [get_property $cell ref_name]
+    if {![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $master -> family size]} {
+      puts "GCI: [$iterm getName] reads a slew of [format %.3f $slew] ns, driven by $master, which has no sizes; left"
+      continue
+    }
+    foreach larger {2 4 8 16} {
+      if {$larger <= $size || [[ord::get_db] findMaster ${family}_$larger] eq "NULL" || ${family}_$larger in $dont_use_cells} {
+        continue
+      }
+      replace_cell $cell ${family}_$larger
+      if {[get_property $pin slew_max] <= $macro_input_slew_goal} {
+        break
+      }
+    }
+    puts "GCI: [$iterm getName] slew [format %.3f $slew] ns mended to [format %.3f [get_property $pin slew_max]] ns by\
+      [get_full_name $cell] ($master to [get_property $cell ref_name])"
+    incr slew_mends
+  }
+}
+puts "GCI: $slew_mends macro inputs over the slew goal of [format %.3f $macro_input_slew_goal] ns mended"
 detailed_placement
 report_slack mended
 

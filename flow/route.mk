@@ -38,15 +38,16 @@ $(GCI_BUILD)/10_close.odb: $(STAMPS)/eco.sha $(STAMPS)/capacitance.sha $(STAMPS)
 	GCI_ECO_PASS=close $(OPENROAD) flow/gci_eco.tcl > $(GCI_BUILD)/logs/10_close.log 2>&1 || (tail -20 $(GCI_BUILD)/logs/10_close.log; exit 1)
 	grep "GCI:" $(GCI_BUILD)/logs/10_close.log
 
-# Upsize cells on paths under the setup margin on the closing repair's extraction, where a build asks for it
+# Upsize cells on paths under the setup margin and drivers of macro inputs near their slew limit, on the closing repair's
+# extraction
 $(GCI_BUILD)/10_mend.odb: $(STAMPS)/mend.sha $(STAMPS)/antennas.sha $(STAMPS)/unrouted.sha $(STAMPS)/extract.sha $(STAMPS)/names.sha $(GCI_BUILD)/10_close.odb $(STAMPS)/sdc.sha
 	GCI_EXTRACT_STAGE=10_close $(OPENROAD) flow/gci_extract.tcl > $(GCI_BUILD)/logs/10_mend_extract.log 2>&1 \
 	  || (tail -20 $(GCI_BUILD)/logs/10_mend_extract.log; exit 1)
 	$(OPENROAD) flow/gci_mend.tcl > $(GCI_BUILD)/logs/10_mend.log 2>&1 || (tail -20 $(GCI_BUILD)/logs/10_mend.log; exit 1)
 	grep "GCI:" $(GCI_BUILD)/logs/10_mend.log
 
-# Stage that the final database starts from, 10_mend where a build adds the setup mend
-GCI_FINAL_FROM ?= 10_close
+# Stage that the final database starts from: the last timing mend in both releases' builds
+GCI_FINAL_FROM ?= 10_mend
 
 $(GCI_BUILD)/6_final.odb: $(STAMPS)/final.sha $(STAMPS)/names.sha $(GCI_BUILD)/$(GCI_FINAL_FROM).odb $(STAMPS)/sdc.sha
 	GCI_FINAL_FROM=$(GCI_FINAL_FROM) $(OPENROAD) flow/gci_final.tcl > $(GCI_BUILD)/logs/11_final.log 2>&1 \
