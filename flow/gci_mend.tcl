@@ -252,10 +252,11 @@ foreach inst [$block getInsts] {
       continue
     }
     foreach larger {2 4 8 16} {
-      if {$larger <= $size || [[ord::get_db] findMaster ${family}_$larger] eq "NULL" || ${family}_$larger in $dont_use_cells} {
+      set candidate ${family}_$larger
+      if {$larger <= $size || [[ord::get_db] findMaster $candidate] eq "NULL" || $candidate in $dont_use_cells} {
         continue
       }
-      replace_cell $cell ${family}_$larger
+      replace_cell $cell $candidate
       if {[get_property $pin slew_max] <= $macro_input_slew_goal} {
         break
       }
