@@ -912,10 +912,11 @@ across every macro to reach its Metal4 supply pins, TopMetal1 and TopMetal2
 straps, and a core ring on the two top metals fed from the six VDD and six VSS
 pads. The ring is two 10 um wide rings 5 um apart, so that the kit's
 recommended TopMetal2 rule TM2.bR (5.0 um beside a line wider than 5.0 um over
-a parallel run of more than 50 um) holds along each core side. The GDS of
-releases 2.0 and 2.1 still have the rings 2.0 um apart, which breaks that
-rule (the README's open items). Metal5 runs parallel to the Metal1 rails on this kit, so Metal5 straps
-over the standard cells could not reach the rails. The rails are fed from
+a parallel run of more than 50 um) holds along each core side. Release 2.0.1
+has them so; the GDS of releases 2.0 and 2.1 have them 2.0 um apart, which
+breaks that rule (the README's open items). Metal5 runs parallel to the
+Metal1 rails on this kit, so Metal5 straps over the standard cells could not
+reach the rails. The rails are fed from
 TopMetal1 by via stacks instead, and Metal5 straps are kept to the macros.
 
 The static drop budget is 2% per rail at 1.25 times the power of a full

@@ -59,8 +59,7 @@ corner, against the macro's 0.595 ns. Run 036 passed this check; release
 2.0's flow has no stage after the closing repair that reads slew on the
 routed parasitics, and the cause on this layout was not looked for further.
 
-The layout picture is ``gci_044_release_2_0_ring.png``. Figures from the
-report: setup +0.005 ns at the slow corner, hold +0.049 ns
+Figures from the report: setup +0.005 ns at the slow corner, hold +0.049 ns
 at the fast corner, 45,439 placed cells, 917,303 um2 of cells, power
 61.61 mW at the workload (run 036: 61.61), IR drop 0.419% (5.03 mV), die
 7,112,889 um2.
@@ -128,5 +127,6 @@ What they decided
 -----------------
 
 The ring's new spacing is drawn as meant and clears TM2.bR on release 2.0's
-GDS, with DRC, LVS, IR and the record check passing. Neither layout replaces
-its release: run 044's fails sign-off's slew check, and run 045 gave no GDS.
+GDS, with DRC, LVS, IR and the record check passing. Run 044's layout failed
+sign-off's slew check, which run 046 mends from its closing repair database
+(``046_release_2_0_mend.rst``). Run 045 gave no GDS.

@@ -393,6 +393,16 @@ release 2.1.
      -
      - 0 router
      -
+   * - 046 release 2.0.1: run 044 continued from its closing repair at
+       a56f533, with the last timing mend
+     - GDS, whole sign-off (OPEN: routing tool row); own checks pass but the
+       expected bist-sim misses and a timed-out core mutant proof; 0 TM2.bR
+     - +0.118
+     - 0
+     - +0.050
+     - 0
+     - 0 router; 0 DRC; strict deck 0 markers; 0 TM2.bR
+     - 917,393 (cells)
 
 History of the releases
 -----------------------
@@ -907,6 +917,14 @@ platform's maximal deck, which do run TM2.bR, pass a pair of wide lines.
   2 (0.635 ns against 0.595 ns). Run 045 laid release 2.1 out from it and
   stopped at the antenna closing stage, with one pin over its limit after four
   rounds (``044_045_ring_relayout.rst``).
-- Neither layout replaces its release, so the GDS of releases 2.0 (run 036)
-  and 2.1 (run 041) keep the two TM2.bR markers each.
+- Commits ``cc76f38`` and ``a56f533`` give the last timing mend a step that
+  upsizes the driver of a macro input near its slew limit, and make release
+  2.0's build end on the mend too. Run 046 went on from run 044's closing
+  repair in the same clone (``046_release_2_0_mend.rst``): the mend upsized
+  the two ``sg13g2_buf_1`` drivers to ``sg13g2_buf_2`` (0.635 to 0.328 ns),
+  and the sign-off command gave ``SIGNOFF OPEN gci_chip``, 28 passed, routing
+  open, with 0 TM2.bR markers on the GDS. This is release 2.0.1, commit
+  ``a56f533``.
+- Release 2.1's GDS (run 041) keeps its two TM2.bR markers, and so does
+  release 2.0's (run 036).
 

@@ -24,28 +24,32 @@ sign-off run with `--record` on the same build, which wrote its figures to
 `runs/signoff.csv` once the clean run's record check had failed on power
 against run 038's figure.
 Release 2.0's figures come from run 036, one uninterrupted `make signoff
-NUM_CORES=14` in a clean clone of commit `27a1106`. Slacks are in ns (setup,
+NUM_CORES=14` in a clean clone of commit `27a1106`. Release 2.0.1's come from
+`make signoff` in one clone: run 044 built it to the closing repair at commit
+`a39ea54` with 7 threads, and run 046 went on from there at commit `a56f533`
+with 14 threads, through the last timing mend to the sign-off command and the
+own checks. Slacks are in ns (setup,
 then hold), with 0.3 ns of setup uncertainty and 5% derates.
 
-| figure | target | release 2.0, run 036 | release 2.1, run 041 |
-|---|---|---|---|
-| sign-off verdict | `SIGNOFF PASS` | `SIGNOFF OPEN gci_chip`, 29 passed, routing open | `SIGNOFF OPEN gci_chip_eco`, 27 passed, routing open (the `--record` run; the clean run gave `SIGNOFF FAIL` on record alone, power 67.23 mW against run 038's 64.77) |
-| own checks | every one passes | every one passes | every one passes |
-| slack func, slow / typical / fast | 0, 0 | +0.164, +0.107 / +2.994, +0.074 / +3.266, +0.013 | +0.222, +0.143 / +3.046, +0.106 / +3.299, +0.050 |
-| slack shift, slow / typical / fast | 0, 0 | +5.191, +0.107 / +7.675, +0.074 / +8.953, +0.013 | +4.667, +0.143 / +7.351, +0.105 / +8.748, +0.050 |
-| slack mbist, slow / typical / fast | 0, 0 | +0.164, +0.107 / +2.994, +0.074 / +3.266, +0.013 | +0.222, +0.143 / +3.046, +0.106 / +3.299, +0.050 |
-| placed standard cells | about 33,000 planned, at most 66,000 | 45,411 | 46,074 |
-| standard-cell area | | 917,437 um2 | 926,282 um2 |
-| die area | at most 7,274,000 um2 | 7,112,889 um2 (2,667 um square) | 7,134,241 um2 (2,671 um square) |
-| power at the workload | | 61.61 mW | 67.23 mW |
-| static IR drop | 1.6% at the workload | 0.42% VDD, 0.40% VSS | 0.43% (5.20 mV) |
-| clock insertion from the pad, slow | 3.5 ns | 2.767 ns | 2.769 ns |
-| clock skew, slow | 0.6 ns | 0.527 ns | 0.516 ns |
-| DRC, sign-off deck | clean | clean | clean |
-| DRC, extra rule tables | clean | clean (4499 s at `-j 8`, run 037) | clean (2601 s at `-j 6`, run 041) |
-| LVS | clean | clean | clean |
-| antennas, sign-off and strict deck | clean | clean, 0 markers | clean, 0 markers |
-| TopMetal2 space beside a wide line (TM2.bR, `make tm2-wide-space`) | clean | 2 markers: the core ring's gaps, south and north (see *Open items*) | 2 markers: the core ring's gaps, south and north (see *Open items*) |
+| figure | target | release 2.0, run 036 | release 2.0.1, runs 044 and 046 | release 2.1, run 041 |
+|---|---|---|---|---|
+| sign-off verdict | `SIGNOFF PASS` | `SIGNOFF OPEN gci_chip`, 29 passed, routing open | `SIGNOFF OPEN gci_chip`, 28 passed, routing open | `SIGNOFF OPEN gci_chip_eco`, 27 passed, routing open (the `--record` run; the clean run gave `SIGNOFF FAIL` on record alone, power 67.23 mW against run 038's 64.77) |
+| own checks | every one passes | every one passes | every one passes but `bist-sim` and `bist-sim-sdf`, which fail on release 2.0's RTL (`tb/pending`), and `mutant-equiv-core`, which timed out (see *Open items*) | every one passes |
+| slack func, slow / typical / fast | 0, 0 | +0.164, +0.107 / +2.994, +0.074 / +3.266, +0.013 | +0.118, +0.192 / +2.993, +0.106 / +3.266, +0.050 | +0.222, +0.143 / +3.046, +0.106 / +3.299, +0.050 |
+| slack shift, slow / typical / fast | 0, 0 | +5.191, +0.107 / +7.675, +0.074 / +8.953, +0.013 | +5.194, +0.192 / +7.676, +0.106 / +8.954, +0.050 | +4.667, +0.143 / +7.351, +0.105 / +8.748, +0.050 |
+| slack mbist, slow / typical / fast | 0, 0 | +0.164, +0.107 / +2.994, +0.074 / +3.266, +0.013 | +0.118, +0.192 / +2.993, +0.106 / +3.266, +0.050 | +0.222, +0.143 / +3.046, +0.106 / +3.299, +0.050 |
+| placed standard cells | about 33,000 planned, at most 66,000 | 45,411 | 45,448 | 46,074 |
+| standard-cell area | | 917,437 um2 | 917,393 um2 | 926,282 um2 |
+| die area | at most 7,274,000 um2 | 7,112,889 um2 (2,667 um square) | 7,112,889 um2 (2,667 um square) | 7,134,241 um2 (2,671 um square) |
+| power at the workload | | 61.61 mW | 61.61 mW | 67.23 mW |
+| static IR drop | 1.6% at the workload | 0.42% VDD, 0.40% VSS | 0.42% (5.03 mV) | 0.43% (5.20 mV) |
+| clock insertion from the pad, slow | 3.5 ns | 2.767 ns | 2.790 ns | 2.769 ns |
+| clock skew, slow | 0.6 ns | 0.527 ns | 0.498 ns | 0.516 ns |
+| DRC, sign-off deck | clean | clean | clean | clean |
+| DRC, extra rule tables | clean | clean (4499 s at `-j 8`, run 037) | not run | clean (2601 s at `-j 6`, run 041) |
+| LVS | clean | clean | clean | clean |
+| antennas, sign-off and strict deck | clean | clean, 0 markers | clean, 0 markers | clean, 0 markers |
+| TopMetal2 space beside a wide line (TM2.bR, `make tm2-wide-space`) | clean | 2 markers: the core ring's gaps, south and north (see *Open items*) | clean, 0 markers | 2 markers: the core ring's gaps, south and north (see *Open items*) |
 
 Release 2.1's timing rows come from `make timing-report`, the clock rows
 from `make clock-report`, and the rest from the sign-off report. The TM2.bR
@@ -53,16 +57,10 @@ row counts the core ring of each release's flow at commit `0d51a52`, whose
 flow settings are those of both releases, streamed from its power grid stage
 with the pads, macros and seal ring (run 043).
 
-Commit `a39ea54` sets the core ring's two rings 5.0 um apart, and both
-releases were laid out from it at 7 threads, side by side (runs 044 and 045).
-Release 2.0's layout (run 044) has 0 TM2.bR markers, and DRC, LVS, IR and the
-record check pass, but the sign-off command fails its slew check on 7 BIST
-data pins of bank 2 (0.635 ns against 0.595 ns at the slow corner): `SIGNOFF
-FAIL gci_chip (not signed off): 27 passed; failed: electrical; open:
-routing`. Its setup slack is +0.005 ns at the slow corner, hold +0.049 ns at
-the fast corner, clock skew 0.577 ns, power 61.61 mW. Release 2.1's flow
-(run 045) stopped at the antenna closing stage, with one pin over its limit
-after four rounds, and gave no GDS. Neither layout replaces its release.
+Release 2.0.1's TM2.bR row comes from `make tm2-wide-space` on its final
+GDS. Release 2.1 has not been laid out with the new ring: its flow at commit
+`a39ea54` (run 045) stopped at the antenna closing stage, with one pin over
+its limit after four rounds, and gave no GDS.
 
 The bench, coverage, mutant and port figures of each run are in *Runs*
 (`runs/README.rst`), with the history of every release.
@@ -76,10 +74,14 @@ Releases are named by commit. The repository carries no release tags.
 | 1.0 | `179b9f3` | 021 | `SIGNOFF OPEN`, routing open (`tool:` row) |
 | 1.1 | `c83f37d` | 023, and 024 from a clean clone of `0a7e193` | `SIGNOFF OPEN gci_chip (not signed off): 29 passed; open: routing` |
 | 2.0 | `27a1106` | 036 | `SIGNOFF OPEN gci_chip (not signed off): 29 passed; open: routing`, every own check passes |
+| 2.0.1 | `a56f533` | 044 and 046 | `SIGNOFF OPEN gci_chip (not signed off): 28 passed; open: routing`; own checks as in the targets table |
 | 2.1 | `ca439ab` | 041 | `SIGNOFF OPEN gci_chip_eco (not signed off): 27 passed; open: routing` with `--record` (the clean run: `SIGNOFF FAIL`, record alone), every own check passes |
 
 Release 2.0 keeps release 1.1's function, pinout, clocks, modes and limits,
-and its sign tree takes two sign patterns a cycle. Release 2.1 is laid out
+and its sign tree takes two sign patterns a cycle. Release 2.0.1 is release
+2.0's RTL laid out again with the core ring's two rings 5.0 um apart, for
+TM2.bR, and with the last timing mend, which upsizes the drivers of two BIST
+data nets of bank 2 for the macro's slew limit. Release 2.1 is laid out
 anew from release 2.0's RTL with the patches in `eco/`, by the same flow with
 one more stage (the last timing mend), and keeps the pinout and pad order.
 It changes four functions:
@@ -130,17 +132,17 @@ The sign-off command's open checks are listed with their figures in
 `tb/pending`, and the figures behind the items below are in *Runs*, section
 *History of the releases*. Also open:
 
-- `gci_chip:drc:rule/TM2.bR` and `gci_chip_eco:drc:rule/TM2.bR`: the GDS of releases 2.0 (run 036) and 2.1 (run 041) break TM2.bR, a recommended rule of the SG13G2 Layout Rules (section 5.25): 5.0 um beside a TopMetal2 line wider than 5.0 um over a parallel run of more than 50 um. The core ring's two 10 um rings stand 2.0 um apart there, on the south and north core sides: gaps of 2.0 um over 1,976.88 um at (1333.44, 343.10) and (1333.44, 2321.80) um in release 2.0, and over 1,980.24 um at (1335.60, 343.10) and (1335.60, 2325.58) um in release 2.1 (run 043, on the power grid stage of each release's flow streamed with pads, macros and seal ring). Commit `a39ea54` sets them 5.0 um apart. Its release 2.0 layout (run 044) has 0 markers and fails the sign-off command's slew check, and its release 2.1 flow (run 045) stopped at the antenna closing stage, so no release GDS is clear of the rule yet.
-- Release 2.0's layout at commit `a39ea54` (run 044) fails the sign-off command's electrical check: 7 pins of bank 2's BIST data input have 0.635 ns of slew at the slow corner against the macro's 0.595 ns. Release 2.0's flow has no stage that reads slew on the routed parasitics after the closing repair, and the cause on this layout was not looked for.
-- Release 2.1's flow at commit `a39ea54` (run 045) stops at the antenna closing stage: after four rounds, the input `_36093_/B` of `net3833` stays at a Metal2 ratio of 267.82 against 200. The stage gave the same figures for its first two rounds at 7 and at 14 threads, and the cause was not found.
+- `gci_chip_eco:drc:rule/TM2.bR`: release 2.1's GDS (run 041) breaks TM2.bR, a recommended rule of the SG13G2 Layout Rules (section 5.25): 5.0 um beside a TopMetal2 line wider than 5.0 um over a parallel run of more than 50 um. The core ring's two 10 um rings stand 2.0 um apart there, with gaps of 2.0 um over 1,980.24 um at (1335.60, 343.10) and (1335.60, 2325.58) um, on the south and north core sides (run 043, on the power grid stage of release 2.1's flow streamed with pads, macros and seal ring). The flow sets them 5.0 um apart from commit `a39ea54`, but release 2.1's flow there (run 045) stopped at the antenna closing stage, so no release 2.1 GDS is clear of the rule. Release 2.0's GDS (run 036) has the same gaps over 1,976.88 um at (1333.44, 343.10) and (1333.44, 2321.80) um (`gci_chip:drc:rule/TM2.bR`), and release 2.0.1 has none.
+- In run 046, `make mutant-equiv-core` timed out after 1800 s with the sign-off command and the other own checks beside it, so its proof is undecided on that run and counts as failed. It is an RTL proof, the same for releases 2.0 and 2.0.1, and it passed in run 044 in 704 s. A run of `make mutant-equiv-core` alone on run 046's clone, started after it, had not ended when these figures were written.
+- Release 2.1's flow at commit `a39ea54` (run 045) stops at the antenna closing stage: after four rounds, the input `_36093_/B` of `net3833` stays at a Metal2 ratio of 267.82 against 200. The stage gave the same figures for its first two rounds at 7 and at 14 threads, and the cause was not found. Run 044's stages up to the closing repair of release 2.0 ran alike, and its final database failed the slew check that run 046's mend repaired.
 - The sign-off command's DRC runs none of the kit's recommended rules. `make tm2-wide-space` runs the project's deck for TM2.bR on the final GDS and stands in for that rule alone. The kit's own deck (`run_drc.py`, table `topmetal2`) and the flow platform's maximal deck both run TM2.bR but pass two 10 um lines 2.0 um apart over 100 um, and flag a narrow line beside a wide one only (run 043). Of the kit's other recommended rules, Pad.fR is listed below, and MIM.gR and the npn substrate-tie rules were not run.
 - After a failed flow step, `make signoff` and `make signoff-eco` go on to the sign-off command, which then errs for want of the final files, and to the own checks, whose targets start the failed stage again at 2 threads beside it (run 045).
 - The chip is not signed off. The routing check counts the 44 signal bond pads, which the kit draws on TopMetal2, as nets above Metal5, so its `tool:` row stays for both configurations, with `make top-layer` in its place. Run 041 tried it again with the command's version 1.6d and got the same 44 ports. The release run (`--release`) failed on this row alone at release 1.1 and was not made on releases 2.0 and 2.1.
-- `make signoff` was not run to its end at commit `a39ea54`. It ran its release 2.0 part (run 044), with the tree stage's rule for an inverted TAP clock (release 2.0's has 2 loads and got no tree) and the final stage's fill (0 fill cells placed, 0 row gaps), and its release 2.1 part was stopped at its first step, since `make signoff-eco` ran in a clone of its own beside it (run 045).
+- `make signoff` has not run to its end in one go since release 2.0. For release 2.0.1 it ran its release 2.0 part in runs 044 and 046, in one clone, with the tree stage's rule for an inverted TAP clock (release 2.0's has 2 loads and got no tree) and the final stage's fill (0 fill cells placed, 0 row gaps); each time its release 2.1 part was stopped at its first step, since `make signoff-eco` ran in a clone of its own (run 045). Release 2.0.1 was therefore not built from a clean checkout of one commit at one thread count.
 - Release 2.1 draws 67.23 mW at the workload in run 041, against 64.77 mW in run 038 and release 2.0's 61.61 mW (run 036). The clock network takes 20.46 mW of it. The cause of the rise was not found, and run 041's clean sign-off failed its record check on it (the record held run 038's figure). The `--record` run on the same build then wrote run 041's figures to `runs/signoff.csv`.
-- The last timing mend's route and antenna part repeats the repair stage's code, and its clock slew limit (0.18 ns at the slow corner) is scaled from one pin. Its skew padding aims at 0.55 ns on the closing repair's extraction, moves only register clock pins and leaves the macros alone. The stage runs only in release 2.1's build.
+- The last timing mend's route and antenna part repeats the repair stage's code, and its clock slew limit (0.18 ns at the slow corner) is scaled from one pin. Its skew padding aims at 0.55 ns on the closing repair's extraction, moves only register clock pins and leaves the macros alone. Its macro input slew step reads the closing repair's extraction against 90% of the SRAMs' 0.5952 ns limit, which is written into the stage from the kit's Liberty. The stage runs in both builds from commit `cc76f38`.
 - `make mutant-equiv-mbist` proves survivor 24 on release 2.0's RTL only. On release 2.1's patched RTL its bounded step fails, because the BIST's fail flag copy has no reset, so the proof's free start states differ there. Release 2.1's mutant run leaves survivors 20, 24 and 30.
-- Release 2.0 keeps its BIST status defect and its TAP updates on the rising edge that leaves Update-IR and Update-DR, and the netlist BIST bench's status and TAP update steps fail on its RTL, so `make bist-sim` and `make bist-sim-sdf` fail on its netlist (row in `tb/pending`; run 044: 6 errors each).
+- Release 2.0 keeps its BIST status defect and its TAP updates on the rising edge that leaves Update-IR and Update-DR, and the netlist BIST bench's status and TAP update steps fail on its RTL, so `make bist-sim` and `make bist-sim-sdf` fail on its netlist and on release 2.0.1's (row in `tb/pending`; runs 044 and 046: 6 errors each).
 - With `tap_tck` stopped, the instruction loaded in Update-IR and the instruction reset in Test-Logic-Reset cannot be seen at the ports, since only a later scan shows them, so the bench checks the falling-edge updates through BIST_CTRL alone. No bench step drains a buffer against a BIST request: the drain-cut window (88 to 98 ns from the falling `tap_tck` edge in Update-DR) is counted from the RTL, and one RTL simulation outside the bench saw a last byte due 136.8 ns after that edge cut.
 - The BIST status proof assumes that `run` holds for eight core cycles after each change, which a TAP update at 10 MHz gives. The order of the status bits needs the skew between their synchronizer inputs to stay under one core cycle, which is not timed.
 - The metal-only ECO of run 037 no longer builds release 2.1, and its items (two router passes, 265 router markers of release 2.0's database, 111 nets that lose the `TAPER` mark) stand only at commit `1c41776`.
