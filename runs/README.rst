@@ -396,7 +396,8 @@ release 2.1.
    * - 046 release 2.0.1: run 044 continued from its closing repair at
        a56f533, with the last timing mend
      - GDS, whole sign-off (OPEN: routing tool row); own checks pass but the
-       expected bist-sim misses and a timed-out core mutant proof; 0 TM2.bR
+       expected bist-sim misses and a core mutant proof that timed out
+       (passed when run alone); 0 TM2.bR
      - +0.118
      - 0
      - +0.050

@@ -34,7 +34,7 @@ then hold), with 0.3 ns of setup uncertainty and 5% derates.
 | figure | target | release 2.0, run 036 | release 2.0.1, runs 044 and 046 | release 2.1, run 041 |
 |---|---|---|---|---|
 | sign-off verdict | `SIGNOFF PASS` | `SIGNOFF OPEN gci_chip`, 29 passed, routing open | `SIGNOFF OPEN gci_chip`, 28 passed, routing open | `SIGNOFF OPEN gci_chip_eco`, 27 passed, routing open (the `--record` run; the clean run gave `SIGNOFF FAIL` on record alone, power 67.23 mW against run 038's 64.77) |
-| own checks | every one passes | every one passes | every one passes but `bist-sim` and `bist-sim-sdf`, which fail on release 2.0's RTL (`tb/pending`), and `mutant-equiv-core`, which timed out (see *Open items*) | every one passes |
+| own checks | every one passes | every one passes | every one passes but `bist-sim` and `bist-sim-sdf`, which fail on release 2.0's RTL (`tb/pending`), and `mutant-equiv-core`, which timed out beside the sign-off command and passed alone (see *Open items*) | every one passes |
 | slack func, slow / typical / fast | 0, 0 | +0.164, +0.107 / +2.994, +0.074 / +3.266, +0.013 | +0.118, +0.192 / +2.993, +0.106 / +3.266, +0.050 | +0.222, +0.143 / +3.046, +0.106 / +3.299, +0.050 |
 | slack shift, slow / typical / fast | 0, 0 | +5.191, +0.107 / +7.675, +0.074 / +8.953, +0.013 | +5.194, +0.192 / +7.676, +0.106 / +8.954, +0.050 | +4.667, +0.143 / +7.351, +0.105 / +8.748, +0.050 |
 | slack mbist, slow / typical / fast | 0, 0 | +0.164, +0.107 / +2.994, +0.074 / +3.266, +0.013 | +0.118, +0.192 / +2.993, +0.106 / +3.266, +0.050 | +0.222, +0.143 / +3.046, +0.106 / +3.299, +0.050 |
@@ -133,7 +133,7 @@ The sign-off command's open checks are listed with their figures in
 *History of the releases*. Also open:
 
 - `gci_chip_eco:drc:rule/TM2.bR`: release 2.1's GDS (run 041) breaks TM2.bR, a recommended rule of the SG13G2 Layout Rules (section 5.25): 5.0 um beside a TopMetal2 line wider than 5.0 um over a parallel run of more than 50 um. The core ring's two 10 um rings stand 2.0 um apart there, with gaps of 2.0 um over 1,980.24 um at (1335.60, 343.10) and (1335.60, 2325.58) um, on the south and north core sides (run 043, on the power grid stage of release 2.1's flow streamed with pads, macros and seal ring). The flow sets them 5.0 um apart from commit `a39ea54`, but release 2.1's flow there (run 045) stopped at the antenna closing stage, so no release 2.1 GDS is clear of the rule. Release 2.0's GDS (run 036) has the same gaps over 1,976.88 um at (1333.44, 343.10) and (1333.44, 2321.80) um (`gci_chip:drc:rule/TM2.bR`), and release 2.0.1 has none.
-- In run 046, `make mutant-equiv-core` timed out after 1800 s with the sign-off command and the other own checks beside it, so its proof is undecided on that run and counts as failed. It is an RTL proof, the same for releases 2.0 and 2.0.1, and it passed in run 044 in 704 s. A run of `make mutant-equiv-core` alone on run 046's clone, started after it, had not ended when these figures were written.
+- In run 046, `make mutant-equiv-core` timed out after 1800 s with the sign-off command and the other own checks beside it, so its proof is undecided on that run and counts as failed. It is an RTL proof, the same for releases 2.0 and 2.0.1, and it passed in run 044 in 704 s. `make mutant-equiv-core` run alone on run 046's clone afterwards passed (from 00:28 to 00:36 UTC).
 - Release 2.1's flow at commit `a39ea54` (run 045) stops at the antenna closing stage: after four rounds, the input `_36093_/B` of `net3833` stays at a Metal2 ratio of 267.82 against 200. The stage gave the same figures for its first two rounds at 7 and at 14 threads, and the cause was not found. Run 044's stages up to the closing repair of release 2.0 ran alike, and its final database failed the slew check that run 046's mend repaired.
 - The sign-off command's DRC runs none of the kit's recommended rules. `make tm2-wide-space` runs the project's deck for TM2.bR on the final GDS and stands in for that rule alone. The kit's own deck (`run_drc.py`, table `topmetal2`) and the flow platform's maximal deck both run TM2.bR but pass two 10 um lines 2.0 um apart over 100 um, and flag a narrow line beside a wide one only (run 043). Of the kit's other recommended rules, Pad.fR is listed below, and MIM.gR and the npn substrate-tie rules were not run.
 - After a failed flow step, `make signoff` and `make signoff-eco` go on to the sign-off command, which then errs for want of the final files, and to the own checks, whose targets start the failed stage again at 2 threads beside it (run 045).
