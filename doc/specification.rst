@@ -906,7 +906,10 @@ diodes than release 1.1. The ceiling of 66,000 cells in the limits holds.
      - core side - 2 x 336.46 um
      - 1273.8 um
 
-Signal routing uses Metal1 to Metal5. Macros block Metal1 to Metal4, so only
+Signal routing uses Metal2 to Metal5; Metal1 carries only the cells' pin
+access and rails. A signal run on Metal1 would join the Metal2 wires at its
+ends below Metal3, so that a diode which the router joins to the net on Metal3
+or above would not guard a gate on them. Macros block Metal1 to Metal4, so only
 Metal5 passes over them. The power grid uses Metal1 rails, Metal5 straps
 across every macro to reach its Metal4 supply pins, TopMetal1 and TopMetal2
 straps, and a core ring on the two top metals fed from the six VDD and six VSS

@@ -60,7 +60,10 @@ set io_row_depth 180.0
 set bondpad_size 70.0
 set seal_ring_offset 70.0
 set io_fillers {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
-set signal_layers Metal1-Metal5
+# Signals route on Metal2 to Metal5; Metal1 serves only the cells' pin access. A Metal1 run joins the Metal2 pieces
+# at its ends below Metal3, so a diode that the router joins on Metal3 or above leaves them unguarded.
+set signal_layers Metal2-Metal5
+set route_bottom_layer Metal2
 
 # Pad order, west to east on north and south, south to north on east and west
 set pads(north) {
@@ -174,8 +177,7 @@ set cts_hold_buffer_percent 10
 set cts_design_margin 20
 
 # Routing
-# Metal1 takes only short hops between pins, so nearly all of it is held back from global routing.
-set route_layer_adjustments {Metal1 0.9 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set congestion_iterations 50
 set antenna_cell sg13g2_antennanp
 set antenna_iterations 3

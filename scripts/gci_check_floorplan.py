@@ -271,7 +271,7 @@ def check(layout, settings, floorplan, scan, check):
 
     # Routing layers
     print("checking routing layers")
-    check.expect(settings["signal_layers"] == f"Metal1-{MAX_SIGNAL_LAYER}", f"flow routes signals on {settings['signal_layers']}")
+    check.expect(settings["signal_layers"] == f"Metal2-{MAX_SIGNAL_LAYER}", f"flow routes signals on {settings['signal_layers']}")
     allowed = layout["routing_layers"][:layout["routing_layers"].index(MAX_SIGNAL_LAYER) + 1]
     above = [layer for layer in layout["wire_layers"] if layer not in allowed]
     check.expect(not above, f"signal wires on {layout['wire_layers'] or 'no layer yet'}, none above {MAX_SIGNAL_LAYER}")
