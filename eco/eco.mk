@@ -60,8 +60,8 @@ eco-checks: eco-src
 eco-signoff: eco-src
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff_eco
 
-# Whole release 2.1 run
-# As in make signoff, every step runs after a failure, and the own checks build beside the sign-off command.
+# Whole release 2.1 run, with the extra DRC rule tables on its GDS at the end
+# As in make signoff-chip, every step runs after a failure, and the own checks build beside the sign-off command.
 signoff-eco:
 	status=0; \
 	for target in eco-src eco-xcheck eco-status-proof eco-status-proof-bad eco-bist-sim-rtl eco-gds; do \
@@ -74,4 +74,6 @@ signoff-eco:
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	if wait $$own; then echo "signoff-eco: own checks passed"; else echo "signoff-eco: own checks failed"; status=1; fi; \
 	cat $(ECO_BUILD)/logs/own_checks.log; \
+	echo "signoff-eco: make drc-extra"; \
+	$(MAKE) --no-print-directory drc-extra DRC_EXTRA_BUILD=$(ECO_BUILD) DRC_EXTRA_OUT=build/signoff_drc_extra_eco || status=1; \
 	exit $$status

@@ -103,8 +103,9 @@ pytest, and the IHP SG13G2 PDK under `$PDK_ROOT`. Results go to `build/`.
 | command | what it does |
 |---|---|
 | `make test` | the CI checks (`.ci/run`): model, vectors, reset simulation, the TM2.bR deck's own cases, unit benches, release 2.1's BIST status proof and RTL BIST bench, bench with coverage and mutants, flow to scan stitching, early sign-off (about 16 minutes at `NUM_CORES=8`) |
-| `make signoff` | release 2.0 from a clean checkout to the GDS with the sign-off command and its own checks, then `make signoff-eco` (outside CI; 3 h 40 min for release 2.0 in run 036 at `NUM_CORES=14`, and 4 h 10 min in run 044 at `NUM_CORES=7` beside run 045; 3 h 19 min for `make signoff-eco` in run 041) |
-| `make signoff-eco` | release 2.1 alone: the patched RTL's reset simulation, BIST status proof and RTL BIST bench, the flow to the GDS in `build/gci_chip_eco`, the sign-off command on `signoff/gci_chip_eco.toml` and the own checks |
+| `make signoff` | both releases from a clean checkout, outside CI: the RTL checks, then `make signoff-chip` and `make signoff-eco` side by side at `FLOW_CORES` (default 7) threads each, with the RTL proofs (`make rtl-proofs`) beside them; each part's log goes to `build/signoff_logs` |
+| `make signoff-chip` | release 2.0 alone: the flow to the GDS in `build/gci_chip`, the sign-off command on `signoff/gci_chip.toml` beside the own layout checks, then `make drc-extra` |
+| `make signoff-eco` | release 2.1 alone: the patched RTL's reset simulation, BIST status proof and RTL BIST bench, the flow to the GDS in `build/gci_chip_eco`, the sign-off command on `signoff/gci_chip_eco.toml` beside the own checks, then `make drc-extra` on its GDS into `build/signoff_drc_extra_eco` |
 | `make place cts route eco antenna-close close final gds` | the flow's stages from synthesis to the GDS with seal ring and fill |
 | `make timing-report` | each mode at each corner on the extracted parasitics |
 | `make drc-extra` | the kit's deck with its extra rule tables on the final GDS. The sign-off command splits the tables into parts that run side by side, and `DRC_EXTRA_JOBS` (default 8) sets how many. |
