@@ -412,7 +412,6 @@ proc repair_routed_antennas {label tag antenna_report drc_report} {
   global_connect
   global_route -end_incremental -allow_congestion
   detailed_route \
-    -bottom_routing_layer $::route_bottom_layer \
     -droute_end_iter $::droute_end_iteration \
     -output_drc $drc_report \
     -verbose 1

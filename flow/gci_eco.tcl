@@ -415,7 +415,6 @@ set drc_report $build_dir/reports/${eco_to}_drc.rpt
 if {[dict size $touched] > 0} {
   set start [clock seconds]
   detailed_route \
-    -bottom_routing_layer $route_bottom_layer \
     -droute_end_iter $droute_end_iteration \
     -output_drc $drc_report \
     -verbose 1

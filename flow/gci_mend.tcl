@@ -302,7 +302,7 @@ global_route -end_incremental -allow_congestion
 set drc_report $build_dir/reports/10_mend_drc.rpt
 if {[dict size $touched] > 0} {
   set start [clock seconds]
-  detailed_route -bottom_routing_layer $route_bottom_layer -droute_end_iter $droute_end_iteration -output_drc $drc_report -verbose 1
+  detailed_route -droute_end_iter $droute_end_iteration -output_drc $drc_report -verbose 1
   puts "GCI: detailed route [expr {[clock seconds] - $start}] s, [count_router_markers $drc_report] violations"
 } else {
   file delete $drc_report

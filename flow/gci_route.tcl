@@ -82,7 +82,6 @@ save_stage 9_groute.odb
 set start [clock seconds]
 set drc_report $build_dir/reports/10_droute_drc.rpt
 detailed_route \
-  -bottom_routing_layer $route_bottom_layer \
   -droute_end_iter $droute_end_iteration \
   -output_drc $drc_report \
   -verbose 1

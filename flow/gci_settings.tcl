@@ -60,10 +60,10 @@ set io_row_depth 180.0
 set bondpad_size 70.0
 set seal_ring_offset 70.0
 set io_fillers {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
-# Signals route on Metal2 to Metal5; Metal1 serves only the cells' pin access. A Metal1 run joins the Metal2 pieces
-# at its ends below Metal3, so a diode that the router joins on Metal3 or above leaves them unguarded.
+# Signals route on Metal2 to Metal5, in the global and the detailed router; Metal1 serves only the cells' pin access.
+# A Metal1 run joins the Metal2 pieces at its ends below Metal3, so a diode that the router joins on Metal3 or above
+# leaves them unguarded.
 set signal_layers Metal2-Metal5
-set route_bottom_layer Metal2
 
 # Pad order, west to east on north and south, south to north on east and west
 set pads(north) {
