@@ -404,6 +404,26 @@ release 2.1.
      - 0
      - 0 router; 0 DRC; strict deck 0 markers; 0 TM2.bR
      - 917,393 (cells)
+   * - 047 why release 2.1's antenna closing stage did not converge (read
+       run 045's databases)
+     - none (databases read): Metal1 signal runs of up to 505 um join
+       Metal2 wires below the diodes, which the router joins on Metal3
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 048 both releases' flows at caa1ddf, signals on Metal2 to Metal5,
+       7 threads each, with the RTL proofs beside them
+     - release 2.0: GDS; release 2.1: see its record. Both antenna
+       closing stages end after one round; 0 um of Metal1 signal wire
+     - +0.205 (release 2.0, mend estimate)
+     - 0
+     - +0.050
+     - 0
+     - 0 router
+     -
 
 History of the releases
 -----------------------
