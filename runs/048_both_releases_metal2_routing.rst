@@ -115,6 +115,39 @@ The closing repair's first antenna round took 2832 s and left one pin:
 ``net2849`` had been near in the antenna closing stage too (``_43993_/A1``,
 Metal4, 507.78). The stage's second round began at 06:33.
 
+Release 2.0's recorded figures
+------------------------------
+
+``signoff run signoff/gci_chip.toml --only placement,routing,power,slack,size,constrained,exceptions,sdc,electrical,clocks --record -j 6``
+on release 2.0's final database of this run, from 06:43 to 07:07, beside
+release 2.1's flow:
+
+.. code-block:: text
+
+   PASS  size         2 of 2 items passed, 6 s
+   PASS  placement    3 of 3 items passed, 17 s
+   PASS  electrical   28 of 28 items passed, 175 s
+   PASS  slack        63 of 63 items passed, 176 s
+   PASS  power        5 of 5 items passed, 322 s
+   PASS  exceptions   3 of 3 items passed, 349 s
+   PASS  clocks       36 of 36 items passed, 349 s
+   PASS  constrained  26 of 26 items passed, 349 s
+   PASS  sdc          31 of 31 items passed, 349 s
+   OPEN  routing      4 of 5 items passed, 1390 s
+           fail top_layer: 44 nets above Metal5: ... [open: tool: ...]
+   N/A   record       13 figures were written to runs/signoff.csv, not compared
+   figures: synth_cells=34000 die_area_um2=7.1129e+06 core_area_um2=3.79e+06 cell_area_um2=9.1643e+05 wire_length_um=3.1133e+06 power_mw=61.522 period_ns=9.775 setup_slack_ns=0.12513 hold_slack_ns=0.049086 timed_endpoints=57607 exceptions=19 excepted_endpoints=618 max_delays_ns=9.775
+   SIGNOFF PARTIAL gci_chip (not signed off): 9 passed; open: routing; not applicable: record; not run: lock, design, bench, coverage, mutants, gatesim, equiv, rtl, structure, crossings, frozen, macros, grid, antenna, ir, drc, lvs, corners, parasitics, rebuilt, levels, goals, faults
+
+Against run 036's figures, which the file held, power moved from 61.61 to
+61.52 mW, setup slack from +0.164 to +0.125 ns, hold from +0.013 to
++0.049 ns, wire length from 3,143,050 to 3,113,330 um and cell area from
+917,437 to 916,426 um2; all lay within the record check's 2%. The file's
+gci_chip rows now hold these figures, so that ``make signoff`` at 7 threads,
+which lays release 2.0 out as this run did, is compared with its own layout.
+DRC, LVS, IR, the antenna check, the bench and the logic checks were not run
+on this layout.
+
 Release 2.0's layout check
 --------------------------
 

@@ -6,9 +6,12 @@ give the tool's own lines, the diagnosis and the fix. Timing is at the slow
 corner (1.08 V, 125 C) with 5% derates and 0.3 ns of setup uncertainty; before
 the clock tree, clocks are ideal. Hold is at the fast corner. ``signoff.csv``
 is written by ``signoff run signoff/gci_chip.toml --record`` (runs 012, 014,
-019, 028 and 036), and later whole runs are compared with it. Its gci_chip_eco
-rows come from the sign-off run with ``--record`` on run 041's build of
-release 2.1.
+019, 028 and 036), and later whole runs are compared with it. Its gci_chip
+rows come from run 048's build of release 2.0, by ``--record`` with ``--only``
+on the checks that give them (placement, routing, power, slack, size, sdc,
+constrained, exceptions, with electrical and clocks). Its gci_chip_eco rows
+come from the sign-off run with ``--record`` on run 041's build of release
+2.1.
 
 .. list-table::
    :header-rows: 1

@@ -2,20 +2,20 @@ name,figure,value
 gci_chip,bench_bin_cycles,326.33
 gci_chip,bench_search_end_ns,323597
 gci_chip,bench_search_start_ns,247039
-gci_chip,cell_area_um2,917437
+gci_chip,cell_area_um2,916426
 gci_chip,core_area_um2,3.78999e+06
 gci_chip,die_area_um2,7.11289e+06
 gci_chip,excepted_endpoints,618
 gci_chip,exceptions,19
-gci_chip,hold_slack_ns,0.013381
+gci_chip,hold_slack_ns,0.049086
 gci_chip,max_delays_ns,9.775
 gci_chip,period_ns,9.775
-gci_chip,power_mw,61.6072
+gci_chip,power_mw,61.5216
 gci_chip,search_cycles_192_bins,62655.4
-gci_chip,setup_slack_ns,0.16384
+gci_chip,setup_slack_ns,0.125135
 gci_chip,synth_cells,34000
 gci_chip,timed_endpoints,57607
-gci_chip,wire_length_um,3.14305e+06
+gci_chip,wire_length_um,3.11333e+06
 gci_chip_eco,bench_bin_cycles,326.33
 gci_chip_eco,bench_search_end_ns,323597
 gci_chip_eco,bench_search_start_ns,247039
