@@ -72,10 +72,10 @@ Flows
      - routed setup +0.040, hold +0.050; skew 0.609 ns, padded once to
        0.503 ns; 0 macro inputs over the slew goal; mended setup +0.205;
        1644 s route, 0 violations, 0 pins near; 1851 s
-     - see below
+     - not reached
    * - final database and GDS
      - 06:42; 0 antenna nets
-     - see below
+     - not reached
 
 Both antenna closing stages ended after one round:
 
@@ -113,7 +113,24 @@ The closing repair's first antenna round took 2832 s and left one pin:
    GCI: near _44365_/A1 net2849 Metal3 382.57 200.00
 
 ``net2849`` had been near in the antenna closing stage too (``_43993_/A1``,
-Metal4, 507.78). The stage's second round began at 06:33.
+Metal4, 507.78). Each later round routed its one net again, cleared it, and
+ended with one other pin over:
+
+.. code-block:: text
+
+   GCI: antenna round after the closing repair's route, round 2 1717 s, 1 nets routed again, 4 diodes (2 in place of a filler cell, 2 legalised with 360 fill cells cleared), 1 nets left, 0 router violations
+   GCI: near _44045_/A1 net2873 Metal4 237.28 200.00
+   GCI: antenna round after the closing repair's route, round 3 2071 s, 1 nets routed again, 4 diodes (2 in place of a filler cell, 2 legalised with 310 fill cells cleared), 1 nets left, 0 router violations
+   GCI: near hold8850/A {u_core.u_sample_buffer.g_bank\[7\].addr\[6\]} Metal3 433.97 200.00
+
+In round 2, with one net routed again, the detailed router's track assignment
+took 144,336 vertical and 214,154 horizontal guide pieces, the whole design,
+and its first pass ended on 214 violations (148 of them Metal5 shorts), which
+its later passes repaired by moving other nets; one of those nets came out
+over its limit. The stage allows four rounds and fails if a pin is left after
+the fourth. The fourth round began at about 07:27, and the run was stopped
+early in it, at 07:28, so its outcome is not known and release 2.1 has no
+GDS from this run.
 
 Release 2.0's recorded figures
 ------------------------------

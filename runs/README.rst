@@ -419,8 +419,10 @@ come from the sign-off run with ``--record`` on run 041's build of release
      -
    * - 048 both releases' flows at caa1ddf, signals on Metal2 to Metal5,
        7 threads each, with the RTL proofs beside them
-     - release 2.0: GDS; release 2.1: see its record. Both antenna
-       closing stages end after one round; 0 um of Metal1 signal wire
+     - release 2.0: GDS, 0 TM2.bR. Release 2.1: closing repair, stopped
+       in its fourth antenna round, each earlier round having left one new
+       pin over. Both antenna closing stages end after one round; 0 um of
+       Metal1 signal wire
      - +0.205 (release 2.0, mend estimate)
      - 0
      - +0.050
