@@ -160,8 +160,9 @@ Against run 036's figures, which the file held, power moved from 61.61 to
 61.52 mW, setup slack from +0.164 to +0.125 ns, hold from +0.013 to
 +0.049 ns, wire length from 3,143,050 to 3,113,330 um and cell area from
 917,437 to 916,426 um2; all lay within the record check's 2%. The file's
-gci_chip rows now hold these figures, so that ``make signoff`` at 7 threads,
-which lays release 2.0 out as this run did, is compared with its own layout.
+gci_chip rows now hold these figures. ``make signoff`` lays release 2.0 out
+at the same 7 threads; earlier flows gave the same layout at a fixed thread
+count, but that it gives this one was not seen.
 DRC, LVS, IR, the antenna check, the bench and the logic checks were not run
 on this layout.
 
